@@ -1,0 +1,163 @@
+===========================
+Dowitcher-ATU design review
+===========================
+
+The architecture was reviewed against the requirements before design work started, by working
+concrete cases through it and recomputing its budgets. Each row below is one fault that was shown
+with a failing case, together with its severity, the change made to the architecture, and the
+run that covers it. The *Dowitcher-ATU specification* and the *Dowitcher-ATU interface* manual
+already include every fix.
+
+Bench runs are named by their plusargs, the protocol models by ``make model``, and flow runs by
+their stage. None of the covering runs has been run yet.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 30 8 30 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - With every macro single-ported, operands stored in the payload SRAM on entry and every
+       atomic reading and writing its tile-bank pair, the write of op 0 meets the read of op 4
+       in one cycle. A partition then manages half a pixel a cycle and 8 lanes gain nothing. A
+       stream of even pixels keeps banks 0 and 1 busy in every cycle.
+     - high
+     - Ops that hit carry their operands in pipeline flops, and only waiting ops use the payload
+       SRAMs. Tile and mask writes pass through a write buffer drained while the pair is idle.
+       The bank pairs swap on odd lines. The specification derives the bank-port budget with
+       fills.
+     - ``+test=workload`` at ``ALU_LANES`` 8 and 4, ``+test=even_pixels``, pipeline model
+       (``make model``)
+     - not yet run
+   * - 2
+     - Op A adds 1 to pixel P in cycle 0, op B targets pixel Q in cycle 1, and op C adds 1 to P
+       in cycle 2. C reads the tile in cycle 5, before A writes it in cycle 6, so one increment
+       is lost. Distance 3 fails the same way, and so does the mask rewrite.
+     - high
+     - The tile-read stage compares its pixel with every later stage and the write buffer, and
+       takes the newest data and mask through a registered mux.
+     - ``+test=same_pixel`` (distances 1 to 4 between other pixels, with and without splits),
+       pipeline model (``make model``)
+     - not yet run
+   * - 3
+     - The router sends one request a cycle to a partition from the two port heads. With
+       random interleaves the heads meet on one partition in one cycle of four, which caps the
+       rate at 1.75 a cycle.
+     - high
+     - The goal's workload is defined with addresses rotating over the interleaves. Each port
+       has a two-entry head window whose second entry may go first to another partition. The
+       random-address rate is reported separately.
+     - ``+test=workload`` (goal 2.0), ``+test=random`` (rate reported)
+     - not yet run
+   * - 4
+     - When a tile fills in all four partitions, four replays a cycle target one port's ROB,
+       which takes one write a cycle. ``rsp_`` had no ready, so responses were lost. ``req_``
+       had no flow control, so a 65th op overflowed a queue that was waiting on fills.
+     - high
+     - ``rsp_ready`` with an egress FIFO in each partition and a 4:1 round-robin write arbiter
+       per port. Credits on ``req_``. The latency budget is 16 of 18 cycles with these stages.
+     - ``+test=misses`` (replay burst after fills in all four partitions, more than 64 ops
+       waiting on fills), ``+test=latency``
+     - not yet run
+   * - 5
+     - Both ports add to sample 0 of one pixel in every cycle. If port 0 always wins, port 1
+       never proceeds.
+     - medium
+     - The loser of a collision or of a partition conflict wins the next one. The interface
+       manual gives the order.
+     - ``+test=two_ports`` (both ports progress and the results follow the stated order)
+     - not yet run
+   * - 6
+     - A cold tile misses and the L2 returns data line 5 before mask line 1. Either the op
+       replays with the victim's masks, or holding ``l2_fill_ready`` blocks the mask fill
+       behind it and the unit deadlocks. Separately, a read issued just after a writeback was
+       accepted can overtake it inside the L2.
+     - high
+     - Masks are read before the tile's data lines. Every outstanding read has a reserved
+       landing place, so ``l2_fill_ready`` never waits on another fill. A replay waits for both
+       line and masks. The L2 must apply an accepted writeback before any later read of that
+       line, as the interface manual states.
+     - ``+test=misses`` (fills in random order, evict and refill of one tile), L2 protocol model
+       (``make model``)
+     - not yet run
+   * - 7
+     - ``rst_n`` asserts while read id 3 is outstanding and a writeback waits on
+       ``l2_wb_ready``. The writeback is withdrawn, and after the release a new read with id 3
+       takes the stale fill.
+     - high
+     - The specification gives every valid and ready during each reset. A core reset discards
+       dirty tiles. The read id carries an epoch bit that survives a core reset.
+       ``apb_pready`` stays low until the APB reset synchronizer releases.
+     - ``+test=core_reset`` (reads outstanding, writeback pending, access in the first cycle
+       after), ``+test=apb_reset`` (access in the first cycle after)
+     - not yet run
+   * - 8
+     - A bad opcode gives an error pulse of one ``clk`` cycle (1.1 ns). A synchronizer sampling
+       every 10 ns catches about one in nine, so ``apb_irq`` mostly stays low, and the crossing
+       check does not judge pulse width.
+     - medium
+     - Sticky error bits in the ``clk`` domain, level synchronizers, and a clear by handshake.
+     - ``+test=errors`` (an APB read sees the event and ``apb_irq`` rises)
+     - not yet run
+   * - 9
+     - A core reset alone returns the core's copy of the mode to its default while the APB
+       register keeps its value. An APB write during traffic changes the mode under up to 64
+       queued ops.
+     - medium
+     - Request and acknowledge crossing. Each side asks for a fresh copy after its own reset. A
+       new copy takes effect only after the core drains with its request ports not ready.
+     - ``+test=apb_reset``, ``+test=core_reset``, ``+test=mode_write``, each in mid-traffic
+     - not yet run
+   * - 10
+     - The scan port limits had no modes, so in ``func`` ``scan_out`` needed 555 ps from a chain
+       end in partition 3, 582 um from the west pins.
+     - low
+     - The top's limits give the scan ports 50% of the period in ``shift`` and no external
+       budget in ``func``. Each chain ends in the top's segment near the test pins.
+     - ``signoff run --early`` on ``atu_top`` in ``func`` and ``shift``
+     - not yet run
+   * - 11
+     - 9,480 um² of macros in a 181.4 × 129.6 um outline leave 3,215 um² for cells at 54%. The
+       flops of the plan alone (ports, tags, queue fields, pipeline) take about 2,200 um² as scan
+       flops, so the partition lands near 58%.
+     - high
+     - Utilization is defined as the sign-off figure (cells, taps and macros over the core). The
+       partition outline is sized from the first synthesis count, and the top's outline follows.
+     - first synthesis run (cell area), placement of the partition with the utilization check
+     - not yet run
+   * - 12
+     - With separate buses for each partition, the cut at the spine's centre carries about
+       4,000 wires against about 4,500 tracks on M2, M4 and M6 at 100 um height, and overflows
+       (128%) where a mask-cache macro blocks M1 to M4.
+     - high
+     - Requests, fills and writebacks run along the spine on shared buses with a capture slice
+       above each partition (about 3,000 wires at the cut). The spine's height is set from the
+       cut count and the first global route.
+     - top global route with its congestion map
+     - not yet run
+   * - 13
+     - A top tree balanced to the partitions' clock pins launches spine registers about 120 ps
+       before partition registers at FF. Some 4,600 partition inputs then miss hold by about
+       80 ps, which needs thousands of hold buffers in the spine.
+     - high
+     - The top's tree is built against each partition's insertion delay from its timing model.
+     - top clock tree with the partitions' models, flat timing (hold at FF across the hierarchy)
+     - not yet run
+   * - 14
+     - Under a reserved M6 band the grid hangs on M5 straps, and a 43 um band over a 3 mW macro
+       drops up to 54 mV against a 7 mV partition budget. Because every fakeram pin lies on one
+       side, one lane column faces only two banks, and the other pair's 512 bits would cross a
+       bank on M6.
+     - high
+     - Thin bands between the M6 straps, over the macros too, drawn as a map with its IR figure.
+       Each pair's read data is registered in its own column and carried by one stage up the
+       column to the lanes north of the banks. Splitting the lanes into two groups of four was
+       not taken, because it halves the same-pixel rate that the one-cycle forward requires.
+     - IR run of the partition with the band map, the M6 track check, placement of the
+       partition (timing of the transfer and gather paths)
+     - not yet run

@@ -1,0 +1,422 @@
+=======================
+Dowitcher-ATU interface
+=======================
+
+Dowitcher-ATU is reached through two shader request ports with their response ports, one
+512-bit read, fill and writeback connection to the GPU's L2, and a 32-bit APB slave for its mode
+and error registers. This manual gives what is seen at those ports, and the outcome wherever two
+requests meet on one address or resource. Field layouts, opcodes, the address mapping and the
+fragment split rule are given in the *Dowitcher-ATU specification*.
+
+
+Ports
+-----
+
+.. list-table:: ``atu_top`` ports
+   :header-rows: 1
+   :widths: 24 7 7 14 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - core reset, active low
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, unrelated to ``clk``
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - APB reset, active low
+   * - ``req0_valid``, ``req1_valid``
+     - in
+     - 1
+     - ``clk``
+     - request valid
+   * - ``req0_ready``, ``req1_ready``
+     - out
+     - 1
+     - ``clk``
+     - request ready
+   * - ``req0_data``, ``req1_data``
+     - in
+     - 600
+     - ``clk``
+     - request (specification, section Request format)
+   * - ``rsp0_valid``, ``rsp1_valid``
+     - out
+     - 1
+     - ``clk``
+     - response valid
+   * - ``rsp0_ready``, ``rsp1_ready``
+     - in
+     - 1
+     - ``clk``
+     - response ready
+   * - ``rsp0_data``, ``rsp1_data``
+     - out
+     - 280
+     - ``clk``
+     - response (specification, section Response format)
+   * - ``l2_req_valid``
+     - out
+     - 1
+     - ``clk``
+     - line read valid
+   * - ``l2_req_ready``
+     - in
+     - 1
+     - ``clk``
+     - line read ready
+   * - ``l2_req_addr``
+     - out
+     - 50
+     - ``clk``
+     - data or mask line address
+   * - ``l2_req_id``
+     - out
+     - 8
+     - ``clk``
+     - read id, returned with the fill, bit 7 is the read epoch
+   * - ``l2_fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - fill valid
+   * - ``l2_fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - fill ready, 1 whenever the core is out of reset
+   * - ``l2_fill_data``
+     - in
+     - 512
+     - ``clk``
+     - line data
+   * - ``l2_fill_id``
+     - in
+     - 8
+     - ``clk``
+     - id of the read that this fill answers
+   * - ``l2_wb_valid``
+     - out
+     - 1
+     - ``clk``
+     - writeback valid
+   * - ``l2_wb_ready``
+     - in
+     - 1
+     - ``clk``
+     - writeback ready
+   * - ``l2_wb_addr``
+     - out
+     - 50
+     - ``clk``
+     - data or mask line address
+   * - ``l2_wb_data``
+     - out
+     - 512
+     - ``clk``
+     - line data
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - register offset
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - APB controls
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - access complete
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - access error
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``apb_clk``
+     - error interrupt, active high level
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - scan shift enable, also the clock-gate test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 during scan test, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 17
+     - ``clk``, ``apb_clk``
+     - chain inputs, bits 0 to 15 on ``clk`` and bit 16 on ``apb_clk``
+   * - ``scan_out``
+     - out
+     - 17
+     - ``clk``, ``apb_clk``
+     - chain outputs, as ``scan_in``
+
+The resets are asserted asynchronously and released inside the unit through a synchronizer on
+their own clock. Each must stay low for at least 4 rising edges of its clock, because the flops
+behind it reset synchronously.
+
+
+Handshakes
+----------
+
+Every transfer on the request, response and L2 ports is a valid/ready handshake. A transfer
+happens on a rising edge of ``clk`` where valid and ready are both high. Once raised, valid stays
+high with stable data until the transfer, except when a reset of the sender's domain withdraws
+it. The unit keeps this rule on its outputs and requires it of the shader and the L2 on its
+inputs. A ready may rise or fall in any cycle, with or without a transfer.
+
+
+Requests and responses
+----------------------
+
+Each accepted request gets one response, on the response port with the same number, unless a
+core reset discards it first. Responses of a port return in the order in which that port accepted
+the requests, error requests included. At most 128 requests of one port are outstanding between
+acceptance and the response transfer.
+``reqN_ready`` can also be low because of partition credits, a tile miss, a collision or a MODE
+drain, and a testbench must not rely on it being high in any given cycle.
+
+The testbench measures two figures.
+
+.. list-table:: Measured figures
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``request_latency_cycles``
+     - from the cycle in which a request is accepted to the cycle in which its response is first
+       valid, with ``rspN_ready`` held high, the tile resident and no other traffic
+     - at most 18 (budget 16)
+   * - ``pixel_atomics_per_cycle``
+     - accepted requests a cycle over both ports, in a steady window after warm-up, with
+       addresses rotating over the four partitions so that the two ports target different
+       partitions in each cycle, working set resident
+     - goal 2.0
+
+The rate for uniformly random addresses is measured and reported as well, with no limit.
+
+
+L2 connection
+-------------
+
+The unit reads a line by sending its address and an 8-bit id, and the L2 answers with one fill
+that carries the same id. The unit writes lines back with their address. Data lines and mask
+lines share these channels, and the address tells them apart (specification, section Surface
+mapping). The read protocol, the read epoch and the tile miss sequence are given in the
+specification, section Misses and the L2 protocol.
+
+L2 requirements
+~~~~~~~~~~~~~~~
+
+The L2 must:
+
+1. Apply an accepted writeback before any read of that line that it accepts later.
+2. Return one fill for each accepted read, with the read's id unchanged. Fills may return in any
+   order.
+3. Hold ``l2_fill_valid`` and its data until accepted, including while the core is in reset.
+4. Treat a valid that was withdrawn by a core reset as no transfer.
+5. Return zero for a line that was never written.
+
+The read id is opaque to the L2. A read must not stay outstanding across two core resets,
+because the epoch bit of the id tells only one reset apart.
+
+What the L2 sees
+~~~~~~~~~~~~~~~~
+
+At most one read is outstanding for each id. A tile's mask lines are read before its data lines,
+except that a mask line found in the unit's mask cache is not read at all. Every mask-line
+writeback goes to the L2, whether or not the cache holds the line. A partition's writebacks for a
+victim tile are all accepted before its reads for the new tile are issued, and the unit issues no
+read while one of its writebacks waits to be accepted.
+
+
+APB registers
+-------------
+
+The APB slave follows the AMBA APB protocol with ``apb_pready`` and ``apb_pslverr``, on
+``apb_clk``. Out of reset it answers every access with no wait state. All 12 bits of
+``apb_paddr`` are decoded, and every access is 32 bits wide.
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 16 10 14 50
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x41545501
+     - identifier ("ATU" and version 1)
+   * - 0x004
+     - MODE
+     - RW
+     - 0x0
+     - [0] MINMAX_UNSIGNED, MIN and MAX compare unsigned when 1
+   * - 0x008
+     - STATUS
+     - RO
+     - 0x0
+     - [0] MODE_PENDING, a MODE write that the core has not yet applied.
+       [1] CORE_READY, the core is out of reset and has loaded MODE since its reset.
+   * - 0x00C
+     - ERR_STATUS
+     - R/W1C
+     - 0x0
+     - [0] RESERVED_BITS, [1] BAD_OPCODE, [2] ZERO_MASK, [3] MASK_FORMAT
+   * - 0x010
+     - ERR_ENABLE
+     - RW
+     - 0xF
+     - [3:0] enable of the matching ERR_STATUS bit onto ``apb_irq``
+
+.. list-table:: ERR_STATUS causes
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bit
+     - Set by
+   * - RESERVED_BITS
+     - a request with nonzero reserved bits [599:590]
+   * - BAD_OPCODE
+     - a request with opcode 8 to 15
+   * - ZERO_MASK
+     - a request with sample mask 0
+   * - MASK_FORMAT
+     - a compressed mask word read from the L2 with nonzero reserved bits [31:24]
+
+Reserved bits read 0 and writes to them are ignored. A read of an unmapped offset returns 0 with
+``apb_pslverr`` 1. A write to an unmapped offset or to ID or STATUS is ignored, with
+``apb_pslverr`` 1. ``apb_irq`` is the OR of ERR_STATUS AND ERR_ENABLE, driven from an
+``apb_clk`` flop.
+
+ERR_STATUS and STATUS are synchronized copies of state in the ``clk`` domain. An error event
+shows in ERR_STATUS and on ``apb_irq``, and a write-one-to-clear shows in ERR_STATUS, within 8
+``apb_clk`` cycles.
+
+
+Where requests meet
+-------------------
+
+A pixel is named by its surface and address. Two requests meet when they name the same pixel,
+target the same partition in one cycle, or compete for the same L2 line, register or reset.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Both ports present requests that hit one sample of one pixel in the same cycle
+     - Both apply, one after the other. The port that lost the previous collision goes first,
+       so of two successive collisions each port wins one. The order at the first collision
+       after a core reset is free.
+   * - Both ports present requests for one partition in the same cycle (different samples or
+       different pixels)
+     - One goes first. The order is free, and the loser wins the next such conflict. A port's
+       second head-window entry may go ahead of its first when the two target different
+       partitions, which the response order hides.
+   * - Two requests of one port to one pixel in consecutive cycles
+     - They apply in acceptance order, and the second sees the values and pointers left by the
+       first, including a split, through the one-cycle forward.
+   * - Two requests of one port to one pixel 2 to 4 requests apart, with other pixels between
+     - They apply in acceptance order, and the later sees the result of the earlier.
+   * - Requests of the two ports to one pixel at any distance
+     - The order between the ports is free. Every request applies whole, and the results of
+       each pixel equal some interleaving of the two ports' request sequences that keeps each
+       port's own order.
+   * - An atomic that splits a fragment, followed by another atomic on that pixel
+     - The split completes before the atomic that caused it applies. The next atomic sees the
+       new pointers and values, and a sample whose fragment was split no longer follows the
+       other samples' updates.
+   * - Requests to a tile that is missing
+     - They wait and replay in acceptance order once their line and masks are present. Later
+       requests to resident tiles may apply before them, and the responses still return in
+       each port's order.
+   * - A tile is evicted and later refilled
+     - Its dirty data lines and both mask lines are written back before the new tile is read.
+       When the evicted tile returns, every sample reads the value and fragment assignment that
+       it had at eviction. Which slot is chosen as the victim is free, among slots with no
+       waiting ops.
+   * - Fills return out of order
+     - Every fill is accepted when it arrives, in any order and in any mix of data and mask
+       lines. A waiting request replays only once both its line and its masks are written, so
+       the result is the same in every order.
+   * - Responses
+     - Each port returns its responses in its own acceptance order. There is no order between
+       the two response ports.
+   * - APB read during traffic
+     - The read completes with no wait state and does not disturb the core.
+   * - MODE write during traffic
+     - ``req0_ready`` and ``req1_ready`` fall, every outstanding request completes, the new
+       value is applied, and the ready signals rise again. Requests accepted before the write
+       completes use the old value, and requests accepted after STATUS.MODE_PENDING reads 0 use
+       the new one. Between the two either value may apply, but the switch falls at one request
+       boundary. A second MODE write while MODE_PENDING is 1 is allowed, and the core ends with
+       the last value written.
+   * - ERR_STATUS clear during traffic
+     - An event in the same ``clk`` cycle as the clear wins, and its bit stays set.
+   * - An error request among normal ones
+     - Its response takes its place in its port's order, and the requests around it are not
+       affected.
+   * - First cycle after a core reset ends
+     - ``l2_fill_ready`` is 1 from the release of the core reset synchronizer, and a fill from
+       before the reset is accepted and dropped. ``reqN_ready`` stays 0 until the core has
+       loaded MODE from the APB side. A request presented in the first cycle with
+       ``reqN_ready`` 1 is accepted and processed normally, and misses because every tile slot
+       is empty. No response is sent for a request accepted before the reset. ERR_STATUS reads
+       0 once the cleared sticky bits have crossed.
+   * - First cycle after an APB reset ends
+     - An access presented in the first cycle after the APB reset synchronizer releases
+       completes with no wait state. ID, STATUS, ERR_STATUS and ERR_ENABLE read their current
+       values (ERR_ENABLE 0xF). MODE reads either 0 or the core's copy for up to 8 ``apb_clk``
+       cycles, until the reload completes, and the mode in use does not change. A MODE write in
+       that window is applied, and the final value is the one written. Error events from the
+       core during the APB reset are kept and show in ERR_STATUS after it.
+   * - Core and APB resets overlap
+     - MODE is 0 on both sides afterwards.
+
+The values of every valid and ready while each reset is asserted are given in the
+specification, section Resets. A request transferred on the edge at which ``rst_n`` falls is
+discarded like every other request in flight.

@@ -1,0 +1,1174 @@
+===========================
+Dowitcher-ATU specification
+===========================
+
+Dowitcher-ATU applies 32-bit integer atomics to the samples of fragment-compressed MSAA
+surfaces with up to 8 samples and 8 fragments a pixel. It takes requests from two shader ports,
+is designed to sustain two pixel atomics a cycle from spread addresses, and keeps the tiles it
+works on in SRAM backed by the GPU's L2. It is built in ASAP7 for 900 MHz at SS, 0.63 V and
+100 C, with an aging grade for a 15-year vehicle life (AEC-Q100 Grade 2). The GPU contains two
+copies of the unit.
+
+The ports and registers as seen from outside, and the outcome wherever requests meet, are given
+in the *Dowitcher-ATU interface* manual. This manual fixes the formats, the internal organisation,
+the floorplan, the clocking and the budgets.
+
+
+Structure
+---------
+
+The unit has a top level (``atu_top``) and four instances of one hardened partition
+(``atu_partition``). Instance ``u_partitionN`` serves address interleave N. The top owns the
+shader and L2 ports, the APB registers, collision detection, routing, the response reorder buffer
+and the fragment-mask cache. A partition owns the tiles of its interleave and applies the atomics
+to them.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``atu_request_port`` (2)
+     - input registers and a two-entry head window
+   * - top
+     - ``atu_collision``
+     - compares the candidates of both ports and serializes requests that hit one sample
+   * - top
+     - ``atu_router``
+     - interleave decode, ROB allocation, partition credits, at most one request a cycle to
+       each partition
+   * - top
+     - ``atu_reorder_buffer``
+     - per port, a 4:1 round-robin write arbiter over the partitions and in-order release
+   * - top
+     - ``atu_response_port`` (2)
+     - output registers
+   * - top
+     - ``atu_mask_cache``
+     - compressed mask lines of 8 tiles, written through to L2
+   * - top
+     - ``atu_l2_interface``
+     - read arbitration, fill steering by id, writeback arbitration, read epoch
+   * - top
+     - ``atu_apb_registers``
+     - mode and error registers in the ``apb_clk`` domain
+   * - partition
+     - ``atu_ingress``
+     - input registers, tile table, pending-op queue with address match, replay
+   * - partition
+     - ``atu_mask_store``
+     - pointer-mask decode and encode
+   * - partition
+     - ``atu_tile_store``
+     - bank scheduling and the write buffer
+   * - partition
+     - ``atu_fragment_split``
+     - split plan and mask rewrite
+   * - partition
+     - ``atu_alu_lane`` (``ALU_LANES``)
+     - fragment select, ALU and forward mux
+   * - partition
+     - ``atu_fill_writeback``
+     - tile fill and eviction
+   * - partition
+     - ``atu_egress``
+     - response FIFO covering the ``rsp_ready`` round trip
+
+Every SRAM is reached through an ``atu_sram_*`` wrapper, every clock gate through
+``atu_clock_gate`` and every synchronizer through ``atu_sync`` or ``atu_reset_sync``.
+
+
+Memories
+~~~~~~~~
+
+The fakeram macros have one port, so each does one read or one write a cycle. The register file
+has a read port and a write port (1R1W), which the ROB uses for one response write and one
+in-order release a cycle.
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 18 18 7 10 47
+
+   * - Role
+     - Macro
+     - Count
+     - Level
+     - Organisation
+   * - fragment-mask cache
+     - ``fakeram_256x64``
+     - 2
+     - top
+     - 8 tile entries of 8 mask lines, tags in flops, one 512-bit line in 4 rows of each macro
+   * - reorder buffer
+     - ``fakeregfile_128x64``
+     - 8
+     - top
+     - 4 a port side by side, 128 entries of 256 bits (old values)
+   * - mask store
+     - ``fakeram7_256x34``
+     - 2
+     - partition
+     - bank n holds the decoded mask of the pixel with A[0] = n of each line
+   * - tile store
+     - ``fakeram_256x128``
+     - 4
+     - partition
+     - one row is one L2 line, in two bank pairs (see Tile store)
+   * - pending-op payload
+     - ``fakeram7_64x256``
+     - 2
+     - partition
+     - operands in one and compare values in the other, 64 entries
+
+The unit holds 42 macros. The project supplies simulation models for ``fakeram7_64x256`` and
+``fakeregfile_128x64``, because the kit has only a blackbox for the first and a single-port model
+for the second, which does not match its two-port abstract.
+
+
+Request and response
+--------------------
+
+Request format
+~~~~~~~~~~~~~~
+
+A request (``req0_data``, ``req1_data``) is 600 bits. Sample i runs from 0 to 7.
+
+.. list-table:: Request fields
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bits
+     - Field
+     - Use
+   * - [32i+31:32i]
+     - operand
+     - operand of sample i
+   * - [256+32i+31:256+32i]
+     - compare
+     - compare value of sample i (CMPXCHG only)
+   * - [559:512]
+     - address
+     - pixel address A[47:0]
+   * - [575:560]
+     - tag
+     - returned with the response
+   * - [579:576]
+     - opcode
+     - see Opcodes
+   * - [587:580]
+     - sample mask
+     - bit i selects sample i
+   * - [589:588]
+     - surface
+     - surface select S[1:0]
+   * - [599:590]
+     - reserved
+     - must be zero
+
+Response format
+~~~~~~~~~~~~~~~
+
+A response (``rsp0_data``, ``rsp1_data``) is 280 bits.
+
+.. list-table:: Response fields
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bits
+     - Field
+     - Use
+   * - [32i+31:32i]
+     - old value
+     - value of sample i before the op, for every sample whether in the mask or not
+   * - [271:256]
+     - tag
+     - copied from the request
+   * - [279:272]
+     - status
+     - bit i is 1 when sample i was written
+
+Opcodes
+~~~~~~~
+
+In the table, old is the sample's value before the op, a its operand and c its compare value.
+Arithmetic is 32-bit and wraps.
+
+.. list-table:: Opcodes
+   :header-rows: 1
+   :widths: 10 16 44 30
+
+   * - Code
+     - Op
+     - New value
+     - Status bit (sample in the mask)
+   * - 0
+     - ADD
+     - old + a
+     - 1
+   * - 1
+     - MIN
+     - min(old, a), signed unless MODE.MINMAX_UNSIGNED is 1
+     - 1
+   * - 2
+     - MAX
+     - max(old, a), signed unless MODE.MINMAX_UNSIGNED is 1
+     - 1
+   * - 3
+     - AND
+     - old & a
+     - 1
+   * - 4
+     - OR
+     - old | a
+     - 1
+   * - 5
+     - XOR
+     - old ^ a
+     - 1
+   * - 6
+     - XCHG
+     - a
+     - 1
+   * - 7
+     - CMPXCHG
+     - a when old = c, else old
+     - 1 when old = c
+   * - 8 to 15
+     - undefined
+     - no change (error request)
+     - 0
+
+A sample outside the mask keeps its value and reports status 0, and its old value is still
+returned.
+
+Error requests
+~~~~~~~~~~~~~~
+
+A request is an error request when its reserved bits are not zero, its opcode is 8 to 15, or its
+sample mask is zero. The top detects it and never sends it to a partition. It changes nothing
+and gets a response in its port's order with every old value 0 and status 0. It sets the
+matching bits of ERR_STATUS (RESERVED_BITS, BAD_OPCODE, ZERO_MASK), several of them if several
+causes apply. Only opcodes 0 to 7 reach a partition, so ``req_opcode`` is 3 bits wide.
+
+
+Surface mapping
+---------------
+
+A pixel is identified by its surface S[1:0] and address A[47:0]. It holds 8 fragments of 32 bits
+and one compressed mask word.
+
+.. list-table:: Address fields
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - partition
+     - p = A[2:1]
+   * - data line
+     - the two pixels that differ only in A[0], A[0] = 0 in [255:0] and A[0] = 1 in [511:256],
+       fragment f of a pixel in [32f+31:32f] of its half
+   * - data line address (50 bits)
+     - {1'b0, S, A[47:1]}
+   * - tile
+     - 128 consecutive pixel addresses of one surface, tile id {S, A[47:7]}
+   * - pixels of a tile in one partition
+     - 32 pixels in 16 data lines
+   * - local pixel index
+     - k = {A[6:3], A[0]}
+   * - local line index
+     - A[6:3]
+   * - mask line address (50 bits)
+     - {1'b1, S, 3'b000, A[47:7], p, k[4]}
+
+Compressed mask
+~~~~~~~~~~~~~~~
+
+The compressed mask word of a pixel is 32 bits. Bits [3s+2:3s] hold the fragment pointer of
+sample s, and bits [31:24] are reserved and zero. A word read with nonzero reserved bits is used
+with those bits taken as zero, and the partition raises ``err_mask_format``, which sets
+ERR_STATUS.MASK_FORMAT.
+
+Each tile has 8 mask lines of 16 words. Mask line m holds the words of partition m >> 1 for
+local pixel indices 16(m & 1) to 16(m & 1) + 15, with the word of local index k in bits
+[32j+31:32j] where j = k & 15. A partition therefore reads and writes only its own two mask lines
+of a tile, and always as whole lines.
+
+Memory that was never written reads as zero. A new surface therefore starts with every sample on
+fragment 0 and every value 0.
+
+Decoded mask
+~~~~~~~~~~~~
+
+The mask store holds each pixel's mask in decoded form (34 bits).
+
+.. list-table:: Decoded mask
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [23:0]
+     - fragment pointers, as in the compressed word
+   * - [31:24]
+     - fragment valid, bit f is 1 when some sample points to fragment f
+   * - [33:32]
+     - state, used by the partition alone
+
+Tile store
+~~~~~~~~~~
+
+A partition holds 16 tiles in a fully associative tile table. Residency is tracked by tile, not
+by line. Row {slot, A[6:3]} of the tile store holds one L2 data line. Pair A (banks 0 and 1) holds
+the even pixel of even lines and the odd pixel of odd lines, and pair B (banks 2 and 3) the
+others, so the pair is A when A[0] xor A[3] is 0. In each pair the first bank holds fragments 0
+to 3 and the second fragments 4 to 7. Swapping the pairs on odd lines keeps a stream of even
+pixels from landing on one pair.
+
+
+Fragment split
+--------------
+
+An atomic with sample mask M on a pixel with pointers ptr[0..7] is applied in this order:
+
+1. For each fragment f, let T be the set of samples with ptr = f. If T contains a sample outside
+   M, every sample of T that is in M moves to a new fragment. If T lies inside M, the lowest
+   sample of T keeps f and the other samples of T move to new fragments.
+2. The new fragments are the fragment numbers that no sample referenced before the op, taken in
+   ascending order and given to the moving samples in ascending sample order. There are always
+   enough of them. A new fragment starts as a copy of its sample's old fragment.
+3. Each sample s in M applies the op to its fragment, which is now private to it, with its own
+   operand and compare value. The old value of each sample is the value of its fragment before
+   the op.
+4. The mask word is rewritten with the new pointers, and fragments that are no longer referenced
+   become free.
+
+The split is complete before the atomic that caused it applies. The next atomic on the same pixel
+sees the new pointers and values, through the one-cycle forward inside the partition.
+
+.. list-table:: Example, two ADD 1 ops on a fresh pixel (all samples on fragment 0, value V)
+   :header-rows: 1
+   :widths: 18 32 25 25
+
+   * - Op
+     - Pointers after, samples 0 to 7
+     - Old values returned
+     - Values after
+   * - mask 0x01
+     - 1 0 0 0 0 0 0 0
+     - V for every sample
+     - sample 0 V+1, others V
+   * - mask 0xFF
+     - 1 0 2 3 4 5 6 7
+     - sample 0 V+1, others V
+     - sample 0 V+2, others V+1
+
+In the second op, fragment 0 is shared by samples 1 to 7, all in the mask, so sample 1 keeps it
+and samples 2 to 7 take the free fragments 2 to 7. Sample 0 alone uses fragment 1 and keeps it.
+
+
+Pipeline
+--------
+
+A partition takes one request a cycle. At ``ALU_LANES`` = 8 it applies one pixel a cycle, and at
+4 lanes one pixel every other cycle. The one-cycle loop is fragment select, ALU and forward mux
+inside ``atu_alu_lane``. A split takes effect in the split stage, a cycle before the ALU applies
+the atomic, and the rewritten mask is forwarded to the next atomic on the same pixel within the
+split stage. The tile-read stage compares its pixel with every later stage and the write buffer
+and takes the newest data and mask through a registered mux, so ops on one pixel two or more
+apart never read stale data while the one-cycle loop stays short.
+
+Operands and compare values of an op that hits travel in pipeline flops (about 2,000). Only ops
+that wait in the pending-op queue write the payload SRAMs.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The budget is for a hit with no contention, against the limit of 18 cycles.
+
+.. list-table:: Latency
+   :header-rows: 1
+   :widths: 20 65 15
+
+   * - Level
+     - Stages
+     - Cycles
+   * - top
+     - input register, collision, route and ROB allocation, spine register
+     - 4
+   * - partition
+     - input register, tile table and queue match, mask and tile reads, decode and split plan
+       (tile data registered beside its bank pair), transfer to the lanes,
+       gather-ALU-forward, scatter into the write buffer, output register
+     - 8
+   * - top
+     - response arbitration, ROB write or bypass, in-order release, output register
+     - 4
+   * - total
+     -
+     - 16
+   * - margin
+     -
+     - 2
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+The goal is 2.0 pixel atomics a cycle over both ports, with addresses rotating over the four
+interleaves so that the two ports target different partitions in each cycle. Each partition then
+receives 0.5 request a cycle.
+
+.. list-table:: Partition load at the goal
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - ``ALU_LANES``
+     - Partition rate (pixels a cycle)
+     - Needed at the goal
+     - Load
+   * - 8
+     - 1.0
+     - 0.5
+     - 50%
+   * - 4
+     - 0.5
+     - 0.5
+     - 100%
+
+At 4 lanes the goal holds only while all four partitions are busy in every cycle, so any miss or
+collision brings the rate below 2.0. With uniformly random addresses the two port heads target one
+partition in one cycle of four, which would cap the rate at 1.75 without the head window. The
+second entry of a port's window may go first when it targets another partition, and the ROB
+restores the order. The random-address rate is measured and reported, not budgeted.
+
+Bank-port budget
+~~~~~~~~~~~~~~~~
+
+Each pixel atomic reads its tile-bank pair once and writes it once. Writes go to a write buffer,
+which later reads search and which the bank scheduler drains in cycles when that pair is not
+read. A fill writes one row in all four banks for each of the 16 lines of a tile. An eviction
+reads all four banks for each dirty line of the victim.
+
+.. list-table:: Accesses by resource
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Resource
+     - Per hitting op
+     - Per waiting op
+     - Per tile miss
+   * - tile pair (2 banks)
+     - 1 read, 1 write
+     - 1 read, 1 write at replay
+     - up to 16 reads and 16 writes on all 4 banks
+   * - mask bank A[0]
+     - 1 read, at most 1 write
+     - 1 read, at most 1 write at replay
+     - up to 16 reads and 16 writes on both banks
+   * - payload SRAM (each)
+     - none
+     - 1 write at entry, 1 read at replay
+     - none
+
+A pair serves at most 0.5 op a cycle, because each op uses it twice. With the ops of a partition
+spread evenly over the pairs, a partition serves one op a cycle, which matches 8 lanes with no
+cycle to spare. At the goal each pair carries 0.25 op a cycle and is busy half the time. When
+drains are placed in the cycles in which the other pair is read, about half of all cycles find
+all four banks free. A tile miss with a full eviction takes 32 cycles on all four banks, so a
+partition can absorb one such miss every 64 cycles without falling below its share of the goal,
+provided the write buffer covers the burst.
+
+An address stream that stays on one pair (even pixels of even lines, for example) or on one mask
+bank (even pixels of any line) is held to 0.5 op a cycle in that partition. This is still the
+partition's share of the goal, but leaves no bank cycle for fills. The mask store does not swap
+banks on odd lines, so it is the tighter of the two for a stream of even pixels.
+
+A waiting op uses the payload SRAMs twice, so the queue takes at most 0.5 waiting op a cycle in
+steady state. After a fill, the queue replays at one op a cycle while no new waiting op is
+written.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+Each port's ROB has 128 entries, which is the row count of ``fakeregfile_128x64``, and the 7-bit
+ROB index names an entry. An entry is held from acceptance to the response transfer. Without
+misses, a port at one request a cycle uses about 16 entries. Behind a request that waits on a
+tile miss, nothing is released, so the port accepts 127 further requests (127 cycles at full
+rate) before its ROB fills and it stalls until the oldest request completes. How often this
+happens depends on the L2 round trip, which ``+test=misses`` measures.
+
+The register files hold the 256 bits of old values. The tag and status (24 bits) stay in flops,
+which costs 2 × 128 × 24 = 6,144 flops, about 2,240 um² as SDFHx1 scan flops (0.3645 um²
+each). By count this is 44% of the top's 14,000-cell estimate, so the top's estimate holds only
+if request payloads are registered at most twice at the top, and collision and routing work on
+the address, mask and opcode alone.
+
+Tags
+~~~~
+
+The tile table has 16 fully associative slots with a 43-bit tile id each, about 700 flops a
+partition. The mask cache is organised the same way with 8 entries, about 350 flops.
+
+
+Misses and the L2 protocol
+--------------------------
+
+Read, fill and writeback
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+All three L2 channels use valid/ready handshakes on ``clk``, one 512-bit line a transfer.
+
+.. list-table:: L2 channels
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Channel
+     - Rule
+   * - read
+     - ``l2_req_addr`` is a data or mask line address. ``l2_req_id`` (8 bits) is opaque to L2
+       and returned with the fill. At most one read is outstanding for each id.
+   * - fill
+     - ``l2_fill_data`` with ``l2_fill_id``. Fills may return in any order. ``l2_fill_ready``
+       is 1 whenever the core is out of reset, because every outstanding read has a reserved
+       landing place, so a fill never waits on another fill.
+   * - writeback
+     - ``l2_wb_addr`` and ``l2_wb_data``, whole data lines and mask lines.
+
+The top maps each read id to a partition and its landing slot, or to the mask cache. A
+partition has 8 landing slots (``miss_slot``). A fill for partition p arrives on that
+partition's ``fill_`` port with the slot of its read.
+
+Read epoch
+~~~~~~~~~~
+
+``l2_req_id[7]`` is the read epoch. It comes from a flop without reset that toggles each time
+the core reset is released. A fill whose ``l2_fill_id[7]`` differs from the current epoch is
+accepted and dropped, so a fill for a read issued before a core reset cannot land in a slot
+reused after it. The epoch tells only one reset apart.
+
+Tile miss
+~~~~~~~~~
+
+A tile miss in a partition runs these steps:
+
+1. A tile slot with no waiting ops is chosen as the victim.
+2. If any data line of the victim is dirty, the dirty data lines and both of its mask lines are
+   written back.
+3. Once all of those writebacks have been accepted on ``wb_``, the new tile's two mask lines are
+   read, then its 16 data lines.
+4. Ops to the missing tile wait in the pending-op queue and replay in order once the line and
+   the masks that they need are written.
+
+Mask-line reads go through the top's mask cache, which serves a hit without an L2 read.
+Mask-line writebacks update the cache when the line is present and always continue to L2. The
+cache is written through, so it never holds dirty state.
+
+A tile miss moves up to 18 lines out and 18 lines in. The L2 pair carries one fill a cycle for the
+whole unit, so the unit refills at most one tile every 18 cycles.
+
+Ordering rule
+~~~~~~~~~~~~~
+
+A line that is written back and then read again must return the written data. The unit keeps
+its half of this rule. A partition issues a tile's miss reads only after all of its earlier
+writebacks have been accepted on ``wb_``, and the top issues no read while a writeback is waiting
+inside the top. L2 provides the other half, stated in the *Dowitcher-ATU interface* manual,
+section L2 requirements.
+
+Credits
+~~~~~~~
+
+The router starts with 64 credits for each partition and spends one for each request sent. A
+partition returns one credit on ``req_credit`` for each op that leaves it (its response
+transfer). A partition therefore never holds more than 64 ops, and its 64-entry pending-op queue
+cannot overflow while ops wait on fills.
+
+
+Partition interface
+-------------------
+
+Every partition port is on the north edge, facing the spine, and is registered inside the
+partition.
+
+.. list-table:: ``atu_partition`` ports
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - ``rst_n`` is the top's synchronized core reset through one register
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - chain segments 0 to 15
+   * - ``cfg_index``
+     - in
+     - 2
+     - partition number, tied at the top
+   * - ``cfg_minmax_unsigned``
+     - in
+     - 1
+     - MODE.MINMAX_UNSIGNED from the core's copy
+   * - ``req_valid``
+     - in
+     - 1
+     - one request a cycle, no ready (the top holds credits)
+   * - ``req_operand``, ``req_compare``
+     - in
+     - 256
+     - operands and compare values
+   * - ``req_addr``
+     - in
+     - 48
+     - full pixel address
+   * - ``req_surface``
+     - in
+     - 2
+     - surface select
+   * - ``req_opcode``
+     - in
+     - 3
+     - opcodes 0 to 7 only
+   * - ``req_mask``
+     - in
+     - 8
+     - sample mask, never zero
+   * - ``req_rob``, ``req_port``
+     - in
+     - 7, 1
+     - ROB index and request port
+   * - ``req_credit``
+     - out
+     - 1
+     - one pulse for each response transfer
+   * - ``rsp_valid``, ``rsp_ready``
+     - out, in
+     - 1
+     - response handshake, ``rsp_ready`` registered at the top in a 2-entry capture slice
+   * - ``rsp_old``, ``rsp_status``
+     - out
+     - 256, 8
+     - old values and status
+   * - ``rsp_rob``, ``rsp_port``
+     - out
+     - 7, 1
+     - ROB index and request port, copied from the request
+   * - ``miss_valid``, ``miss_ready``
+     - out, in
+     - 1
+     - line read request handshake
+   * - ``miss_addr``, ``miss_slot``
+     - out
+     - 50, 3
+     - L2 line address and landing slot
+   * - ``fill_valid``
+     - in
+     - 1
+     - no ready, the slot is reserved
+   * - ``fill_slot``, ``fill_data``
+     - in
+     - 3, 512
+     - landing slot and line
+   * - ``wb_valid``, ``wb_ready``
+     - out, in
+     - 1
+     - writeback handshake
+   * - ``wb_addr``, ``wb_data``
+     - out
+     - 50, 512
+     - line address and line
+   * - ``err_mask_format``
+     - out
+     - 1
+     - one-cycle event, compressed mask word with nonzero reserved bits
+
+
+Clocks, resets and crossings
+----------------------------
+
+Clocks
+~~~~~~
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Domain
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - core, both levels
+   * - ``apb_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - APB registers at the top
+
+The two clocks are unrelated. Clock gates are ICG cells behind ``atu_clock_gate``, with their
+test enable on ``scan_en``.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core and ``apb_rst_n`` the APB domain. Both are active low, asserted
+asynchronously and released through ``atu_reset_sync`` (two flops with asynchronous clear). All
+other flops reset synchronously from the synchronized reset, or have no reset when they hold
+datapath values qualified by a valid bit. The read epoch flop has no reset on purpose. A
+partition's ``rst_n`` is the top's synchronized core reset through one register.
+
+A core reset alone discards every request in flight (no response is sent for any of them), every
+dirty tile and every queued writeback. It empties the tile tables and the mask cache and clears
+the ERR_STATUS sticky bits, which live in the ``clk`` domain. The APB registers keep their
+values, and after the release the core loads a fresh copy of MODE from the APB side before it
+accepts requests.
+
+An APB reset alone returns the APB registers to their reset values, and MODE then reloads the
+core's copy, so the mode in use does not change. The core keeps running, and error events during
+the APB reset are kept in the core's sticky bits.
+
+.. list-table:: Outputs during each reset (until its synchronizer releases)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Output
+     - ``rst_n`` low
+     - ``apb_rst_n`` low
+   * - ``req0_ready``, ``req1_ready``
+     - 0
+     - unaffected
+   * - ``rsp0_valid``, ``rsp1_valid``
+     - 0
+     - unaffected
+   * - ``l2_req_valid``
+     - 0
+     - unaffected
+   * - ``l2_fill_ready``
+     - 0
+     - unaffected
+   * - ``l2_wb_valid``
+     - 0
+     - unaffected
+   * - ``apb_pready``
+     - unaffected
+     - 0
+   * - ``apb_pslverr``, ``apb_prdata``, ``apb_irq``
+     - unaffected
+     - 0
+
+The core outputs in the table are gated by the output of the core reset synchronizer, so they
+fall as soon as ``rst_n`` falls. After the release, ``req0_ready`` and ``req1_ready`` stay 0
+until the core holds its copy of MODE. Inputs of a domain in reset are ignored. Inside the unit,
+the valid outputs of each partition are 0 from the second rising edge of ``clk`` after ``rst_n``
+falls, because of the register on the partition's reset.
+
+Mode crossing
+~~~~~~~~~~~~~
+
+MODE lives in the ``apb_clk`` domain, and the core works from its own copy. A MODE write starts a
+request and acknowledge handshake. The core applies the new value only after it has drained with
+its request ports not ready, and its acknowledge clears STATUS.MODE_PENDING. After its own reset,
+each side asks the other for a fresh copy. The core loads MODE from the APB side, and the APB side
+loads MODE from the core's copy.
+
+Error crossing
+~~~~~~~~~~~~~~
+
+Error events are held as sticky bits in the ``clk`` domain. Their levels cross to ``apb_clk``
+through ``atu_sync``, so an event of one ``clk`` cycle is not lost against the slower APB clock.
+A write-one-to-clear of ERR_STATUS crosses to ``clk`` by a request and acknowledge handshake.
+
+
+Test
+----
+
+Every flop is a scan flop except the two reset synchronizers (four flops). The chains are split by
+clock domain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chain
+     - Clock
+     - Path
+   * - 0 to 15
+     - ``clk``
+     - ``scan_in[k]``, partition 3, partition 2, partition 1, partition 0, top segment k,
+       ``scan_out[k]``
+   * - 16
+     - ``apb_clk``
+     - ``scan_in[16]``, the ``apb_clk`` domain, ``scan_out[16]``
+
+Each chain ends in the top's segment, near the west test pins, to keep ``scan_out`` off the long
+wires from partition 3. Chains are stitched after
+synthesis, and the RTL ties ``scan_out`` low. Shift runs at 100 MHz on both clocks. The scan
+ports have 50% of the period in ``shift`` and no external budget in ``func``.
+
+
+Floorplan
+---------
+
+Macro areas
+~~~~~~~~~~~
+
+.. list-table:: Macro areas (from the kit's abstracts)
+   :header-rows: 1
+   :widths: 25 20 15 10 15 15
+
+   * - Macro
+     - Size (um)
+     - Area (um²)
+     - Count
+     - Level
+     - Total (um²)
+   * - ``fakeram_256x128``
+     - 16.72 × 84
+     - 1,404.5
+     - 4
+     - partition
+     - 5,617.9
+   * - ``fakeram7_64x256``
+     - 33.25 × 46.8
+     - 1,556.1
+     - 2
+     - partition
+     - 3,112.2
+   * - ``fakeram7_256x34``
+     - 8.93 × 42
+     - 375.1
+     - 2
+     - partition
+     - 750.1
+   * - ``fakeram_256x64``
+     - 16.72 × 42
+     - 702.2
+     - 2
+     - top
+     - 1,404.5
+   * - ``fakeregfile_128x64``
+     - 8.36 × 33.6
+     - 280.9
+     - 8
+     - top
+     - 2,247.2
+
+A partition carries 9,480 um² of macros and the top 3,652 um². With four partitions the unit
+carries 41,573 um² of macros in 42 instances. All macros block M1 to M4 and have their pins on
+M4 along one long side.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+Utilization is the sign-off figure, counted as standard cells, taps and macros over the core area.
+The target is 54% with an aspect near 1:1.4 (width to height), ports on the north edge. The core
+area is
+
+   A = (9,480 um² + cell area) / 0.54
+
+with width √(1.4 A) and height √(A / 1.4). Taps at a 25 um pitch add about 0.4% of the row area
+and are counted with the cells.
+
+The first estimate is 181.4 × 129.6 um (23,509 um²), which leaves 3,215 um² for cells at 54%.
+This estimate is too small, because the flops alone (ports, tags, queue fields and pipeline)
+come to about 2,200 um² as scan flops, and the partition would land near 58%. Each further
+1,000 um² of cells adds 1,852 um² of core, about 7 um of width and 5 um of height. The outline
+is a first estimate, and it is sized from the cell area of the first synthesis run.
+
+Two macro margins bound the outline from below. Side by side, the eight partition macros are
+151 um wide against a first-estimate width of 181 um. The 84 um tile banks along the south edge
+leave 45.6 um to the north edge at the first-estimate height, less than the 46.8 um height of a
+payload SRAM, so the payload SRAMs stand beside the bank group and not above it.
+
+Partition placement
+~~~~~~~~~~~~~~~~~~~
+
+The tile banks stand along the south edge in two facing pairs, because every fakeram pin lies on
+one 84 um side. Each pair's read data is registered in the column between its two banks, and one
+pipeline stage carries it up the column to the ALU lanes, which sit north of the banks midway
+between the two columns. The one-cycle loop then stays inside the lane group, and no 256-bit bus
+crosses a bank. Write data returns through the write buffer the same way. The payload SRAMs and
+the mask store sit nearer the ports. Macros are placed by script from the data flow, on the
+routing grid, with halos. All four partitions use one layout in R0.
+
+Top
+~~~
+
+The four partitions stand in a row, west to east, with 12 um channels between them, under a spine
+along the north edge and above a south band of about 20 um. The spine holds the request and
+response logic, the router, the reorder buffer, the mask cache and the L2 arbitration, across the
+full width. The south band holds the L2 port registers. The L2 pair crosses the partition row
+through the channels and over the partitions on M7, with registers at both ends, because it is
+narrower than the request and response traffic and is not on the 18-cycle path.
+
+.. list-table:: Top pin edges
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Ports
+   * - north
+     - shader request and response ports, centred over the spine
+   * - south
+     - L2 ports, centred under the two middle partitions
+   * - west
+     - APB, clocks, resets, test
+
+Requests, fills and writebacks travel along the spine on shared buses, with a capture slice above
+each partition. The cut at the spine's centre carries the traffic between the central logic and
+the two partitions on one side.
+
+.. list-table:: Wires at the spine's centre
+   :header-rows: 1
+   :widths: 40 15 25 20
+
+   * - Bundle
+     - Bits
+     - Copies at the cut
+     - Wires
+   * - request bus
+     - 582
+     - 2 (both ports may target one side)
+     - 1,164
+   * - responses with ready
+     - 274
+     - 2 (one a partition)
+     - 548
+   * - credit and error returns
+     - 2
+     - 2
+     - 4
+   * - fill bus
+     - 516
+     - 1
+     - 516
+   * - writeback bus with ready
+     - 564
+     - 1
+     - 564
+   * - miss requests with ready
+     - 55
+     - 2
+     - 110
+   * - total
+     -
+     -
+     - 2,906
+
+With the partition selects of the shared buses the cut is about 3,000 wires. Separate buses for
+each partition would carry about 4,000. East-west wires run on M4 (20.8 tracks per um) and M6
+(15.6 tracks per um), 36.5 tracks per um together, with M2 left to the cells. Keeping 30% of the
+tracks for power, repeater access and local routing, the spine needs 3,000 / (36.5 × 0.7) ≈
+117 um of height, plus the height of any macro standing in the cut, because macros block M4. The
+first estimate is 120 um, and the first global route sets the final height. Repeaters on the long
+buses are placed at least every 120 um on M4.
+
+The first top outline is 4 × 181.4 + 3 × 12 = 761.6 um wide and 120 + 129.6 + 20 = 269.6 um
+high, before the partition outline is resized.
+
+Layers
+~~~~~~
+
+.. list-table:: Routing layers
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Level
+     - Use
+   * - partition
+     - M1 to M6, with a third of the M6 tracks kept free for the GPU's L2 crossbar
+   * - top
+     - M1 to M7
+   * - both
+     - M8 and M9 carry power only
+   * - clock
+     - M5 and M6 above the leaf level in a partition, M6 and M7 at the top
+
+A partition's 129.6 um height holds 2,025 M6 tracks, of which 675 (43.2 um) are reserved. The
+reservation is split into thin east-west bands that lie between the M6 power straps, over the
+macros too, so that no part of the grid hangs on M5 alone. The band and strap map is drawn
+together with its IR figure.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition carries M1 and M2 rails and M5 and M6 straps, with its power pins on M6. The top adds
+M7 straps and an M8 and M9 mesh fed at the chip's bump pitch. The drops of the two levels add, so
+the 3% static limit is split into 1% inside a partition and 2% at the top (7 mV and 14 mV at the
+nominal 0.7 V).
+
+.. list-table:: SRAM power for IR
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Macros
+     - Power
+   * - partition
+     - 4 × 3 mW, 2 × 3 mW, 2 × 1 mW
+     - 20 mW
+   * - top
+     - 2 × 1.5 mW, 8 × 1 mW
+     - 11 mW
+
+Cell power for the IR runs comes from the activity of the sustained workload run.
+
+
+Clock tree
+----------
+
+The top trunk runs on M6 and M7 from the west clock pin to the spine's centre, and from there,
+balanced, to the four partition clock pins at the middle of their north edges. The top's tree is
+built against each partition's insertion delay from its timing model, so that top and partition
+registers are balanced rather than the partition pins. Balancing the pins instead would launch
+spine registers about 120 ps before partition registers at FF and need thousands of hold
+buffers. ``apb_clk`` drives only the top's APB domain.
+
+
+Timing
+------
+
+Grade
+~~~~~
+
+The grade script writes graded copies of the kit's Liberty at build time, with cell delays at SS
+scaled by 1.08 for aging. The constraints add OCV and the early data derate on top, and the
+factors multiply.
+
+.. list-table:: Derates by corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Derate
+     - SS
+     - TT
+     - FF
+   * - cell delay in the graded Liberty
+     - 1.08
+     - 1.00
+     - 1.00
+   * - late, cells and nets
+     - 1.05
+     - 1.05
+     - 1.05
+   * - early, clock cells and nets
+     - 0.95
+     - 0.95
+     - 0.95
+   * - early, data cells and nets
+     - 0.95
+     - 0.95
+     - 0.92 (0.95 × 0.97)
+   * - SRAM instances, late and early
+     - 1.10, 0.90
+     - 1.10, 0.90
+     - 1.10, 0.90
+
+The effective late factor on cells at SS is 1.134. The SRAMs have a typical view only, so their
+instances take a 10% derate in place of the 5% OCV, and every figure that depends on SRAM timing
+or power is an estimate.
+
+.. list-table:: Limits
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Limit
+   * - setup uncertainty
+     - 35 ps
+   * - hold uncertainty
+     - 8 ps
+   * - maximum transition, data
+     - 60 ps
+   * - maximum transition, clock
+     - 45 ps
+   * - maximum fanout
+     - 20
+   * - SLVT cells
+     - at most 25% of cells (flops and clock buffers are LVT)
+
+Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF.
+
+Port budgets
+~~~~~~~~~~~~
+
+External delays are taken from the mean clock arrival at the port registers, so skew among the
+port registers counts against the internal share.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Period
+     - External delay
+     - Internal share after setup uncertainty
+   * - ``req*``, ``rsp*``
+     - 1,111 ps
+     - 500 ps
+     - 576 ps
+   * - ``l2_*``
+     - 1,111 ps
+     - 610 ps
+     - 466 ps
+   * - ``apb_*``
+     - 10 ns
+     - 4 ns
+     - 5,965 ps
+   * - ``scan_*`` in ``shift``
+     - 10 ns
+     - 5 ns (50%)
+     - 4,965 ps
+
+The minimum external delay is 0 on every port, so each input path must cover the hold time, the
+8 ps uncertainty and the skew of its port registers.
+
+
+Protocol models
+---------------
+
+The L2 read, fill and writeback protocol and the partition pipeline are model-checked in Murphi
+(``make model``) before their RTL is written. The L2 model follows the messages, and a message
+that a state does not expect is an error. The pipeline model follows the partition cycle by
+cycle with all its tables and only the stalls and bypasses given here. Both check ownership,
+data, order and deadlock at the smallest size at which requests collide. The models have not run
+yet, so no finding or simplification is recorded here.
+
+
+Sizes from synthesis
+--------------------
+
+.. list-table:: Estimates and results
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Figure
+     - Estimate
+     - Result
+   * - ``atu_partition`` cells
+     - 24,000
+     - from the first synthesis run
+   * - ``atu_top`` cells
+     - 14,000
+     - from the first synthesis run
+   * - unit cells
+     - 110,000
+     - from the first synthesis run
+   * - ``ALU_LANES``
+     - 8 (4 to 8 accepted)
+     - chosen from the first synthesis run and the placed timing of the gather path
+
+The result column and the partition outline are filled in from the first synthesis run.
