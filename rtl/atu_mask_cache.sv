@@ -1,0 +1,334 @@
+module atu_mask_cache (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [3:0]       read_valid,
+  input  logic [3:0][49:0] read_addr,
+  input  logic [3:0][2:0]  read_slot,
+  output logic [3:0]       read_take,
+
+  output logic             l2_read_valid,
+  output logic [49:0]      l2_read_addr,
+  input  logic             l2_read_taken,
+  input  logic             fill_valid,
+  input  logic [511:0]     fill_data,
+
+  output logic             forward_valid,
+  output logic [1:0]       forward_partition,
+  output logic [2:0]       forward_slot,
+  output logic [511:0]     forward_data,
+  input  logic             forward_taken,
+
+  output logic             update_ok,
+  input  logic             update_pending,
+  input  logic             update_reserve,
+  input  logic             update_valid,
+  input  logic [49:0]      update_addr,
+  input  logic [511:0]     update_data
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOOKUP,
+    READ,
+    FORWARD,
+    REQUEST,
+    WAIT,
+    WRITE
+  } state_t;
+
+  state_t      state_q;
+  logic [49:0] op_addr_q;
+  logic [1:0]  op_partition_q;
+  logic [2:0]  op_slot_q;
+  logic [2:0]  entry_q;
+  logic [2:0]  line_q;
+  logic [2:0]  beat_q;
+  logic        forward_pending_q;
+  logic        reserved_q;
+  logic        read_turn_q;
+  logic [2:0]  victim_q;
+
+  // tags of the eight tiles, and one valid bit per mask line
+  wire  [42:0] entry_tag [8];
+  logic [7:0]  tile_valid_q;
+  logic [7:0]  line_valid_q [8];
+
+  // tag lookup, for a read in LOOKUP and for a writeback update in IDLE
+  logic [49:0] lookup_addr;
+  logic [42:0] lookup_tag;
+  logic [7:0]  lookup_match;
+  logic        lookup_hit;
+  logic [2:0]  lookup_entry;
+
+  assign lookup_addr = (state_q == LOOKUP) ? op_addr_q : update_addr;
+  assign lookup_tag = {lookup_addr[48:47], lookup_addr[43:3]};
+
+  always_comb begin
+    lookup_entry = 3'd0;
+    for (int entry = 0; entry < 8; entry++) begin
+      lookup_match[entry] = tile_valid_q[entry] && entry_tag[entry] == lookup_tag;
+      if (lookup_match[entry]) begin
+        lookup_entry = 3'(entry);
+      end
+    end
+  end
+
+  assign lookup_hit = |lookup_match;
+
+  // request selection
+  logic [3:0] read_grant;
+  logic       start_read;
+  logic       start_update;
+
+  // a read that waited through an update goes before the next one
+  assign update_ok = state_q == IDLE && !reserved_q && !(read_turn_q && |read_valid);
+  assign start_update = state_q == IDLE && update_valid;
+  // a writeback that could be granted now keeps a read from starting, whether or not the
+  // grant happens, so that the read start does not wait on the late l2_wb_ready
+  assign start_read = state_q == IDLE && !reserved_q && |read_valid && !(update_ok && update_pending);
+  assign read_take = start_read ? read_grant : 4'b0000;
+
+  atu_round_robin #(
+    .WIDTH (4)
+  ) u_read_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (read_valid),
+    .advance (start_read),
+    .grant   (read_grant)
+  );
+
+  logic [49:0] grant_addr;
+  logic [2:0]  grant_slot;
+  logic [1:0]  grant_partition;
+
+  always_comb begin
+    grant_addr = '0;
+    grant_slot = '0;
+    for (int part = 0; part < 4; part++) begin
+      grant_addr = grant_addr | (read_addr[part] & {50{read_grant[part]}});
+      grant_slot = grant_slot | (read_slot[part] & {3{read_grant[part]}});
+    end
+  end
+
+  assign grant_partition = {read_grant[3] || read_grant[2], read_grant[3] || read_grant[1]};
+
+  // state machine
+  logic allocate;
+  logic line_hit;
+  logic last_beat;
+
+  assign line_hit = lookup_hit && line_valid_q[lookup_entry][line_q];
+  assign allocate = state_q == LOOKUP && !lookup_hit;
+  assign last_beat = beat_q[1:0] == 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= IDLE;
+      reserved_q <= 1'b0;
+      read_turn_q <= 1'b0;
+      forward_pending_q <= 1'b0;
+      beat_q <= 3'd0;
+    end else begin
+      if (start_read) begin
+        read_turn_q <= 1'b0;
+      end else if (start_update && |read_valid) begin
+        read_turn_q <= 1'b1;
+      end
+      case (state_q)
+        IDLE: begin
+          beat_q <= 3'd0;
+          if (start_update) begin
+            reserved_q <= 1'b0;
+            forward_pending_q <= 1'b0;
+            if (lookup_hit) begin
+              state_q <= WRITE;
+            end
+          end else if (update_reserve) begin
+            reserved_q <= 1'b1;
+          end else if (start_read) begin
+            state_q <= LOOKUP;
+          end
+        end
+        LOOKUP: begin
+          if (line_hit) begin
+            state_q <= READ;
+          end else begin
+            state_q <= REQUEST;
+          end
+        end
+        READ: begin
+          beat_q <= beat_q + 3'd1;
+          if (beat_q == 3'd4) begin
+            state_q <= FORWARD;
+          end
+        end
+        REQUEST: begin
+          if (l2_read_taken) begin
+            state_q <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (fill_valid) begin
+            forward_pending_q <= 1'b1;
+            state_q <= WRITE;
+          end
+        end
+        WRITE: begin
+          beat_q <= beat_q + 3'd1;
+          if (last_beat && forward_pending_q) begin
+            state_q <= FORWARD;
+          end else if (last_beat) begin
+            state_q <= IDLE;
+          end
+        end
+        FORWARD: begin
+          if (forward_taken) begin
+            state_q <= IDLE;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // operation registers
+  logic op_clock;
+
+  atu_clock_gate u_op_gate (
+    .clk       (clk),
+    .enable    (start_read),
+    .test_en   (scan_en),
+    .gated_clk (op_clock)
+  );
+
+  always_ff @(posedge op_clock) begin
+    op_addr_q <= grant_addr;
+    op_slot_q <= grant_slot;
+    op_partition_q <= grant_partition;
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_read) begin
+      line_q <= grant_addr[2:0];
+    end else if (start_update) begin
+      line_q <= update_addr[2:0];
+    end
+    if (state_q == LOOKUP) begin
+      entry_q <= lookup_hit ? lookup_entry : victim_q;
+    end else if (start_update) begin
+      entry_q <= lookup_entry;
+    end
+  end
+
+  // tile allocation replaces entries in turn
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      victim_q <= 3'd0;
+      tile_valid_q <= 8'd0;
+      for (int entry = 0; entry < 8; entry++) begin
+        line_valid_q[entry] <= 8'd0;
+      end
+    end else begin
+      if (allocate) begin
+        victim_q <= victim_q + 3'd1;
+        tile_valid_q[victim_q] <= 1'b1;
+        line_valid_q[victim_q] <= 8'd0;
+      end
+      if (state_q == WRITE && last_beat) begin
+        line_valid_q[entry_q][line_q] <= 1'b1;
+      end
+    end
+  end
+
+  for (genvar entry = 0; entry < 8; entry++) begin : gen_tag
+    logic tag_load;
+    logic tag_clock;
+
+    assign tag_load = allocate && victim_q == entry;
+
+    atu_clock_gate u_tag_gate (
+      .clk       (clk),
+      .enable    (tag_load),
+      .test_en   (scan_en),
+      .gated_clk (tag_clock)
+    );
+
+    logic [42:0] tag_q;
+
+    always_ff @(posedge tag_clock) begin
+      tag_q <= lookup_tag;
+    end
+
+    assign entry_tag[entry] = tag_q;
+  end
+
+  // line buffer, four beats of 128 bits
+  wire  [127:0] buffer [4];
+  logic [127:0] sram_read_data;
+  logic         read_capture;
+  logic [1:0]   capture_beat;
+  logic         load_line;
+  logic [511:0] load_source;
+
+  assign read_capture = state_q == READ && beat_q != 3'd0;
+  assign capture_beat = beat_q[1:0] - 2'd1;
+  assign load_line = start_update || (state_q == WAIT && fill_valid);
+  assign load_source = (state_q == WAIT) ? fill_data : update_data;
+
+  for (genvar beat = 0; beat < 4; beat++) begin : gen_line
+    logic beat_load;
+    logic beat_clock;
+
+    assign beat_load = load_line || (read_capture && capture_beat == beat);
+
+    atu_clock_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (beat_load),
+      .test_en   (scan_en),
+      .gated_clk (beat_clock)
+    );
+
+    logic [127:0] data_q;
+
+    always_ff @(posedge beat_clock) begin
+      data_q <= load_line ? load_source[128*beat +: 128] : sram_read_data;
+    end
+
+    assign buffer[beat] = data_q;
+  end
+
+  // two macros side by side, each holding 64 bits of every beat
+  logic       sram_enable;
+  logic       sram_write;
+  logic [7:0] sram_address;
+  logic [127:0] sram_write_data;
+
+  assign sram_enable = (state_q == READ && beat_q != 3'd4) || state_q == WRITE;
+  assign sram_write = state_q == WRITE;
+  assign sram_address = {entry_q, line_q, beat_q[1:0]};
+  assign sram_write_data = buffer[beat_q[1:0]];
+
+  for (genvar half = 0; half < 2; half++) begin : gen_sram
+    atu_sram_256x64 u_sram (
+      .clk          (clk),
+      .enable       (sram_enable),
+      .write_enable (sram_write),
+      .address      (sram_address),
+      .write_data   (sram_write_data[64*half +: 64]),
+      .read_data    (sram_read_data[64*half +: 64])
+    );
+  end
+
+  assign l2_read_valid = state_q == REQUEST;
+  assign l2_read_addr = op_addr_q;
+  assign forward_valid = state_q == FORWARD;
+  assign forward_partition = op_partition_q;
+  assign forward_slot = op_slot_q;
+  assign forward_data = {buffer[3], buffer[2], buffer[1], buffer[0]};
+
+endmodule

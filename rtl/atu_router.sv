@@ -1,0 +1,134 @@
+module atu_router (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [1:0]        grant_valid,
+  input  logic [1:0]        grant_error,
+  input  logic [1:0][1:0]   grant_partition,
+  output logic [3:0]        credit_available,
+  output logic              credits_home,
+
+  input  logic [1:0]        issue_valid,
+  input  logic [1:0]        issue_error,
+  input  logic [1:0][6:0]   issue_rob,
+  input  logic [1:0][255:0] issue_operand,
+  input  logic [1:0][255:0] issue_compare,
+  input  logic [1:0][47:0]  issue_address,
+  input  logic [1:0][1:0]   issue_surface,
+  input  logic [1:0][2:0]   issue_opcode,
+  input  logic [1:0][7:0]   issue_mask,
+
+  output logic [3:0]        partition_req_valid,
+  output logic [3:0][255:0] partition_req_operand,
+  output logic [3:0][255:0] partition_req_compare,
+  output logic [3:0][47:0]  partition_req_addr,
+  output logic [3:0][1:0]   partition_req_surface,
+  output logic [3:0][2:0]   partition_req_opcode,
+  output logic [3:0][7:0]   partition_req_mask,
+  output logic [3:0][6:0]   partition_req_rob,
+  output logic [3:0]        partition_req_port,
+  input  logic [3:0]        partition_req_credit
+);
+
+  // credits
+  logic [3:0]      credit_return_q;
+  logic [3:0][6:0] credit_count_q;
+  logic [3:0]      spend;
+  logic [3:0]      full;
+
+  for (genvar part = 0; part < 4; part++) begin : gen_credit
+    assign spend[part] = (grant_valid[0] && !grant_error[0] && grant_partition[0] == part)
+                      || (grant_valid[1] && !grant_error[1] && grant_partition[1] == part);
+    assign credit_available[part] = credit_count_q[part] != 7'd0;
+    assign full[part] = credit_count_q[part] == 7'd64;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit_count_q[part] <= 7'd64;
+      end else begin
+        credit_count_q[part] <= credit_count_q[part] - {6'd0, spend[part]} + {6'd0, credit_return_q[part]};
+      end
+    end
+  end
+
+  assign credits_home = &full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return_q <= '0;
+    end else begin
+      credit_return_q <= partition_req_credit;
+    end
+  end
+
+  // spine registers, one shared bus per port
+  logic [1:0]        routed;
+  logic [1:0][255:0] spine_operand_q;
+  logic [1:0][255:0] spine_compare_q;
+  logic [1:0][47:0]  spine_address_q;
+  logic [1:0][1:0]   spine_surface_q;
+  logic [1:0][2:0]   spine_opcode_q;
+  logic [1:0][7:0]   spine_mask_q;
+  logic [1:0][6:0]   spine_rob_q;
+
+  assign routed = issue_valid & ~issue_error;
+
+  for (genvar port = 0; port < 2; port++) begin : gen_spine
+    logic spine_clock;
+
+    atu_clock_gate u_spine_gate (
+      .clk       (clk),
+      .enable    (routed[port]),
+      .test_en   (scan_en),
+      .gated_clk (spine_clock)
+    );
+
+    always_ff @(posedge spine_clock) begin
+      spine_operand_q[port] <= issue_operand[port];
+      spine_compare_q[port] <= issue_compare[port];
+      spine_address_q[port] <= issue_address[port];
+      spine_surface_q[port] <= issue_surface[port];
+      spine_opcode_q[port] <= issue_opcode[port];
+      spine_mask_q[port] <= issue_mask[port];
+      spine_rob_q[port] <= issue_rob[port];
+    end
+  end
+
+  // capture select above each partition
+  logic [3:0]      target_valid;
+  logic [3:0][1:0] target_select_q;
+
+  for (genvar part = 0; part < 4; part++) begin : gen_target
+    logic [1:0] hit;
+
+    assign hit[0] = routed[0] && issue_address[0][2:1] == part;
+    assign hit[1] = routed[1] && issue_address[1][2:1] == part;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        target_select_q[part] <= 2'b00;
+      end else begin
+        target_select_q[part] <= hit;
+      end
+    end
+
+    logic [1:0] select;
+
+    assign select = target_select_q[part];
+    assign target_valid[part] = |select;
+    assign partition_req_valid[part] = target_valid[part];
+    assign partition_req_port[part] = select[1];
+    assign partition_req_operand[part] = (spine_operand_q[0] & {256{select[0]}}) | (spine_operand_q[1] & {256{select[1]}});
+    assign partition_req_compare[part] = (spine_compare_q[0] & {256{select[0]}}) | (spine_compare_q[1] & {256{select[1]}});
+    assign partition_req_addr[part] = (spine_address_q[0] & {48{select[0]}}) | (spine_address_q[1] & {48{select[1]}});
+    assign partition_req_surface[part] = (spine_surface_q[0] & {2{select[0]}}) | (spine_surface_q[1] & {2{select[1]}});
+    assign partition_req_opcode[part] = (spine_opcode_q[0] & {3{select[0]}}) | (spine_opcode_q[1] & {3{select[1]}});
+    assign partition_req_mask[part] = (spine_mask_q[0] & {8{select[0]}}) | (spine_mask_q[1] & {8{select[1]}});
+    assign partition_req_rob[part] = (spine_rob_q[0] & {7{select[0]}}) | (spine_rob_q[1] & {7{select[1]}});
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(routed[0] && routed[1] && issue_address[0][2:1] == issue_address[1][2:1]));
+
+endmodule

@@ -1,0 +1,71 @@
+include = "signoff/atu_partition.limits.toml"
+design = "designs/atu_partition.json"
+
+[files]
+synth = "build/atu_partition/results/asap7/atu_partition/base/1_synth.v"
+odb = "build/atu_partition/results/asap7/atu_partition/base/6_final.odb"
+gds = "build/atu_partition/results/asap7/atu_partition/base/6_final.gds"
+
+# graded copies of the kit's Liberty (make grade)
+[[corner]]
+name = "SS"
+lib = ["build/grade/*_SS_*.lib*"]
+
+[[corner]]
+name = "TT"
+lib = ["build/grade/*_TT_*.lib*"]
+
+[[corner]]
+name = "FF"
+lib = ["build/grade/*_FF_*.lib*"]
+
+# Port budgets from the top's timing: every partition port is registered on both sides, and the
+# spine's capture slice and wires take half the period, so the partition keeps the other half.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 0.0]
+output_pct = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/atu_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/atu_partition.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"

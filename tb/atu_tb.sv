@@ -1,0 +1,1195 @@
+module atu_tb;
+
+  import atu_ref_model::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_MODE = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_ERR_STATUS = 12'h00C;
+  localparam logic [11:0] REG_ERR_ENABLE = 12'h010;
+  localparam logic [31:0] ID_VALUE = 32'h41545501;
+  localparam int LATENCY_LIMIT = 18;
+  localparam int STARVATION_LIMIT = 64;
+  localparam int CLEAR_CYCLES = 8;
+  localparam int STALL_LIMIT = 2000;
+  localparam int WATCHDOG_US = 100;
+
+  // clocks
+
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic apb_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    forever #5 apb_clk = ~apb_clk;
+  end
+
+  // design under test
+
+  logic rst_n = 1'b1;
+  logic apb_rst_n = 1'b1;
+  logic [1:0] req_valid = '0;
+  logic [1:0][599:0] req_data = '0;
+  logic [1:0] rsp_ready = '0;
+  wire req0_ready;
+  wire req1_ready;
+  wire rsp0_valid;
+  wire rsp1_valid;
+  wire [279:0] rsp0_data;
+  wire [279:0] rsp1_data;
+  wire l2_req_valid;
+  wire l2_req_ready;
+  wire [49:0] l2_req_addr;
+  wire [7:0] l2_req_id;
+  wire l2_fill_valid;
+  wire l2_fill_ready;
+  wire [511:0] l2_fill_data;
+  wire [7:0] l2_fill_id;
+  wire l2_wb_valid;
+  wire l2_wb_ready;
+  wire [49:0] l2_wb_addr;
+  wire [511:0] l2_wb_data;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [16:0] scan_in = '0;
+  wire [16:0] scan_out;
+
+  wire [1:0] req_ready = {req1_ready, req0_ready};
+  wire [1:0] rsp_valid = {rsp1_valid, rsp0_valid};
+  wire [1:0][279:0] rsp_data = {rsp1_data, rsp0_data};
+
+  atu_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .apb_clk       (apb_clk),
+    .apb_rst_n     (apb_rst_n),
+    .req0_valid    (req_valid[0]),
+    .req0_ready    (req0_ready),
+    .req0_data     (req_data[0]),
+    .req1_valid    (req_valid[1]),
+    .req1_ready    (req1_ready),
+    .req1_data     (req_data[1]),
+    .rsp0_valid    (rsp0_valid),
+    .rsp0_ready    (rsp_ready[0]),
+    .rsp0_data     (rsp0_data),
+    .rsp1_valid    (rsp1_valid),
+    .rsp1_ready    (rsp_ready[1]),
+    .rsp1_data     (rsp1_data),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_id     (l2_req_id),
+    .l2_fill_valid (l2_fill_valid),
+    .l2_fill_ready (l2_fill_ready),
+    .l2_fill_data  (l2_fill_data),
+    .l2_fill_id    (l2_fill_id),
+    .l2_wb_valid   (l2_wb_valid),
+    .l2_wb_ready   (l2_wb_ready),
+    .l2_wb_addr    (l2_wb_addr),
+    .l2_wb_data    (l2_wb_data),
+    .apb_paddr     (apb_paddr),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .apb_irq       (apb_irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  atu_l2_model u_l2 (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .l2_req_valid  (l2_req_valid),
+    .l2_req_ready  (l2_req_ready),
+    .l2_req_addr   (l2_req_addr),
+    .l2_req_id     (l2_req_id),
+    .l2_fill_valid (l2_fill_valid),
+    .l2_fill_ready (l2_fill_ready),
+    .l2_fill_data  (l2_fill_data),
+    .l2_fill_id    (l2_fill_id),
+    .l2_wb_valid   (l2_wb_valid),
+    .l2_wb_ready   (l2_wb_ready),
+    .l2_wb_addr    (l2_wb_addr),
+    .l2_wb_data    (l2_wb_data)
+  );
+
+  // bench state
+
+  typedef struct {
+    logic [1:0] surface;
+    logic [40:0] tile;
+  } tile_t;
+
+  atu_scoreboard board = new();
+  atu_op send_queue [2][$];
+  logic [15:0] next_tag [2];
+  longint cycle;
+  string test_name = "workload";
+  int unsigned seed = 1;
+
+  int valid_pct [2] = '{100, 100};
+  int rsp_ready_pct [2] = '{100, 100};
+  bit mode_unsigned;
+  bit mode_known = 1'b1;
+
+  bit window_open;
+  longint window_accepts;
+  longint window_cycles;
+  bit watch_gaps;
+  longint last_accept_cycle [2];
+  longint worst_gap [2];
+  longint ready_low_cycles;
+  bit rsp_held [2];
+  logic [279:0] rsp_last [2];
+
+  bit ready_since_reset [2];
+  bit taken_at_first_ready [2];
+  bit checks_armed;
+  bit core_reset_seen;
+  int core_release_edges;
+  int apb_release_edges;
+
+  // request and response ports
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (rst_n && req_ready[p] && !ready_since_reset[p]) begin
+        ready_since_reset[p] = 1'b1;
+        taken_at_first_ready[p] = req_valid[p];
+      end
+      if (req_valid[p] && req_ready[p] && send_queue[p].size() == 0) begin
+        bench_error($sformatf("port %0d accepted a request that the bench did not send", p));
+      end else if (req_valid[p] && req_ready[p]) begin
+        board.accept(send_queue[p].pop_front(), cycle);
+        last_accept_cycle[p] = cycle;
+        if (window_open) begin
+          window_accepts++;
+        end
+      end
+      if (watch_gaps && req_valid[p] && !req_ready[p] && cycle - last_accept_cycle[p] > worst_gap[p]) begin
+        worst_gap[p] = cycle - last_accept_cycle[p];
+      end
+
+      if (rsp_valid[p]) begin
+        board.note_first_valid(p, cycle);
+      end
+      if (rsp_valid[p] && rsp_ready[p]) begin
+        board.respond(p, rsp_data[p], cycle);
+      end
+      if (rsp_held[p] && !core_reset_seen && rst_n && (!rsp_valid[p] || rsp_data[p] != rsp_last[p])) begin
+        bench_error($sformatf("rsp%0d withdrawn or changed before its transfer", p));
+      end
+      rsp_held[p] = rsp_valid[p] && !rsp_ready[p];
+      rsp_last[p] = rsp_data[p];
+
+      if (!req_valid[p] || req_ready[p]) begin
+        if (send_queue[p].size() > 0 && $urandom_range(99) < valid_pct[p]) begin
+          req_valid[p] <= 1'b1;
+          req_data[p] <= send_queue[p][0].pack();
+        end else begin
+          req_valid[p] <= 1'b0;
+        end
+      end
+      rsp_ready[p] <= $urandom_range(99) < rsp_ready_pct[p];
+    end
+
+    if (rst_n && core_release_edges >= 2 && req_ready == 2'b00) begin
+      ready_low_cycles++;
+    end
+    if (checks_armed && (!rst_n || core_release_edges < 2)) begin
+      check_core_quiet("core reset");
+    end
+    core_release_edges = rst_n ? core_release_edges + 1 : 0;
+    core_reset_seen = 0;
+    if (window_open) begin
+      window_cycles++;
+    end
+    cycle++;
+  end
+
+  // a core reset drops every request in flight
+  always @(negedge rst_n) begin
+    core_reset_seen = 1;
+    ready_since_reset = '{0, 0};
+    core_release_edges = 0;
+    board.core_reset();
+  end
+
+  always @(posedge apb_clk) begin
+    if (checks_armed && (!apb_rst_n || apb_release_edges < 2)) begin
+      check_apb_quiet("APB reset");
+    end
+    apb_release_edges = apb_rst_n ? apb_release_edges + 1 : 0;
+  end
+
+  always @(negedge apb_rst_n) begin
+    apb_release_edges = 0;
+  end
+
+  function automatic void check_core_quiet(string when);
+    if (req_ready != 0 || rsp_valid != 0 || l2_req_valid || l2_fill_ready || l2_wb_valid) begin
+      bench_error($sformatf("%s: req_ready %b rsp_valid %b l2_req_valid %b l2_fill_ready %b l2_wb_valid %b, all must be 0",
+                            when, req_ready, rsp_valid, l2_req_valid, l2_fill_ready, l2_wb_valid));
+    end
+  endfunction
+
+  function automatic void check_apb_quiet(string when);
+    if (apb_pready || apb_irq || apb_prdata != 0 || apb_pslverr) begin
+      bench_error($sformatf("%s: apb_pready %b apb_irq %b apb_prdata %h apb_pslverr %b, all must be 0",
+                            when, apb_pready, apb_irq, apb_prdata, apb_pslverr));
+    end
+  endfunction
+
+  // APB master
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit slave_error);
+    int waited;
+    @(posedge apb_clk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= data;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      waited++;
+      if (waited > 400) begin
+        bench_error($sformatf("APB access to %h never completed", address));
+        break;
+      end
+    end while (!apb_pready);
+    read_data = apb_prdata;
+    slave_error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit slave_error;
+    apb_access(1'b0, address, '0, data, slave_error);
+    if (slave_error) begin
+      bench_error($sformatf("APB read of %h: unexpected pslverr", address));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input bit expect_error = 1'b0);
+    logic [31:0] data;
+    bit slave_error;
+    apb_access(1'b0, address, '0, data, slave_error);
+    if (data != expected || slave_error != expect_error) begin
+      bench_error($sformatf("APB read of %h: expected %h pslverr %b, seen %h pslverr %b",
+                            address, expected, expect_error, data, slave_error));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
+    logic [31:0] unused;
+    bit slave_error;
+    apb_access(1'b1, address, data, unused, slave_error);
+    if (slave_error != expect_error) begin
+      bench_error($sformatf("APB write of %h to %h: expected pslverr %b, seen %b", data, address, expect_error, slave_error));
+    end
+  endtask
+
+  task automatic apb_wait_for(input logic [11:0] address, input logic [31:0] care, input logic [31:0] expected,
+                              input int limit, input string what);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      apb_read(address, data);
+      if ((data & care) == expected) begin
+        return;
+      end
+    end
+    bench_error($sformatf("%s: register %h still reads %h after %0d reads", what, address, data, limit));
+  endtask
+
+  // a MODE write drains the unit, and the mode is known again once MODE_PENDING reads 0
+  task automatic write_mode(input bit minmax_unsigned);
+    logic [31:0] status;
+    mode_known = 1'b0;
+    apb_write(REG_MODE, {31'd0, minmax_unsigned});
+    apb_read(REG_STATUS, status);
+    if (!status[0]) begin
+      $display("note: MODE_PENDING already 0 on the first read after the MODE write");
+    end
+    apb_wait_for(REG_STATUS, 32'h1, 32'h0, 200, "MODE_PENDING");
+    mode_unsigned = minmax_unsigned;
+    mode_known = 1'b1;
+    apb_expect(REG_MODE, {31'd0, minmax_unsigned});
+  endtask
+
+  // stimulus
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // fails after STALL_LIMIT cycles without a transfer on a request, response or L2 read port
+  task automatic drain(input string what);
+    int idle;
+    longint progress;
+    longint last_progress;
+    idle = 0;
+    last_progress = -1;
+    while (send_queue[0].size() != 0 || send_queue[1].size() != 0 || board.outstanding() != 0 || l2_outstanding != 0) begin
+      @(posedge clk);
+      progress = board.accepted[0] + board.accepted[1] + board.responded[0] + board.responded[1] + l2_reads;
+      idle = progress == last_progress ? idle + 1 : 0;
+      last_progress = progress;
+      if (idle > STALL_LIMIT) begin
+        bench_error($sformatf("%s: stuck for %0d cycles, %0d and %0d to send, %0d outstanding, %0d L2 reads open",
+                              what, STALL_LIMIT, send_queue[0].size(), send_queue[1].size(), board.outstanding(), l2_outstanding));
+        for (int p = 0; p < 2; p++) begin
+          if (board.port_fifo[p].size() != 0) begin
+            $display("  port %0d waits on %s, accepted in cycle %0d", p, board.port_fifo[p][0].describe(),
+                     board.port_fifo[p][0].accept_cycle);
+          end
+        end
+        u_l2.dump();
+        $display("BENCH FAIL");
+        $fatal(1, "drain timed out");
+      end
+    end
+  endtask
+
+  task automatic wait_core_ready(input int limit);
+    int waited;
+    waited = 0;
+    while (!(req0_ready && req1_ready)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("request ports not ready %0d cycles after reset", limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic tile_t random_tile();
+    tile_t tile;
+    tile.surface = 2'($urandom());
+    tile.tile = {9'($urandom()), 32'($urandom())};
+    return tile;
+  endfunction
+
+  function automatic logic [7:0] random_mask();
+    logic [7:0] mask;
+    case ($urandom_range(3))
+      0: mask = 8'hFF;
+      1: mask = 8'd1 << $urandom_range(7);
+      default: begin
+        do begin
+          mask = 8'($urandom());
+        end while (mask == 0);
+      end
+    endcase
+    return mask;
+  endfunction
+
+  function automatic logic [7:0] partial_mask();
+    logic [7:0] mask;
+    do begin
+      mask = 8'($urandom());
+    end while (mask == 0 || mask == 8'hFF);
+    return mask;
+  endfunction
+
+  function automatic logic [31:0] small_value();
+    case ($urandom_range(5))
+      0: return 32'hFFFF_FFFF;
+      1: return 32'h8000_0000;
+      default: return 32'($urandom_range(3));
+    endcase
+  endfunction
+
+  function automatic atu_op make_op(input int port, input tile_t tile, input logic [47:0] address,
+                                    input int opcode, input logic [7:0] mask);
+    atu_op op;
+    op = new();
+    op.port = port;
+    op.tag = next_tag[port];
+    next_tag[port]++;
+    op.opcode = 4'(opcode);
+    op.mask = mask;
+    op.surface = tile.surface;
+    op.address = address;
+    op.reserved = '0;
+    for (int s = 0; s < 8; s++) begin
+      op.operand[s] = $urandom();
+      op.compare[s] = $urandom();
+    end
+    op.minmax_unsigned = mode_unsigned;
+    op.mode_known = mode_known;
+    return op;
+  endfunction
+
+  function automatic void make_small(atu_op op);
+    for (int s = 0; s < 8; s++) begin
+      op.operand[s] = small_value();
+      op.compare[s] = small_value();
+    end
+  endfunction
+
+  function automatic int any_opcode();
+    return mode_known ? $urandom_range(7) : mode_free_opcode();
+  endfunction
+
+  function automatic int mode_free_opcode();
+    int choices [6] = '{OP_ADD, OP_AND, OP_OR, OP_XOR, OP_XCHG, OP_CMPXCHG};
+    return choices[$urandom_range(5)];
+  endfunction
+
+  // drop what the ports have not shown yet; a request on the port stays until taken
+  task automatic cancel_unsent();
+    @(negedge clk);
+    for (int p = 0; p < 2; p++) begin
+      while (send_queue[p].size() > (req_valid[p] ? 1 : 0)) begin
+        void'(send_queue[p].pop_back());
+      end
+    end
+  endtask
+
+  function automatic void push(atu_op op);
+    send_queue[op.port].push_back(op);
+  endfunction
+
+  function automatic logic [47:0] random_pixel(tile_t tile, int partition);
+    return tile_pixel(tile.tile, partition, $urandom_range(31));
+  endfunction
+
+  // one op per partition brings the whole tile in
+  task automatic warm(input tile_t tiles [$]);
+    foreach (tiles[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        push(make_op(p % 2, tiles[i], random_pixel(tiles[i], p), OP_ADD, 8'h01));
+      end
+    end
+    drain("warm-up");
+  endtask
+
+  // port 0 and port 1 stay two partitions apart, so they never meet in one partition
+  task automatic push_rotating(input tile_t tiles [$], input int count, input bit even_only);
+    tile_t tile;
+    int k;
+    for (int i = 0; i < count; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = tiles[$urandom_range(tiles.size() - 1)];
+        k = even_only ? ($urandom_range(7) << 2) : $urandom_range(31);
+        push(make_op(port, tile, tile_pixel(tile.tile, (i + 2 * port) % 4, k), any_opcode(), random_mask()));
+      end
+    end
+  endtask
+
+  task automatic push_random(input tile_t tiles [$], input int count);
+    tile_t tile;
+    for (int i = 0; i < count; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = tiles[$urandom_range(tiles.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, $urandom_range(3)), any_opcode(), random_mask()));
+      end
+    end
+  endtask
+
+  task automatic measure_rate(input int settle, input int window, output real rate);
+    wait_cycles(settle);
+    window_accepts = 0;
+    window_cycles = 0;
+    window_open = 1'b1;
+    wait_cycles(window);
+    window_open = 1'b0;
+    if (send_queue[0].size() == 0 || send_queue[1].size() == 0) begin
+      bench_error("the measurement window outlasted the traffic");
+    end
+    rate = real'(window_accepts) / real'(window_cycles);
+  endtask
+
+  function automatic void tile_list(input int count, output tile_t tiles [$]);
+    tiles.delete();
+    for (int i = 0; i < count; i++) begin
+      tiles.push_back(random_tile());
+    end
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    tile_t tiles [$];
+    real rate;
+    tile_list(4, tiles);
+    warm(tiles);
+    push_rotating(tiles, 3000, 1'b0);
+    measure_rate(200, 2400, rate);
+    drain("workload");
+    $display("FIGURE pixel_atomics_per_cycle %0.3f", rate);
+  endtask
+
+  task automatic run_random();
+    tile_t tiles [$];
+    real rate;
+    tile_list(4, tiles);
+    warm(tiles);
+    push_random(tiles, 1500);
+    measure_rate(200, 1000, rate);
+    drain("random");
+    $display("FIGURE random_pixel_atomics_per_cycle %0.3f", rate);
+  endtask
+
+  task automatic run_even_pixels();
+    tile_t tiles [$];
+    real rate;
+    tile_list(4, tiles);
+    warm(tiles);
+    push_rotating(tiles, 1500, 1'b1);
+    measure_rate(200, 1000, rate);
+    drain("even pixels");
+    $display("FIGURE even_pixel_atomics_per_cycle %0.3f", rate);
+  endtask
+
+  task automatic run_latency();
+    tile_t tiles [$];
+    atu_op op;
+    tile_list(1, tiles);
+    warm(tiles);
+    for (int i = 0; i < 32; i++) begin
+      op = make_op(i % 2, tiles[0], random_pixel(tiles[0], (i / 2) % 4), any_opcode(), random_mask());
+      op.measured = 1'b1;
+      push(op);
+      drain("latency");
+      wait_cycles(4);
+    end
+    if (board.measured_count != 32) begin
+      bench_error($sformatf("latency: %0d of 32 requests measured", board.measured_count));
+    end
+    $display("FIGURE request_latency_cycles %0d", board.worst_latency);
+    if (board.worst_latency > LATENCY_LIMIT) begin
+      bench_error($sformatf("request latency %0d cycles, limit %0d", board.worst_latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  // compressed pointer patterns in the tile's mask lines
+  function automatic void preload_masks(tile_t tile, bit reserved_bits);
+    logic [47:0] address;
+    logic [511:0] line;
+    logic [31:0] word;
+    for (int m = 0; m < 8; m++) begin
+      for (int j = 0; j < 16; j++) begin
+        word = '0;
+        case ($urandom_range(2))
+          0: word[23:0] = '0;
+          1: word[23:0] = 24'($urandom());
+          default: begin
+            for (int s = 0; s < 8; s++) begin
+              word[3*s +: 3] = $urandom_range(1) ? 3'd5 : 3'd2;
+            end
+          end
+        endcase
+        if (reserved_bits) begin
+          word[31:24] = 8'hA5;
+        end
+        line[32*j +: 32] = word;
+      end
+      address = tile_pixel(tile.tile, m >> 1, 16 * (m & 1));
+      l2_memory[mask_line_address(tile.surface, address)] = line;
+    end
+  endfunction
+
+  task automatic run_same_pixel();
+    tile_t tiles [$];
+    logic [47:0] target [2];
+    logic [47:0] other;
+    bit used [logic [47:0]];
+    int partition [2];
+    int opcode;
+    atu_op op;
+    tile_list(1, tiles);
+    preload_masks(tiles[0], 1'b0);
+    for (int mix = 0; mix < 2; mix++) begin
+      for (int split = 0; split < 2; split++) begin
+        for (int distance = 1; distance <= 4; distance++) begin
+          for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+            partition[0] = $urandom_range(3);
+            partition[1] = (partition[0] + 1 + $urandom_range(2)) % 4;
+
+            // fresh pixels are still compressed, a full mask leaves every sample private
+            for (int port = 0; port < 2; port++) begin
+              do begin
+                target[port] = random_pixel(tiles[0], partition[port]);
+              end while (used.exists(target[port]));
+              used[target[port]] = 1;
+              if (!split) begin
+                push(make_op(port, tiles[0], target[port], OP_XOR, 8'hFF));
+              end
+            end
+            drain("same pixel set-up");
+
+            for (int slot = 0; slot < 16; slot++) begin
+              for (int port = 0; port < 2; port++) begin
+                if (slot % distance == 0) begin
+                  other = target[port];
+                end else begin
+                  do begin
+                    other = random_pixel(tiles[0], partition[port]);
+                  end while (other == target[port]);
+                end
+                if (mix == 0) begin
+                  int choices [6] = '{OP_ADD, OP_AND, OP_OR, OP_XOR, OP_MIN, OP_MAX};
+                  opcode = choices[$urandom_range(5)];
+                end else begin
+                  int choices [4] = '{OP_XCHG, OP_CMPXCHG, OP_MIN, OP_MAX};
+                  opcode = choices[$urandom_range(3)];
+                end
+                op = make_op(port, tiles[0], other, opcode, split ? partial_mask() : random_mask());
+                if (mix == 1) begin
+                  make_small(op);
+                end
+                push(op);
+              end
+            end
+            drain("same pixel");
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_two_ports();
+    tile_t tiles [$];
+    logic [47:0] pixel;
+    int sample;
+    int opcode;
+    atu_op op;
+    int choices [6] = '{OP_ADD, OP_XOR, OP_XCHG, OP_CMPXCHG, OP_ADD, OP_MAX};
+    tile_list(1, tiles);
+    warm(tiles);
+    pixel = random_pixel(tiles[0], $urandom_range(3));
+    sample = $urandom_range(7);
+
+    // both ports on one sample
+    for (int i = 0; i < 300; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        opcode = choices[$urandom_range(5)];
+        op = make_op(port, tiles[0], pixel, opcode, random_mask() | (8'd1 << sample));
+        if (opcode == OP_CMPXCHG) begin
+          make_small(op);
+        end
+        push(op);
+      end
+    end
+    last_accept_cycle = '{cycle, cycle};
+    worst_gap = '{0, 0};
+    watch_gaps = 1'b1;
+    drain("two ports");
+    watch_gaps = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      if (worst_gap[port] > STARVATION_LIMIT) begin
+        bench_error($sformatf("port %0d waited %0d cycles for an accept while the other port went on", port, worst_gap[port]));
+      end
+    end
+
+    // both ports on one pixel, other samples
+    for (int i = 0; i < 100; i++) begin
+      push(make_op(0, tiles[0], pixel, choices[$urandom_range(5)], 8'h0F & (random_mask() | 8'h01)));
+      push(make_op(1, tiles[0], pixel, choices[$urandom_range(5)], 8'hF0 & (random_mask() | 8'h80)));
+    end
+    drain("two ports, other samples");
+    $display("two ports: longest wait for an accept %0d and %0d cycles", worst_gap[0], worst_gap[1]);
+  endtask
+
+  task automatic run_misses();
+    tile_t tiles [$];
+    tile_t cold [$];
+    tile_t tile;
+    longint accepted_before;
+    l2_delay_min = 10;
+    l2_delay_max = 120;
+    l2_req_ready_pct = 85;
+    l2_wb_ready_pct = 70;
+
+    // more tiles than slots, so tiles are evicted and fetched again
+    tile_list(24, tiles);
+    for (int i = 0; i < 250; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = tiles[$urandom_range(tiles.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, $urandom_range(3)), any_opcode(), random_mask()));
+      end
+    end
+    drain("evictions");
+    if (l2_writebacks == 0 || l2_refetches == 0) begin
+      bench_error($sformatf("misses: %0d writebacks and %0d refetches, both must be nonzero", l2_writebacks, l2_refetches));
+    end
+
+    // more ops than the partition's queue holds, all waiting on fills
+    l2_hold_fills = 1'b1;
+    tile_list(3, cold);
+    for (int i = 0; i < 90; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = cold[$urandom_range(cold.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, 0), any_opcode(), random_mask()));
+      end
+    end
+    accepted_before = board.accepted[0] + board.accepted[1];
+    wait_cycles(400);
+    if (board.accepted[0] + board.accepted[1] - accepted_before < 64 || send_queue[0].size() + send_queue[1].size() == 0) begin
+      bench_error($sformatf("misses: %0d of 180 ops accepted while fills were held; expected at least 64 and back-pressure",
+                            board.accepted[0] + board.accepted[1] - accepted_before));
+    end
+    $display("misses: %0d of 180 ops to one partition accepted while fills were held",
+             board.accepted[0] + board.accepted[1] - accepted_before);
+    l2_hold_fills = 1'b0;
+    drain("queue full of misses");
+
+    // one cold tile in all four partitions replays into one port
+    l2_hold_fills = 1'b1;
+    l2_delay_min = 2;
+    l2_delay_max = 4;
+    tile_list(1, cold);
+    for (int i = 0; i < 30; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        push(make_op(0, cold[0], random_pixel(cold[0], p), any_opcode(), random_mask()));
+      end
+    end
+    accepted_before = board.accepted[0];
+    wait_cycles(300);
+    $display("misses: %0d of 120 ops to one cold tile accepted on port 0 while fills were held",
+             board.accepted[0] - accepted_before);
+    l2_hold_fills = 1'b0;
+    drain("replay burst");
+    $display("misses: %0d reads (%0d mask lines), %0d writebacks, %0d refetches, up to %0d reads open",
+             l2_reads, l2_mask_reads, l2_writebacks, l2_refetches, l2_max_outstanding);
+  endtask
+
+  task automatic run_errors();
+    tile_t tiles [$];
+    tile_t cold [$];
+    atu_op op;
+    logic [31:0] data;
+    tile_list(1, tiles);
+    warm(tiles);
+
+    // register map
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_MODE, 32'h0);
+    apb_expect(REG_STATUS, 32'h2);
+    apb_expect(REG_ERR_STATUS, 32'h0);
+    apb_expect(REG_ERR_ENABLE, 32'hF);
+    apb_expect(12'h014, 32'h0, 1'b1);
+    apb_expect(12'hFFC, 32'h0, 1'b1);
+    apb_write(REG_ID, 32'hFFFF_FFFF, 1'b1);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF, 1'b1);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_ERR_ENABLE, 32'hFFFF_FFF5);
+    apb_expect(REG_ERR_ENABLE, 32'h5);
+    apb_write(REG_ERR_ENABLE, 32'hF);
+    if (apb_irq) begin
+      bench_error("apb_irq high with no error");
+    end
+
+    // one error request alone is a one-cycle event
+    op = make_op(0, tiles[0], random_pixel(tiles[0], 1), 9, 8'h0F);
+    push(op);
+    drain("bad opcode");
+    apb_wait_for(REG_ERR_STATUS, 32'hF, 32'h2, 20, "BAD_OPCODE");
+    repeat (3) @(posedge apb_clk);
+    if (!apb_irq) begin
+      bench_error("apb_irq low with BAD_OPCODE set and enabled");
+    end
+
+    // W1C
+    apb_write(REG_ERR_STATUS, 32'h2);
+    repeat (CLEAR_CYCLES) @(posedge apb_clk);
+    apb_expect(REG_ERR_STATUS, 32'h0);
+    repeat (2) @(posedge apb_clk);
+    if (apb_irq) begin
+      bench_error("apb_irq high after ERR_STATUS was cleared");
+    end
+
+    // error events go on through a clear, so the bit ends set
+    for (int i = 0; i < 300; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        push(make_op(port, tiles[0], random_pixel(tiles[0], (i + 2 * port) % 4), (i % 15 == 0) ? 11 : OP_ADD, random_mask()));
+      end
+    end
+    repeat (8) @(posedge apb_clk);
+    apb_write(REG_ERR_STATUS, 32'h2);
+    repeat (CLEAR_CYCLES) @(posedge apb_clk);
+    if (send_queue[0].size() < 30) begin
+      bench_error("error events ended too soon after the clear");
+    end
+    drain("errors through a clear");
+    apb_wait_for(REG_ERR_STATUS, 32'hF, 32'h2, 20, "BAD_OPCODE set after a clear");
+    apb_write(REG_ERR_STATUS, 32'h2);
+    repeat (CLEAR_CYCLES) @(posedge apb_clk);
+    apb_expect(REG_ERR_STATUS, 32'h0);
+
+    // every kind among good requests, on both ports
+    for (int i = 0; i < 120; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        op = make_op(port, tiles[0], random_pixel(tiles[0], $urandom_range(3)), any_opcode(), random_mask());
+        case ($urandom_range(7))
+          0: op.reserved = 10'($urandom()) | 10'h200;
+          1: op.opcode = 4'(8 + $urandom_range(7));
+          2: op.mask = '0;
+          3: begin
+            op.reserved = 10'h001;
+            op.mask = '0;
+          end
+          default: ;
+        endcase
+        push(op);
+      end
+    end
+    drain("error mix");
+    apb_wait_for(REG_ERR_STATUS, 32'hF, 32'h7, 20, "ERR_STATUS after the error mix");
+
+    // enables gate the interrupt
+    apb_write(REG_ERR_ENABLE, 32'h8);
+    repeat (3) @(posedge apb_clk);
+    if (apb_irq) begin
+      bench_error("apb_irq high with every set bit disabled");
+    end
+    apb_write(REG_ERR_ENABLE, 32'h4);
+    repeat (3) @(posedge apb_clk);
+    if (!apb_irq) begin
+      bench_error("apb_irq low with ZERO_MASK set and enabled");
+    end
+    apb_write(REG_ERR_STATUS, 32'h7);
+    repeat (CLEAR_CYCLES) @(posedge apb_clk);
+    apb_expect(REG_ERR_STATUS, 32'h0);
+    apb_write(REG_ERR_ENABLE, 32'hF);
+
+    // a mask word with reserved bits is used with them taken as zero
+    tile_list(1, cold);
+    preload_masks(cold[0], 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      push(make_op(p % 2, cold[0], random_pixel(cold[0], p), any_opcode(), random_mask()));
+    end
+    drain("mask format");
+    apb_wait_for(REG_ERR_STATUS, 32'hF, 32'h8, 20, "MASK_FORMAT");
+    repeat (3) @(posedge apb_clk);
+    if (!apb_irq) begin
+      bench_error("apb_irq low with MASK_FORMAT set");
+    end
+    apb_write(REG_ERR_STATUS, 32'hF);
+    repeat (CLEAR_CYCLES) @(posedge apb_clk);
+    apb_read(REG_ERR_STATUS, data);
+    if (data[2:0] != 0) begin
+      bench_error($sformatf("ERR_STATUS %h after clearing it", data));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    tile_t tiles [$];
+    tile_t fresh [$];
+    tile_t tile;
+    bit writeback_waiting;
+    int ready_wait;
+    logic [31:0] data;
+
+    write_mode(1'b1);
+    tile_list(18, tiles);
+    l2_corrupt_stale = 1'b1;
+
+    // a sticky error bit that the reset must clear
+    push(make_op(1, tiles[0], random_pixel(tiles[0], 0), 12, 8'h01));
+    drain("error before reset");
+    apb_wait_for(REG_ERR_STATUS, 32'hF, 32'h2, 20, "BAD_OPCODE before reset");
+
+    // dirty every slot of partitions 2 and 3
+    for (int i = 0; i < 150; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = tiles[$urandom_range(tiles.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, 2 + $urandom_range(1)), any_opcode(), random_mask()));
+      end
+    end
+    drain("dirty tiles");
+
+    // slow reads go out from partitions 0 and 1, which have free slots, then evictions leave writebacks waiting
+    l2_delay_min = 300;
+    l2_delay_max = 600;
+    l2_wb_ready_pct = 0;
+    tile_list(8, fresh);
+    for (int i = 0; i < 16; i++) begin
+      push(make_op(i % 2, fresh[i % 8], random_pixel(fresh[i % 8], i % 2), any_opcode(), random_mask()));
+    end
+    for (int i = 0; i < 2000 && l2_outstanding < 2; i++) begin
+      @(posedge clk);
+    end
+    for (int i = 0; i < 40; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = fresh[$urandom_range(fresh.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, 2 + $urandom_range(1)), any_opcode(), random_mask()));
+      end
+    end
+    writeback_waiting = 1'b0;
+    for (int i = 0; i < 4000 && !(writeback_waiting && l2_outstanding != 0 && board.outstanding() != 0); i++) begin
+      @(posedge clk);
+      writeback_waiting = writeback_waiting || l2_wb_valid;
+    end
+    if (!(writeback_waiting && l2_outstanding != 0 && board.outstanding() != 0)) begin
+      bench_error("core reset: no writeback waiting with reads and requests outstanding");
+    end
+
+    // reset between edges, in mid-traffic
+    #(period_ns / 3.0);
+    rst_n = 1'b0;
+    #0.02;
+    check_core_quiet("as rst_n asserts");
+    l2_wb_ready_pct = 100;
+    l2_delay_min = 6;
+    l2_delay_max = 40;
+    wait_cycles(45);
+    apb_read(REG_STATUS, data);
+    if (data[1]) begin
+      bench_error($sformatf("STATUS %h during the core reset, CORE_READY must be 0", data));
+    end
+    apb_expect(REG_ID, ID_VALUE);
+
+    // requests wait at the ports for the first cycle that ready is high
+    push_random(tiles, 150);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    ready_wait = 0;
+    while (!(ready_since_reset[0] && ready_since_reset[1])) begin
+      @(posedge clk);
+      ready_wait++;
+      if (ready_wait > 2000) begin
+        bench_error("request ports not ready after the core reset");
+        break;
+      end
+    end
+    if (!taken_at_first_ready[0] || !taken_at_first_ready[1]) begin
+      bench_error("a request held at the port was not taken in the first ready cycle after the core reset");
+    end
+    $display("core reset: ready %0d cycles after release", ready_wait);
+
+    drain("after core reset");
+    if (l2_stale_fills == 0) begin
+      bench_error("core reset: no fill from before the reset was returned");
+    end
+    apb_expect(REG_ERR_STATUS, 32'h0);
+    apb_expect(REG_STATUS, 32'h2);
+    apb_expect(REG_MODE, 32'h1);
+
+    // the mode survives a core reset alone
+    for (int i = 0; i < 60; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = tiles[$urandom_range(tiles.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, $urandom_range(3)), ($urandom_range(1) ? OP_MIN : OP_MAX), random_mask()));
+      end
+    end
+    drain("min and max after core reset");
+    $display("core reset: %0d fills from before the reset returned", l2_stale_fills);
+  endtask
+
+  task automatic run_apb_reset();
+    tile_t tiles [$];
+    tile_t tile;
+    logic [31:0] data;
+    bit slave_error;
+    int edges;
+    longint accepted_before;
+    atu_op op;
+
+    tile_list(4, tiles);
+    warm(tiles);
+    write_mode(1'b1);
+    apb_write(REG_ERR_ENABLE, 32'h1);
+    op = make_op(0, tiles[0], random_pixel(tiles[0], 2), OP_ADD, 8'h01);
+    op.reserved = 10'h010;
+    push(op);
+    drain("reserved bits before APB reset");
+    apb_wait_for(REG_ERR_STATUS, 32'hF, 32'h1, 20, "RESERVED_BITS before APB reset");
+
+    // min and max keep going through the APB reset
+    for (int i = 0; i < 1500; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = tiles[$urandom_range(tiles.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, (i + 2 * port) % 4), $urandom_range(3), random_mask()));
+      end
+    end
+    wait_cycles(200);
+
+    @(posedge apb_clk);
+    #3;
+    apb_rst_n = 1'b0;
+    #0.02;
+    check_apb_quiet("as apb_rst_n asserts");
+    accepted_before = board.accepted[0] + board.accepted[1];
+
+    // an access held from inside the reset completes in its first cycle out of it
+    @(posedge apb_clk);
+    apb_psel <= 1'b1;
+    apb_pwrite <= 1'b0;
+    apb_paddr <= REG_ID;
+    @(posedge apb_clk);
+    apb_penable <= 1'b1;
+    repeat (3) @(posedge apb_clk);
+    #3;
+    if (board.accepted[0] + board.accepted[1] == accepted_before) begin
+      bench_error("no request was accepted during the APB reset");
+    end
+    apb_rst_n = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge apb_clk);
+      edges++;
+    end while (!apb_pready && edges < 50);
+    data = apb_prdata;
+    slave_error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    if (edges != 3 || data != ID_VALUE || slave_error) begin
+      bench_error($sformatf("APB access after reset: done at edge %0d (expected 3) with %h pslverr %b", edges, data, slave_error));
+    end
+
+    apb_expect(REG_ERR_ENABLE, 32'hF);
+    apb_wait_for(REG_MODE, 32'h1, 32'h1, 20, "MODE reload after APB reset");
+    apb_wait_for(REG_STATUS, 32'h3, 32'h2, 20, "STATUS after APB reset");
+    apb_wait_for(REG_ERR_STATUS, 32'hF, 32'h1, 20, "ERR_STATUS after APB reset");
+    repeat (3) @(posedge apb_clk);
+    if (!apb_irq) begin
+      bench_error("apb_irq low after APB reset with RESERVED_BITS set");
+    end
+    if (send_queue[0].size() == 0 || send_queue[1].size() == 0) begin
+      bench_error("APB reset: the traffic ended before the reset did");
+    end
+    drain("APB reset");
+    apb_write(REG_ERR_STATUS, 32'hF);
+  endtask
+
+  task automatic run_mode_write();
+    tile_t tiles [$];
+    tile_t tile;
+    longint ready_low_before;
+    int choices [2] = '{OP_MIN, OP_MAX};
+
+    tile_list(4, tiles);
+    warm(tiles);
+
+    // signed, then mode-free ops around the write, then unsigned
+    for (int i = 0; i < 300; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = tiles[$urandom_range(tiles.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, (i + 2 * port) % 4), choices[$urandom_range(1)], random_mask()));
+      end
+    end
+    while (send_queue[0].size() != 0 || send_queue[1].size() != 0) begin
+      @(posedge clk);
+    end
+    mode_known = 1'b0;
+    push_rotating(tiles, 2000, 1'b0);
+    ready_low_before = ready_low_cycles;
+    wait_cycles(20);
+    write_mode(1'b1);
+    if (ready_low_cycles == ready_low_before) begin
+      bench_error("MODE write: the request ports never dropped ready");
+    end
+    cancel_unsent();
+    for (int i = 0; i < 300; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = tiles[$urandom_range(tiles.size() - 1)];
+        push(make_op(port, tile, random_pixel(tile, (i + 2 * port) % 4), choices[$urandom_range(1)], random_mask()));
+      end
+    end
+    drain("after MODE write");
+    write_mode(1'b0);
+    push_rotating(tiles, 200, 1'b0);
+    drain("after second MODE write");
+  endtask
+
+  task automatic run_stalls();
+    tile_t tiles [$];
+    valid_pct = '{70, 55};
+    rsp_ready_pct = '{40, 65};
+    l2_req_ready_pct = 70;
+    l2_wb_ready_pct = 60;
+    l2_delay_min = 5;
+    l2_delay_max = 60;
+    tile_list(20, tiles);
+    push_random(tiles, 700);
+    drain("stalls");
+  endtask
+
+  // main
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    self_test();
+    next_tag[0] = 16'h0000;
+    next_tag[1] = 16'h8000;
+
+    #0.3;
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    wait_cycles(4);
+    checks_armed = 1'b1;
+    wait_cycles(16);
+    #(period_ns / 3.0);
+    apb_rst_n = 1'b1;
+    rst_n = 1'b1;
+    wait_core_ready(2000);
+    apb_wait_for(REG_STATUS, 32'h3, 32'h2, 20, "STATUS after reset");
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "random": run_random();
+      "same_pixel": run_same_pixel();
+      "two_ports": run_two_ports();
+      "misses": run_misses();
+      "errors": run_errors();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "mode_write": run_mode_write();
+      "even_pixels": run_even_pixels();
+      "stalls": run_stalls();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+
+    drain("end of run");
+    board.check_writebacks();
+    $display("%0d requests accepted, %0d L2 reads, %0d writebacks, %0d cycles",
+             board.accepted[0] + board.accepted[1], l2_reads, l2_writebacks, cycle);
+    if (error_count != 0) begin
+      $display("BENCH FAIL with %0d errors", error_count);
+      $fatal(1, "errors");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #(WATCHDOG_US * 1000.0);
+    $display("BENCH FAIL: watchdog after %0d us in run %s", WATCHDOG_US, test_name);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
