@@ -9,11 +9,13 @@ run that covers it. The *Dowitcher-ATU specification* and the *Dowitcher-ATU int
 already include every fix.
 
 Bench runs are named by their plusargs, the protocol models by ``make model``, and flow runs by
-their stage. None of the covering runs has been run yet.
+their stage. The bench runs were made on the RTL with ``ALU_LANES`` = 8 and seed 1, and their
+figures are RTL simulation figures. ``make model`` ran both models with no error, as recorded in
+*Protocol and pipeline models*. No flow run, placement or sign-off run has been made yet.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 4 30 8 30 20 8
+   :widths: 4 28 7 27 18 16
 
    * - No.
      - Failing case
@@ -33,7 +35,8 @@ their stage. None of the covering runs has been run yet.
        fills.
      - ``+test=workload`` at ``ALU_LANES`` 8 and 4, ``+test=even_pixels``, pipeline model
        (``make model``)
-     - not yet run
+     - Workload passes at 8 lanes (2.000 a cycle) and even pixels passes (2.000). The model ran
+       with no error. 4 lanes not yet run.
    * - 2
      - Op A adds 1 to pixel P in cycle 0, op B targets pixel Q in cycle 1, and op C adds 1 to P
        in cycle 2. C reads the tile in cycle 5, before A writes it in cycle 6, so one increment
@@ -43,7 +46,7 @@ their stage. None of the covering runs has been run yet.
        takes the newest data and mask through a registered mux.
      - ``+test=same_pixel`` (distances 1 to 4 between other pixels, with and without splits),
        pipeline model (``make model``)
-     - not yet run
+     - Passes. The model ran with no error.
    * - 3
      - The router sends one request a cycle to a partition from the two port heads. With
        random interleaves the heads meet on one partition in one cycle of four, which caps the
@@ -53,7 +56,7 @@ their stage. None of the covering runs has been run yet.
        has a two-entry head window whose second entry may go first to another partition. The
        random-address rate is reported separately.
      - ``+test=workload`` (goal 2.0), ``+test=random`` (rate reported)
-     - not yet run
+     - Both pass, at 2.000 and 1.744 a cycle.
    * - 4
      - When a tile fills in all four partitions, four replays a cycle target one port's ROB,
        which takes one write a cycle. ``rsp_`` had no ready, so responses were lost. ``req_``
@@ -62,8 +65,8 @@ their stage. None of the covering runs has been run yet.
      - ``rsp_ready`` with an egress FIFO in each partition and a 4:1 round-robin write arbiter
        per port. Credits on ``req_``. The latency budget is 16 of 18 cycles with these stages.
      - ``+test=misses`` (replay burst after fills in all four partitions, more than 64 ops
-       waiting on fills), ``+test=latency``
-     - not yet run
+       waiting on fills), ``+test=latency``, ``+test=stalls`` (random valid and ready on every port)
+     - All pass, with a latency of 15 cycles.
    * - 5
      - Both ports add to sample 0 of one pixel in every cycle. If port 0 always wins, port 1
        never proceeds.
@@ -71,7 +74,7 @@ their stage. None of the covering runs has been run yet.
      - The loser of a collision or of a partition conflict wins the next one. The interface
        manual gives the order.
      - ``+test=two_ports`` (both ports progress and the results follow the stated order)
-     - not yet run
+     - Passes.
    * - 6
      - A cold tile misses and the L2 returns data line 5 before mask line 1. Either the op
        replays with the victim's masks, or holding ``l2_fill_ready`` blocks the mask fill
@@ -84,7 +87,7 @@ their stage. None of the covering runs has been run yet.
        line, as the interface manual states.
      - ``+test=misses`` (fills in random order, evict and refill of one tile), L2 protocol model
        (``make model``)
-     - not yet run
+     - Passes. The model ran with no error.
    * - 7
      - ``rst_n`` asserts while read id 3 is outstanding and a writeback waits on
        ``l2_wb_ready``. The writeback is withdrawn, and after the release a new read with id 3
@@ -94,8 +97,10 @@ their stage. None of the covering runs has been run yet.
        dirty tiles. The read id carries an epoch bit that survives a core reset.
        ``apb_pready`` stays low until the APB reset synchronizer releases.
      - ``+test=core_reset`` (reads outstanding, writeback pending, access in the first cycle
-       after), ``+test=apb_reset`` (access in the first cycle after)
-     - not yet run
+       after), ``+test=apb_reset`` (access in the first cycle after), L2 protocol model
+       (``make model``, two core resets with a read outstanding)
+     - Core reset passes. APB reset fails, because an access whose setup phase falls inside
+       the reset takes a wait state after the release. The model ran with no error. Two core resets are not yet a bench run.
    * - 8
      - A bad opcode gives an error pulse of one ``clk`` cycle (1.1 ns). A synchronizer sampling
        every 10 ns catches about one in nine, so ``apb_irq`` mostly stays low, and the crossing
@@ -103,7 +108,7 @@ their stage. None of the covering runs has been run yet.
      - medium
      - Sticky error bits in the ``clk`` domain, level synchronizers, and a clear by handshake.
      - ``+test=errors`` (an APB read sees the event and ``apb_irq`` rises)
-     - not yet run
+     - Passes.
    * - 9
      - A core reset alone returns the core's copy of the mode to its default while the APB
        register keeps its value. An APB write during traffic changes the mode under up to 64
@@ -112,7 +117,7 @@ their stage. None of the covering runs has been run yet.
      - Request and acknowledge crossing. Each side asks for a fresh copy after its own reset. A
        new copy takes effect only after the core drains with its request ports not ready.
      - ``+test=apb_reset``, ``+test=core_reset``, ``+test=mode_write``, each in mid-traffic
-     - not yet run
+     - Core reset and mode write pass. APB reset fails.
    * - 10
      - The scan port limits had no modes, so in ``func`` ``scan_out`` needed 555 ps from a chain
        end in partition 3, 582 um from the west pins.
@@ -120,7 +125,7 @@ their stage. None of the covering runs has been run yet.
      - The top's limits give the scan ports 50% of the period in ``shift`` and no external
        budget in ``func``. Each chain ends in the top's segment near the test pins.
      - ``signoff run --early`` on ``atu_top`` in ``func`` and ``shift``
-     - not yet run
+     - Not yet run.
    * - 11
      - 9,480 um² of macros in a 181.4 × 129.6 um outline leave 3,215 um² for cells at 54%. The
        flops of the plan alone (ports, tags, queue fields, pipeline) take about 2,200 um² as scan
@@ -129,7 +134,8 @@ their stage. None of the covering runs has been run yet.
      - Utilization is defined as the sign-off figure (cells, taps and macros over the core). The
        partition outline is sized from the first synthesis count, and the top's outline follows.
      - first synthesis run (cell area), placement of the partition with the utilization check
-     - not yet run
+     - Synthesis outside the flow gives 70,416 cells, about three times the estimate. Flow
+       synthesis and placement not yet run.
    * - 12
      - With separate buses for each partition, the cut at the spine's centre carries about
        4,000 wires against about 4,500 tracks on M2, M4 and M6 at 100 um height, and overflows
@@ -139,7 +145,7 @@ their stage. None of the covering runs has been run yet.
        above each partition (about 3,000 wires at the cut). The spine's height is set from the
        cut count and the first global route.
      - top global route with its congestion map
-     - not yet run
+     - Not yet run.
    * - 13
      - A top tree balanced to the partitions' clock pins launches spine registers about 120 ps
        before partition registers at FF. Some 4,600 partition inputs then miss hold by about
@@ -147,7 +153,7 @@ their stage. None of the covering runs has been run yet.
      - high
      - The top's tree is built against each partition's insertion delay from its timing model.
      - top clock tree with the partitions' models, flat timing (hold at FF across the hierarchy)
-     - not yet run
+     - Not yet run.
    * - 14
      - Under a reserved M6 band the grid hangs on M5 straps, and a 43 um band over a 3 mW macro
        drops up to 54 mV against a 7 mV partition budget. Because every fakeram pin lies on one
@@ -160,4 +166,4 @@ their stage. None of the covering runs has been run yet.
        not taken, because it halves the same-pixel rate that the one-cycle forward requires.
      - IR run of the partition with the band map, the M6 track check, placement of the
        partition (timing of the transfer and gather paths)
-     - not yet run
+     - Not yet run.

@@ -189,7 +189,9 @@ Ports
 
 The resets are asserted asynchronously and released inside the unit through a synchronizer on
 their own clock. Each must stay low for at least 4 rising edges of its clock, because the flops
-behind it reset synchronously.
+behind it reset synchronously. Two core resets must be further apart than the longest L2 read
+latency, counted from the release of the first to the assertion of the second, to meet the fill
+rule in section L2 requirements.
 
 
 Handshakes
@@ -207,8 +209,9 @@ Requests and responses
 
 Each accepted request gets one response, on the response port with the same number, unless a
 core reset discards it first. Responses of a port return in the order in which that port accepted
-the requests, error requests included. At most 128 requests of one port are outstanding between
-acceptance and the response transfer.
+the requests, error requests included. At most 127 requests of one port are outstanding between
+acceptance and the response transfer. ``reqN_ready`` does not depend on ``reqN_valid`` in the same
+cycle.
 ``reqN_ready`` can also be low because of partition credits, a tile miss, a collision or a MODE
 drain, and a testbench must not rely on it being high in any given cycle.
 
@@ -254,14 +257,19 @@ The L2 must:
 3. Hold ``l2_fill_valid`` and its data until accepted, including while the core is in reset.
 4. Treat a valid that was withdrawn by a core reset as no transfer.
 5. Return zero for a line that was never written.
+6. Transfer the fill of every read accepted before a core reset before the next core reset is
+   asserted.
 
-The read id is opaque to the L2. A read must not stay outstanding across two core resets,
-because the epoch bit of the id tells only one reset apart.
+The read id is opaque to the L2. Its bit 7 tells apart only the current epoch and the one before
+it, so a fill held across two core resets would be taken as the answer to a new read. A fill
+that waits while the core is in reset is transferred only after the release, which is why rule 6
+ends at the assertion of the next reset and not at its release.
 
 What the L2 sees
 ~~~~~~~~~~~~~~~~
 
-At most one read is outstanding for each id. A tile's mask lines are read before its data lines,
+At most one read is outstanding for each id, and at most 17 reads are outstanding in all. A
+tile's mask lines are read before its data lines,
 except that a mask line found in the unit's mask cache is not read at all. Every mask-line
 writeback goes to the L2, whether or not the cache holds the line. A partition's writebacks for a
 victim tile are all accepted before its reads for the new tile are issued, and the unit issues no
@@ -299,7 +307,8 @@ The APB slave follows the AMBA APB protocol with ``apb_pready`` and ``apb_pslver
      - RO
      - 0x0
      - [0] MODE_PENDING, a MODE write that the core has not yet applied.
-       [1] CORE_READY, the core is out of reset and has loaded MODE since its reset.
+       [1] CORE_READY, the core is out of reset, holds a copy of MODE and no MODE write is
+       pending.
    * - 0x00C
      - ERR_STATUS
      - R/W1C
@@ -371,14 +380,15 @@ target the same partition in one cycle, or compete for the same L2 line, registe
        new pointers and values, and a sample whose fragment was split no longer follows the
        other samples' updates.
    * - Requests to a tile that is missing
-     - They wait and replay in acceptance order once their line and masks are present. Later
-       requests to resident tiles may apply before them, and the responses still return in
-       each port's order.
+     - They wait until their line and masks are present. Requests to one pixel then apply in
+       acceptance order, and the order between different pixels is free. Later requests to
+       resident tiles, and to other pixels of the same tile whose line is present, may apply
+       before them. The responses still return in each port's order.
    * - A tile is evicted and later refilled
      - Its dirty data lines and both mask lines are written back before the new tile is read.
        When the evicted tile returns, every sample reads the value and fragment assignment that
        it had at eviction. Which slot is chosen as the victim is free, among slots with no
-       waiting ops.
+       waiting or in-flight requests.
    * - Fills return out of order
      - Every fill is accepted when it arrives, in any order and in any mix of data and mask
        lines. A waiting request replays only once both its line and its masks are written, so
@@ -389,8 +399,9 @@ target the same partition in one cycle, or compete for the same L2 line, registe
    * - APB read during traffic
      - The read completes with no wait state and does not disturb the core.
    * - MODE write during traffic
-     - ``req0_ready`` and ``req1_ready`` fall, every outstanding request completes, the new
-       value is applied, and the ready signals rise again. Requests accepted before the write
+     - ``req0_ready`` and ``req1_ready`` fall, every accepted request is carried out (its
+       response may still wait in the unit), the new value takes effect, and the ready signals
+       rise again. Requests accepted before the write
        completes use the old value, and requests accepted after STATUS.MODE_PENDING reads 0 use
        the new one. Between the two either value may apply, but the switch falls at one request
        boundary. A second MODE write while MODE_PENDING is 1 is allowed, and the core ends with
@@ -410,10 +421,9 @@ target the same partition in one cycle, or compete for the same L2 line, registe
    * - First cycle after an APB reset ends
      - An access presented in the first cycle after the APB reset synchronizer releases
        completes with no wait state. ID, STATUS, ERR_STATUS and ERR_ENABLE read their current
-       values (ERR_ENABLE 0xF). MODE reads either 0 or the core's copy for up to 8 ``apb_clk``
-       cycles, until the reload completes, and the mode in use does not change. A MODE write in
-       that window is applied, and the final value is the one written. Error events from the
-       core during the APB reset are kept and show in ERR_STATUS after it.
+       values (ERR_ENABLE 0xF). MODE reads the core's copy from the first access, and the mode
+       in use does not change. Error events from the core during the APB reset are kept and
+       show in ERR_STATUS after it.
    * - Core and APB resets overlap
      - MODE is 0 on both sides afterwards.
 

@@ -44,6 +44,9 @@ to them.
      - ``atu_reorder_buffer``
      - per port, a 4:1 round-robin write arbiter over the partitions and in-order release
    * - top
+     - ``atu_response_slice`` (4)
+     - two-entry capture of each partition's responses above it, which drives ``rsp_ready``
+   * - top
      - ``atu_response_port`` (2)
      - output registers
    * - top
@@ -69,7 +72,8 @@ to them.
      - split plan and mask rewrite
    * - partition
      - ``atu_alu_lane`` (``ALU_LANES``)
-     - fragment select, ALU and forward mux
+     - fragment select and ALU for one sample, in a lane group with the forward mux and the
+       scatter to fragments
    * - partition
      - ``atu_fill_writeback``
      - tile fill and eviction
@@ -77,8 +81,9 @@ to them.
      - ``atu_egress``
      - response FIFO covering the ``rsp_ready`` round trip
 
-Every SRAM is reached through an ``atu_sram_*`` wrapper, every clock gate through
-``atu_clock_gate`` and every synchronizer through ``atu_sync`` or ``atu_reset_sync``.
+Every SRAM is reached through an ``atu_sram_*`` or ``atu_regfile_128x64`` wrapper, every clock
+gate through ``atu_clock_gate`` and every synchronizer through ``atu_sync`` or ``atu_reset_sync``.
+The round-robin arbiters of both levels are instances of ``atu_round_robin``.
 
 
 Memories
@@ -101,7 +106,8 @@ in-order release a cycle.
      - ``fakeram_256x64``
      - 2
      - top
-     - 8 tile entries of 8 mask lines, tags in flops, one 512-bit line in 4 rows of each macro
+     - 8 tile entries of 8 mask lines, replaced in turn, with the tags and a valid bit for each
+       line in flops, one 512-bit line in 4 rows of each macro
    * - reorder buffer
      - ``fakeregfile_128x64``
      - 8
@@ -328,6 +334,14 @@ others, so the pair is A when A[0] xor A[3] is 0. In each pair the first bank ho
 to 3 and the second fragments 4 to 7. Swapping the pairs on odd lines keeps a stream of even
 pixels from landing on one pair.
 
+Results reach the banks through an 8-entry write buffer with one entry for each pixel, so a
+second write to a pixel that is still buffered merges into its entry. The data line and the
+mask word of an entry drain separately, the data when its bank pair is not read and the mask
+when its mask bank is not read. Fills and writeback reads take all four banks ahead of both.
+
+A line is marked dirty by every atomic that issues on it, a failed compare-exchange included.
+The two state bits of the decoded mask stay zero.
+
 
 Fragment split
 --------------
@@ -373,16 +387,102 @@ and samples 2 to 7 take the free fragments 2 to 7. Sample 0 alone uses fragment 
 Pipeline
 --------
 
-A partition takes one request a cycle. At ``ALU_LANES`` = 8 it applies one pixel a cycle, and at
-4 lanes one pixel every other cycle. The one-cycle loop is fragment select, ALU and forward mux
-inside ``atu_alu_lane``. A split takes effect in the split stage, a cycle before the ALU applies
-the atomic, and the rewritten mask is forwarded to the next atomic on the same pixel within the
-split stage. The tile-read stage compares its pixel with every later stage and the write buffer
-and takes the newest data and mask through a registered mux, so ops on one pixel two or more
-apart never read stale data while the one-cycle loop stays short.
+A partition takes one request a cycle. At ``ALU_LANES`` = 8 it applies one pixel a cycle, with
+one lane for each sample. At 4 lanes the ALU stage takes two passes of four samples, so it
+applies one pixel every other cycle. ``ALU_LANES`` 5 to 7 also take two passes and give the rate
+of 4 lanes.
 
 Operands and compare values of an op that hits travel in pipeline flops (about 2,000). Only ops
 that wait in the pending-op queue write the payload SRAMs.
+
+Partition stages
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Partition stages
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - input
+     - request registered at the port
+   * - lookup
+     - tile table and pending-op queue match, then the op issues, waits or gives way to a
+       replay, and the tile and mask reads of an issued op start
+   * - read
+     - bank data registered in the column beside its pair
+   * - forward
+     - newest data and mask of the pixel, from the write stage, the write buffer or the banks
+   * - split
+     - split plan and mask rewrite
+   * - ALU
+     - fragment select, ALU and scatter to fragments, with the one-cycle data forward
+   * - write
+     - result into the write buffer, old values and status into the response FIFO
+   * - output
+     - response FIFO (6 entries) and the ``rsp_`` output register
+
+A hit takes 8 cycles from the input register to the output register at 8 lanes and 9 cycles at
+4 lanes. The one-cycle loop runs from the write-stage register through the forward mux, the
+fragment select and ALU of each lane and the scatter back to the write-stage register. The
+forward mux and the scatter sit in the lane group beside the ``atu_alu_lane`` instances.
+
+A split takes effect in the split stage, a cycle before the ALU applies the atomic. It makes no
+separate copy of a fragment. Each lane reads the fragment of its sample by the old pointer and
+the scatter writes the fragment of the new pointer.
+
+Same-pixel forwarding
+~~~~~~~~~~~~~~~~~~~~~
+
+Every op sees the data and mask that its pixel had after the op ahead of it on the same pixel,
+however close that op is. The source depends on how many stages ahead the earlier op is.
+
+.. list-table:: Sources of the newest data and mask
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Earlier op on the pixel
+     - Data
+     - Mask
+   * - 1 stage ahead
+     - write stage, into the ALU stage
+     - ALU stage, into the split stage
+   * - 2 stages ahead
+     - write stage, into the split stage
+     - write stage, into the split stage
+   * - 3 stages ahead
+     - write stage, into the forward stage
+     - write stage, into the forward stage
+   * - 4 or more stages ahead
+     - write buffer, into the forward stage
+     - write buffer, into the forward stage
+   * - none in flight
+     - tile bank pair
+     - mask store
+
+No stage after the write stage is a source, because the write buffer holds the result from the
+next cycle on. The pipeline model showed that such a source is redundant. A write-buffer entry is not drained while an op on its pixel is in the read stage,
+because the bank data that this op has read is older than the entry and the forward mux must
+still find the entry a cycle later.
+
+Issue and replay
+~~~~~~~~~~~~~~~~
+
+Order is kept for each pixel. Every new op is compared with all 64 queue entries in the lookup
+stage and waits behind the youngest waiting op to its pixel. An op to another pixel of a tile
+that has waiting ops goes straight through when its line and masks are present. Waiting ops
+whose line and masks are present replay round-robin, so the replay order between pixels is free.
+A replay takes the lookup stage's issue slot ahead of a new op, and the new op then goes into
+the queue.
+
+An op issues only when the write buffer and the response FIFO have room for it and for every op
+already in flight. Otherwise it goes into the queue, because ``req_`` has no ready and the input
+register never stalls. A full write buffer therefore stops the reads, and the drains take the
+bank pairs. An op also waits in the queue while a fill or writeback holds the banks.
+
+An op that misses waits in the queue without a tile slot until one is found for its tile. A slot
+is taken as a victim only when no op for it waits in the queue or is in the pipeline, and it has
+no write-buffer entry and no unfinished fill. Empty slots are taken first.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -400,12 +500,10 @@ The budget is for a hit with no contention, against the limit of 18 cycles.
      - input register, collision, route and ROB allocation, spine register
      - 4
    * - partition
-     - input register, tile table and queue match, mask and tile reads, decode and split plan
-       (tile data registered beside its bank pair), transfer to the lanes,
-       gather-ALU-forward, scatter into the write buffer, output register
+     - the eight stages of the partition at 8 lanes
      - 8
    * - top
-     - response arbitration, ROB write or bypass, in-order release, output register
+     - response capture and arbitration, ROB write, in-order release, output register
      - 4
    * - total
      -
@@ -413,6 +511,9 @@ The budget is for a hit with no contention, against the limit of 18 cycles.
    * - margin
      -
      - 2
+
+The ROB has no bypass. In the bench run ``+test=latency`` on the RTL the latency is 15 cycles
+(RTL simulation figure), of which the partition takes 8.
 
 Throughput budget
 ~~~~~~~~~~~~~~~~~
@@ -443,6 +544,25 @@ collision brings the rate below 2.0. With uniformly random addresses the two por
 partition in one cycle of four, which would cap the rate at 1.75 without the head window. The
 second entry of a port's window may go first when it targets another partition, and the ROB
 restores the order. The random-address rate is measured and reported, not budgeted.
+
+.. list-table:: Rates in RTL simulation (bench runs on the RTL, ``ALU_LANES`` = 8, seed 1)
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Run
+     - Addresses
+     - Pixel atomics a cycle
+   * - ``+test=workload``
+     - rotating over the four partitions (the goal's workload)
+     - 2.000
+   * - ``+test=random``
+     - uniformly random
+     - 1.744
+   * - ``+test=even_pixels``
+     - even pixels only
+     - 2.000
+
+The rate at ``ALU_LANES`` = 4 has not been simulated.
 
 Bank-port budget
 ~~~~~~~~~~~~~~~~
@@ -494,11 +614,20 @@ Reorder buffer
 ~~~~~~~~~~~~~~
 
 Each port's ROB has 128 entries, which is the row count of ``fakeregfile_128x64``, and the 7-bit
-ROB index names an entry. An entry is held from acceptance to the response transfer. Without
-misses, a port at one request a cycle uses about 16 entries. Behind a request that waits on a
-tile miss, nothing is released, so the port accepts 127 further requests (127 cycles at full
-rate) before its ROB fills and it stalls until the oldest request completes. How often this
-happens depends on the L2 round trip, which ``+test=misses`` measures.
+ROB index names an entry. The index is assigned when the port accepts the request, and the entry
+is held until the response transfer. ``reqN_ready`` is driven from a flop, so the ROB keeps one
+entry spare and 127 entries are usable. Without misses, a port at one request a cycle uses about
+16 entries. Behind a request that waits on a tile miss, nothing is released, so the port accepts
+126 further requests before its ROB fills and it stalls until the oldest request completes. How
+often this happens depends on the L2 round trip.
+
+The two entries of a port's head window are the port's input register, loaded straight from
+``reqN_data``. Request payloads are registered there and in the spine register only.
+
+Two requests that hit one sample of one pixel always target one partition, and the router sends
+at most one request a cycle to a partition. The partition compare in ``atu_collision`` therefore
+also serializes a same-sample collision, and a flop that records the last loser lets it go first
+at the next conflict.
 
 The register files hold the 256 bits of old values. The tag and status (24 bits) stay in flops,
 which costs 2 × 128 × 24 = 6,144 flops, about 2,240 um² as SDFHx1 scan flops (0.3645 um²
@@ -537,34 +666,87 @@ All three L2 channels use valid/ready handshakes on ``clk``, one 512-bit line a 
    * - writeback
      - ``l2_wb_addr`` and ``l2_wb_data``, whole data lines and mask lines.
 
-The top maps each read id to a partition and its landing slot, or to the mask cache. A
-partition has 8 landing slots (``miss_slot``). A fill for partition p arrives on that
-partition's ``fill_`` port with the slot of its read.
+The top maps each read id to a partition and its landing slot, or to the mask cache.
+
+.. list-table:: Read id
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bits
+     - Partition read
+     - Mask-cache read
+   * - [7]
+     - epoch
+     - epoch
+   * - [6]
+     - 0
+     - 1
+   * - [5]
+     - 0
+     - 0
+   * - [4:3]
+     - partition
+     - 0
+   * - [2:0]
+     - landing slot
+     - 0
+
+A partition has four landing buffers, named by ``miss_slot`` values 0 to 3, and fill data goes
+from its ``fill_`` port straight into them. It works on one tile miss at a time and issues the 18
+reads of a tile in order, mask lines first, with at most four outstanding. The mask cache has at
+most one read outstanding, so the unit has at most 17.
+
+Each partition's ``miss_`` request is captured in a register of its own at the top, which takes
+at most one read every two cycles from a partition. A round-robin arbiter over the four captures
+and the mask cache loads the ``l2_req_`` output register. Every fill is registered in a landing
+register that never waits, checked against the epoch and steered by its id, either to the
+partition's ``fill_`` port with its slot or to the mask cache. A fill for a partition takes the
+fill bus ahead of a line that the mask cache forwards.
+
+A partition's ``wb_`` output register goes through a 4:1 select into the ``l2_wb_`` output
+register. ``wb_ready`` comes from a flop and is offered round-robin to one partition for one
+cycle at a time.
 
 Read epoch
 ~~~~~~~~~~
 
-``l2_req_id[7]`` is the read epoch. It comes from a flop without reset that toggles each time
-the core reset is released. A fill whose ``l2_fill_id[7]`` differs from the current epoch is
-accepted and dropped, so a fill for a read issued before a core reset cannot land in a slot
-reused after it. The epoch tells only one reset apart.
+``l2_req_id[7]`` is the read epoch. It comes from a flop without reset that toggles on the first
+edge of ``clk`` after the core reset synchronizer releases. A fill whose ``l2_fill_id[7]``
+differs from the current epoch is accepted and dropped, so a fill for a read issued before a
+core reset cannot land in a slot reused after it.
+
+One bit tells apart only the current epoch and the one before it. The L2 protocol model showed
+the failing case: with a read outstanding, two core resets bring the epoch back to its old value,
+and the late fill is taken as the answer to a read of the new epoch. Every read accepted before a
+core reset must therefore have its fill transferred before the next core reset is asserted. The
+*Dowitcher-ATU interface* manual states this as a requirement on the L2 and on the spacing of
+core resets, in its section L2 requirements.
 
 Tile miss
 ~~~~~~~~~
 
 A tile miss in a partition runs these steps:
 
-1. A tile slot with no waiting ops is chosen as the victim.
+1. A tile slot is chosen as the victim under the conditions in section Issue and replay.
 2. If any data line of the victim is dirty, the dirty data lines and both of its mask lines are
    written back.
 3. Once all of those writebacks have been accepted on ``wb_``, the new tile's two mask lines are
    read, then its 16 data lines.
-4. Ops to the missing tile wait in the pending-op queue and replay in order once the line and
-   the masks that they need are written.
+4. Ops to the missing tile wait in the pending-op queue and replay, in acceptance order for each
+   pixel, once the line and the masks that they need are written.
 
-Mask-line reads go through the top's mask cache, which serves a hit without an L2 read.
-Mask-line writebacks update the cache when the line is present and always continue to L2. The
-cache is written through, so it never holds dirty state.
+Mask-line reads go through the top's mask cache, which serves a hit without an L2 read. On a
+miss it reads the line from L2 with the mask-cache id, keeps a copy and forwards the line to the
+partition's landing buffer. Mask-line writebacks update the cache when the line's tile is present
+and always continue to L2. The cache is written through, so it never holds dirty state, and a
+core reset clears it.
+
+The mask cache does one operation at a time, and a waiting read and a waiting update take turns.
+A mask-line writeback is accepted from a partition only when the cache can apply its update at
+once. Because every read waits while a writeback is inside the top, a writeback held for a cache
+that is busy with a read would deadlock against that read. With one operation at a time, a
+mask-line miss never replaces an entry that is still filling, which the L2 protocol model showed
+to be necessary.
 
 A tile miss moves up to 18 lines out and 18 lines in. The L2 pair carries one fill a cycle for the
 whole unit, so the unit refills at most one tile every 18 cycles.
@@ -574,9 +756,14 @@ Ordering rule
 
 A line that is written back and then read again must return the written data. The unit keeps
 its half of this rule. A partition issues a tile's miss reads only after all of its earlier
-writebacks have been accepted on ``wb_``, and the top issues no read while a writeback is waiting
-inside the top. L2 provides the other half, stated in the *Dowitcher-ATU interface* manual,
-section L2 requirements.
+writebacks have been accepted on ``wb_``, and the top issues no read while any writeback is inside
+the top. A writeback granted to a partition but not yet loaded into the output register counts as
+inside, because it can load on the same edge as a read issues. L2 provides the other half, stated
+in the *Dowitcher-ATU interface* manual, section L2 requirements.
+
+The partition's half alone is not enough. The L2 protocol model found the case: a victim's
+writeback waits in the top for ``l2_wb_ready``, a second tile that needs no writeback is fetched
+and evicted, and the first tile is then read again ahead of its own writeback.
 
 Credits
 ~~~~~~~
@@ -584,7 +771,9 @@ Credits
 The router starts with 64 credits for each partition and spends one for each request sent. A
 partition returns one credit on ``req_credit`` for each op that leaves it (its response
 transfer). A partition therefore never holds more than 64 ops, and its 64-entry pending-op queue
-cannot overflow while ops wait on fills.
+cannot overflow while ops wait on fills. In the bench run ``+test=misses`` on the RTL, with every
+fill held back, the unit accepted 68 of 180 requests to one partition and then stopped (RTL
+simulation figure).
 
 
 Partition interface
@@ -672,7 +861,7 @@ partition.
    * - ``miss_addr``, ``miss_slot``
      - out
      - 50, 3
-     - L2 line address and landing slot
+     - L2 line address and landing slot (0 to 3)
    * - ``fill_valid``
      - in
      - 1
@@ -692,7 +881,12 @@ partition.
    * - ``err_mask_format``
      - out
      - 1
-     - one-cycle event, compressed mask word with nonzero reserved bits
+     - one-cycle event for each fill row that holds a compressed mask word with nonzero
+       reserved bits
+
+``rsp_ready``, ``miss_ready`` and ``wb_ready`` come from flops at the top. The partition uses
+them in the cycle in which they arrive, and they drive only the load enables of its output
+registers.
 
 
 Clocks, resets and crossings
@@ -728,7 +922,8 @@ Resets
 asynchronously and released through ``atu_reset_sync`` (two flops with asynchronous clear). All
 other flops reset synchronously from the synchronized reset, or have no reset when they hold
 datapath values qualified by a valid bit. The read epoch flop has no reset on purpose. A
-partition's ``rst_n`` is the top's synchronized core reset through one register.
+partition's ``rst_n`` is the top's synchronized core reset through one register, and the
+partition uses it directly as its synchronous reset.
 
 A core reset alone discards every request in flight (no response is sent for any of them), every
 dirty tile and every queued writeback. It empties the tile tables and the mask cache and clears
@@ -771,7 +966,9 @@ the APB reset are kept in the core's sticky bits.
 
 The core outputs in the table are gated by the output of the core reset synchronizer, so they
 fall as soon as ``rst_n`` falls. After the release, ``req0_ready`` and ``req1_ready`` stay 0
-until the core holds its copy of MODE. Inputs of a domain in reset are ignored. Inside the unit,
+until the core holds its copy of MODE. In the bench run ``+test=core_reset`` on the RTL they rose
+9 cycles after ``rst_n`` was released (RTL simulation figure). Inputs of a domain in reset are
+ignored. Inside the unit,
 the valid outputs of each partition are 0 from the second rising edge of ``clk`` after ``rst_n``
 falls, because of the register on the partition's reset.
 
@@ -779,17 +976,23 @@ Mode crossing
 ~~~~~~~~~~~~~
 
 MODE lives in the ``apb_clk`` domain, and the core works from its own copy. A MODE write starts a
-request and acknowledge handshake. The core applies the new value only after it has drained with
-its request ports not ready, and its acknowledge clears STATUS.MODE_PENDING. After its own reset,
-each side asks the other for a fresh copy. The core loads MODE from the APB side, and the APB side
-loads MODE from the core's copy.
+four-phase request and acknowledge handshake. The core holds its request ports not ready and
+applies the new value once both head windows are empty and every partition has returned all 64
+credits. Responses still held in the top do not delay the change, because they no longer depend
+on the mode. The acknowledge clears STATUS.MODE_PENDING, which is 1 from the write until then.
+STATUS.CORE_READY is 1 while the core holds a copy and no write is pending.
+
+After its own reset, each side takes a fresh copy from the other. The core loads MODE from the
+APB side before it raises ``reqN_ready``. On an APB reset, MODE takes the core's copy through a
+synchronizer, so it reads correctly from the first access after the release.
 
 Error crossing
 ~~~~~~~~~~~~~~
 
 Error events are held as sticky bits in the ``clk`` domain. Their levels cross to ``apb_clk``
 through ``atu_sync``, so an event of one ``clk`` cycle is not lost against the slower APB clock.
-A write-one-to-clear of ERR_STATUS crosses to ``clk`` by a request and acknowledge handshake.
+A write-one-to-clear of ERR_STATUS crosses to ``clk`` by a request and acknowledge handshake,
+and in the RTL the cleared bit shows in ERR_STATUS about five ``apb_clk`` cycles after the write.
 
 
 Test
@@ -885,8 +1088,13 @@ and are counted with the cells.
 The first estimate is 181.4 × 129.6 um (23,509 um²), which leaves 3,215 um² for cells at 54%.
 This estimate is too small, because the flops alone (ports, tags, queue fields and pipeline)
 come to about 2,200 um² as scan flops, and the partition would land near 58%. Each further
-1,000 um² of cells adds 1,852 um² of core, about 7 um of width and 5 um of height. The outline
-is a first estimate, and it is sized from the cell area of the first synthesis run.
+1,000 um² of cells adds 1,852 um² of core, about 7 um of width and 5 um of height.
+
+The first synthesis of the partition gives 70,416 cells, about 19,200 of them flops, close to
+three times the estimate (section Sizes from synthesis). The flops alone take about 7,000 um² as
+SDFHx1 scan flops, so the core needs at least 30,500 um² (about 207 × 148 um) before any other
+cell is counted. The outline is resized in the flow from this count, and the outline itself comes
+from the first synthesis run of the flow, with the graded cells and the flow's own mapping.
 
 Two macro margins bound the outline from below. Side by side, the eight partition macros are
 151 um wide against a first-estimate width of 181 um. The 84 um tile banks along the south edge
@@ -1140,12 +1348,75 @@ The minimum external delay is 0 on every port, so each input path must cover the
 Protocol models
 ---------------
 
-The L2 read, fill and writeback protocol and the partition pipeline are model-checked in Murphi
-(``make model``) before their RTL is written. The L2 model follows the messages, and a message
-that a state does not expect is an error. The pipeline model follows the partition cycle by
-cycle with all its tables and only the stalls and bypasses given here. Both check ownership,
-data, order and deadlock at the smallest size at which requests collide. The models have not run
-yet, so no finding or simplification is recorded here.
+The L2 read, fill and writeback protocol and the partition pipeline were model-checked in Murphi
+before their RTL was written. The models, their sizes, what they leave out and their results are
+described in *Protocol and pipeline models*. The last run of ``make model`` found no error in
+either model. Their findings are part of this manual, in sections Same-pixel forwarding, Issue and
+replay, Read epoch, Tile miss and Ordering rule.
+
+The RTL keeps the rules that the models fixed but differs from the pipeline model in three places,
+which the model does not cover:
+
+* The model takes the op two stages ahead from the ALU output into the tile-read mux. The RTL
+  takes it a cycle later from the write stage into the split stage, which keeps the ALU output
+  off the forward-stage mux. Both give the same data at the ALU.
+* In the model, a new atomic joins the queue whenever the queue is not empty. The RTL keeps order
+  for each pixel only, so an op to another pixel goes straight through. The model has one tile and
+  two pixels in one bank pair, and it does not check this.
+* In the model, a full write buffer takes the bank pair from the read stage and holds it. The RTL
+  issues an op only when the buffer has room for every op in flight, so a full buffer stops the
+  reads before they start.
+
+The bench runs ``+test=same_pixel``, ``+test=even_pixels``, ``+test=misses`` and
+``+test=stalls`` exercise these differences in RTL simulation.
+
+
+Testbench
+---------
+
+The self-checking testbench drives ``atu_top`` with a reference model of the atomics and the
+split rule and with a model of the L2. It checks every response against the reference. Because
+the order between the ports is free, the results of each pixel are checked as one interleaving of
+whole requests of the two ports that keeps each port's own order. Every line written back since
+the last core reset must hold a state that its pixels passed through, and every mask word written
+back must have zero reserved bits. The L2 model returns the fill of a read issued before a core
+reset with inverted data, so a stale fill that the unit takes shows as a data error.
+
+.. list-table:: Bench runs (``+test=``)
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus and check
+   * - ``workload``
+     - addresses rotating over the four partitions, working set resident, prints
+       ``pixel_atomics_per_cycle``
+   * - ``latency``
+     - 32 single hits, one at a time, prints the largest ``request_latency_cycles`` and fails
+       above 18
+   * - ``random``
+     - uniformly random addresses, prints the rate
+   * - ``even_pixels``
+     - even pixels only, prints the rate
+   * - ``same_pixel``
+     - ops to one pixel at distances 1 to 4 among other pixels, with and without splits
+   * - ``two_ports``
+     - both ports on one sample, then on other samples of one pixel, both ports must progress
+   * - ``misses``
+     - more tiles than slots with random L2 delays, more than 64 ops waiting on held fills, a
+       replay burst into one port after a cold tile fills in all four partitions
+   * - ``errors``
+     - register map, a single error request, a clear while error events continue, every error
+       kind on both ports, interrupt enables, a mask word with reserved bits
+   * - ``core_reset``
+     - core reset in mid-traffic with reads outstanding and a writeback waiting, requests held at
+       the ports for the first ready cycle, MODE kept
+   * - ``apb_reset``
+     - APB reset in mid-traffic, an access held from inside the reset, MODE kept
+   * - ``mode_write``
+     - MODE writes during traffic
+   * - ``stalls``
+     - random valid and ready on every port and random L2 delays
 
 
 Sizes from synthesis
@@ -1160,15 +1431,22 @@ Sizes from synthesis
      - Result
    * - ``atu_partition`` cells
      - 24,000
-     - from the first synthesis run
+     - 70,416 at ``ALU_LANES`` = 8, 69,593 at 4
+   * - ``atu_partition`` flops
+     -
+     - about 19,200
    * - ``atu_top`` cells
      - 14,000
-     - from the first synthesis run
+     - not yet recorded
    * - unit cells
      - 110,000
-     - from the first synthesis run
+     - not yet recorded (four partitions alone give 281,664)
    * - ``ALU_LANES``
      - 8 (4 to 8 accepted)
-     - chosen from the first synthesis run and the placed timing of the gather path
+     - 8
 
-The result column and the partition outline are filled in from the first synthesis run.
+The partition figures come from its first synthesis with Yosys, flat and mapped to the RVT cells
+at TT, not from the flow. ``ALU_LANES`` stays 8, because 4 lanes save about 1% of the cells and
+halve the rate of a partition. The placed timing of the gather path has not been run yet, and the
+choice is reviewed with it. The cell counts of the flow's synthesis runs are recorded with those
+runs.
