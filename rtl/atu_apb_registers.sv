@@ -113,10 +113,9 @@ module atu_apb_registers (
   end
 
   // apb access
-  // read data and error are registered in the cycle before the access phase
-  logic        selected_q;
-  logic [31:0] read_data_q;
-  logic        slave_error_q;
+  // read data is decoded in the access phase itself, because an access whose setup phase
+  // fell inside the APB reset must still complete in the first cycle out of it
+  logic        access;
   logic        irq_q;
   logic        write_strobe;
   logic [31:0] read_data;
@@ -126,7 +125,8 @@ module atu_apb_registers (
 
   assign mode_pending = mode_dirty_q || mode_request_q || mode_ack_apb;
   assign core_ready = has_mode_apb && !mode_pending;
-  assign write_strobe = apb_psel && apb_penable && apb_pwrite && selected_q;
+  assign access = apb_psel && apb_penable && apb_rst_n;
+  assign write_strobe = access && apb_pwrite;
 
   always_comb begin
     read_data = 32'd0;
@@ -157,23 +157,15 @@ module atu_apb_registers (
 
   always_ff @(posedge apb_clk) begin
     if (!apb_rst_n) begin
-      selected_q <= 1'b0;
-      read_data_q <= 32'd0;
-      slave_error_q <= 1'b0;
       irq_q <= 1'b0;
     end else begin
-      selected_q <= apb_psel;
-      if (apb_psel) begin
-        read_data_q <= read_data;
-        slave_error_q <= slave_error;
-      end
       irq_q <= |(error_apb & enable_q);
     end
   end
 
-  assign apb_pready = selected_q && apb_rst_n;
-  assign apb_prdata = read_data_q & {32{apb_rst_n}};
-  assign apb_pslverr = slave_error_q && apb_rst_n;
+  assign apb_pready = access;
+  assign apb_prdata = read_data & {32{access && !apb_pwrite}};
+  assign apb_pslverr = slave_error && access;
   assign apb_irq = irq_q && apb_rst_n;
 
   // mode handshake

@@ -354,10 +354,12 @@ module atu_partition #(
         group_data[32*f +: 32] = value;
       end
     end
-    for (int i = 0; i < ALU_LANES; i++) begin
-      if (lane_active[i]) begin
-        group_old[32*lane_sample[i] +: 32] = lane_old[i];
-        group_status[lane_sample[i]] = lane_status[i];
+    for (int s = 0; s < 8; s++) begin
+      for (int i = 0; i < ALU_LANES; i++) begin
+        if (lane_active[i] && int'(lane_sample[i]) == s) begin
+          group_old[32*s +: 32] = lane_old[i];
+          group_status[s] = lane_status[i];
+        end
       end
     end
   end
