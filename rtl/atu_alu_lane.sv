@@ -1,6 +1,8 @@
 module atu_alu_lane (
   input  logic [255:0] fragments,
-  input  logic [2:0]   pointer,
+  input  logic [255:0] forward_fragments,
+  input  logic [7:0]   select,
+  input  logic [7:0]   forward_select,
   input  logic         selected,
   input  logic [2:0]   opcode,
   input  logic         minmax_unsigned,
@@ -24,8 +26,15 @@ module atu_alu_lane (
   logic        less;
   logic        equal;
 
-  // fragment select
-  assign value = fragments[32*pointer +: 32];
+  // fragment select, one-hot over the registered and the forwarded fragments
+  always_comb begin
+    value = '0;
+    for (int f = 0; f < 8; f++) begin
+      value = value | (fragments[32*f +: 32] & {32{select[f]}})
+                    | (forward_fragments[32*f +: 32] & {32{forward_select[f]}});
+    end
+  end
+
   assign old_value = value;
 
   // flip the sign bits so one unsigned compare serves both modes

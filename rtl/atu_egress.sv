@@ -9,7 +9,7 @@ module atu_egress #(
   input  logic [7:0]   push_status,
   input  logic [6:0]   push_rob,
   input  logic         push_port,
-  output logic [3:0]   held,
+  output logic         transfer,
   output logic         rsp_valid,
   input  logic         rsp_ready,
   output logic [255:0] rsp_old,
@@ -26,20 +26,31 @@ module atu_egress #(
   logic [INDEX-1:0] head;
   logic [INDEX-1:0] tail;
   logic [3:0]       count;
-  logic             output_load;
   logic             pop;
   logic             bypass;
   logic             store;
   logic [WIDTH-1:0] push_word;
-  logic [WIDTH-1:0] output_word;
+  logic [WIDTH-1:0] load_word;
+
+  // two output registers
+  logic [1:0][WIDTH-1:0] output_word;
+  logic [1:0]            output_full;
+  logic                  write_select;
+  logic                  read_select;
+  logic                  load;
+  logic [1:0]            output_full_next;
+  logic                  read_select_next;
 
   assign push_word = {push_port, push_rob, push_status, push_old};
 
-  // the output register moves whenever it is empty or transferring
-  assign output_load = !rsp_valid || rsp_ready;
-  assign pop = output_load && count != 0;
-  assign bypass = output_load && count == 0 && push;
+  // rsp_ready reaches only the handshake flops below. The next word is loaded into the idle
+  // output register, so no data enable waits for the top's ready.
+  assign transfer = rsp_valid && rsp_ready;
+  assign load = !output_full[write_select] && (count != 0 || push);
+  assign pop = load && count != 0;
+  assign bypass = load && count == 0;
   assign store = push && !bypass;
+  assign load_word = pop ? entry[head] : push_word;
 
   // storage
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -73,38 +84,42 @@ module atu_egress #(
     end
   end
 
-  // output register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_valid <= 1'b0;
-    end else if (output_load) begin
-      rsp_valid <= pop || bypass;
+  // output registers, presented in turn
+  for (genvar k = 0; k < 2; k++) begin : g_output
+    logic gated_clk;
+
+    atu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load && write_select == k),
+      .test_en   (scan_en),
+      .gated_clk (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      output_word[k] <= load_word;
     end
+
+    assign output_full_next[k] = (output_full[k] && !(transfer && read_select == k)) || (load && write_select == k);
   end
 
-  logic output_gated_clk;
-
-  atu_clock_gate u_output_gate (
-    .clk       (clk),
-    .enable    (pop || bypass),
-    .test_en   (scan_en),
-    .gated_clk (output_gated_clk)
-  );
-
-  always_ff @(posedge output_gated_clk) begin
-    output_word <= pop ? entry[head] : push_word;
-  end
-
-  assign {rsp_port, rsp_rob, rsp_status, rsp_old} = output_word;
+  assign read_select_next = read_select ^ transfer;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      output_full <= '0;
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+      rsp_valid <= 1'b0;
       req_credit <= 1'b0;
     end else begin
-      req_credit <= rsp_valid && rsp_ready;
+      output_full <= output_full_next;
+      write_select <= write_select ^ load;
+      read_select <= read_select_next;
+      rsp_valid <= output_full_next[read_select_next];
+      req_credit <= transfer;
     end
   end
 
-  assign held = count + {3'b000, rsp_valid};
+  assign {rsp_port, rsp_rob, rsp_status, rsp_old} = output_word[read_select];
 
 endmodule

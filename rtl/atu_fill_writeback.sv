@@ -12,13 +12,15 @@ module atu_fill_writeback #(
   input  logic [15:0]  alloc_old_dirty,
   input  logic [42:0]  alloc_new_tag,
   output logic         alloc_ready,
+  input  logic         hold,
   output logic         access_valid,
   output logic         access_next,
+  output logic         access_next_tile,
+  output logic [63:0]  access_next_words,
   output logic         access_tile,
   output logic         access_write,
   output logic [7:0]   access_row,
   output logic [511:0] access_data,
-  output logic [63:0]  access_words,
   input  logic [511:0] tile_read_data,
   input  logic [63:0]  mask_read_words,
   output logic         line_done,
@@ -140,8 +142,9 @@ module atu_fill_writeback #(
     end
   end
 
+  // a replay issued in this cycle owns the banks in the next one
   always_comb begin
-    start_drain = !drain_active && full_any;
+    start_drain = !drain_active && full_any && !hold;
     drain_target = drain_active ? drain_index : full_index;
     drain_target_step = drain_active ? drain_step : 3'd0;
     issue_line = 1'b0;
@@ -176,9 +179,16 @@ module atu_fill_writeback #(
       next_write = 1'b0;
       next_row = {job_slot, dirty_line};
     end
+    if (hold) begin
+      issue_line = 1'b0;
+      issue_mask = 1'b0;
+      next_valid = 1'b0;
+    end
   end
 
   assign access_next = next_valid;
+  assign access_next_tile = next_tile;
+  assign access_next_words = landing_data[next_index][64*next_step +: 64];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -202,7 +212,6 @@ module atu_fill_writeback #(
   end
 
   assign access_data = landing_data[access_index];
-  assign access_words = access_data[64*access_step +: 64];
 
   // fill events at the last bank write
   assign line_done = access_valid && access_write && access_tile;
@@ -231,10 +240,11 @@ module atu_fill_writeback #(
 
     assign arrive = fill_valid && fill_slot == 3'(j) && landing_state[j] == LANDING_WAIT;
 
-    // fill data lands straight from the port
+    // A waiting buffer takes the fill bus on every edge and keeps the word of the edge where its
+    // fill arrives, so the fill_ ports drive only flop inputs and the state flops.
     atu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (arrive),
+      .enable    (landing_state[j] == LANDING_WAIT),
       .test_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -267,7 +277,8 @@ module atu_fill_writeback #(
   end
 
   // job sequencing
-  assign miss_load = job_state == JOB_READ && free_any && (!miss_valid || miss_ready);
+  // miss_ready reaches only miss_valid, so a new read waits for the cycle after a transfer
+  assign miss_load = job_state == JOB_READ && free_any && !miss_valid;
   assign writeback_done = job_dirty == '0 && job_masks == '0 && !line_wait && !mask_active && !wb_valid;
 
   always_ff @(posedge clk) begin

@@ -25,10 +25,13 @@ module atu_ingress #(
   output logic         issue_port,
   output logic [255:0] issue_operand,
   output logic [255:0] issue_compare,
+  output logic         issue_replay,
+  output logic         candidate_valid,
+  output logic         candidate_pair,
+  output logic         candidate_bank,
   input  logic [3:0]   egress_used,
   input  logic [3:0]   buffer_used,
   input  logic         bank_hold,
-  input  logic         bank_hold_next,
   input  logic [15:0]  slot_busy,
   output logic         alloc_valid,
   output logic [3:0]   alloc_slot,
@@ -248,15 +251,30 @@ module atu_ingress #(
   assign linked = lk_match_prev ? prev_enqueue : |lk_match;
   assign want_go = lk_valid && hit_ok && line_ok && half_ok && !blocked;
 
-  assign room_now = 5'(egress_used) + 5'd1 <= 5'(EGRESS_ROOM) && 5'(buffer_used) + 5'd1 <= 5'(BUFFER_ROOM);
+  // Room is judged from registered counts. The egress count is exact, while the write-buffer
+  // count lags by a cycle and assumes that nothing leaves in between.
+  logic buffer_room;
+  logic buffer_room_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_room <= 1'b0;
+      buffer_room_next <= 1'b0;
+    end else begin
+      buffer_room <= 5'(buffer_used) + 5'(issue_valid) + 5'd1 <= 5'(BUFFER_ROOM);
+      buffer_room_next <= 5'(buffer_used) + 5'(issue_valid) + 5'd2 <= 5'(BUFFER_ROOM);
+    end
+  end
+
+  assign room_now = 5'(egress_used) + 5'd1 <= 5'(EGRESS_ROOM) && buffer_room;
   assign new_go = want_go && !replay_valid && room_now && !bank_hold && (PASSES == 1 || !issued);
   assign issue_valid = replay_valid || new_go;
   assign enqueue = lk_valid && !new_go;
 
-  // a replay reads its payload one cycle ahead and must find its issue slot free
-  assign room_next = 5'(egress_used) + 5'(issue_valid) + 5'd1 <= 5'(EGRESS_ROOM)
-                  && 5'(buffer_used) + 5'(issue_valid) + 5'd1 <= 5'(BUFFER_ROOM);
-  assign read_replay = pick_valid && !enqueue && !bank_hold_next && room_next && (PASSES == 1 || !issue_valid);
+  // A replay reads its payload one cycle ahead and must find its issue slot free. It takes the
+  // banks ahead of the fill engine, and it counts on an issue in this cycle.
+  assign room_next = 5'(egress_used) + 5'd2 <= 5'(EGRESS_ROOM) && buffer_room_next;
+  assign read_replay = pick_valid && !enqueue && room_next && (PASSES == 1 || !issue_valid);
 
   always_comb begin
     free_index = '0;
@@ -355,6 +373,7 @@ module atu_ingress #(
     end
   end
 
+  assign issue_replay = replay_valid;
   assign issue_slot = replay_valid ? replay_slot : lk_slot;
   assign issue_line = replay_valid ? replay_key[4:1] : lk_key[4:1];
   assign issue_a0 = replay_valid ? replay_key[0] : lk_key[0];
@@ -364,6 +383,11 @@ module atu_ingress #(
   assign issue_port = replay_valid ? replay_port : lk_port;
   assign issue_operand = replay_valid ? payload_operand : lk_operand;
   assign issue_compare = replay_valid ? payload_compare : lk_compare;
+
+  // banks the issue candidate reads
+  assign candidate_valid = replay_valid || lk_valid;
+  assign candidate_pair = issue_a0 ^ issue_line[0];
+  assign candidate_bank = issue_a0;
 
   // replay pick, round robin over eligible entries
   logic [ENTRIES-1:0] eligible;
@@ -450,6 +474,22 @@ module atu_ingress #(
                         || (mask_done && mask_done_slot == resolve_slot && mask_done_half == resolve_line[3]);
   assign resolve_assign = resolve_busy && resolve_hit;
 
+  // Slots in use are registered. The ops in the lookup and replay stages are added, so that the
+  // registered set covers every op that can be in flight in the next cycle.
+  logic [15:0] slot_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy_q <= '1;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        slot_busy_q[s] <= slot_busy[s]
+                       || (lk_valid && lk_hit && lk_slot == 4'(s))
+                       || (replay_valid && replay_slot == 4'(s));
+      end
+    end
+  end
+
   // victim choice, empty slots first
   logic [15:0] candidate;
   logic        candidate_any;
@@ -458,7 +498,7 @@ module atu_ingress #(
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      candidate[s] = slot_count[s] == '0 && !slot_busy[s]
+      candidate[s] = slot_count[s] == '0 && !slot_busy_q[s]
                   && !(lk_valid && lk_hit && lk_slot == 4'(s))
                   && !(replay_valid && replay_slot == 4'(s));
     end

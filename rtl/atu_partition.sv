@@ -41,10 +41,18 @@ module atu_partition #(
 
   localparam int PASSES = (8 + ALU_LANES - 1) / ALU_LANES;
   localparam int EGRESS_DEPTH = 6;
+  localparam int EGRESS_ROOM = EGRESS_DEPTH + 2;
   localparam int BUFFER_DEPTH = 8;
 
   // chains are stitched after synthesis
   assign scan_out = '0;
+
+  // reset, registered before it fans out
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
 
   // static configuration
   logic [1:0] index;
@@ -66,6 +74,10 @@ module atu_partition #(
   logic         issue_port;
   logic [255:0] issue_operand;
   logic [255:0] issue_compare;
+  logic         issue_replay;
+  logic         candidate_valid;
+  logic         candidate_pair;
+  logic         candidate_bank;
   logic [3:0]   egress_used;
   logic [3:0]   buffer_used;
   logic [15:0]  slot_busy;
@@ -84,22 +96,23 @@ module atu_partition #(
   logic         mask_done_half;
   logic         access_valid;
   logic         access_next;
+  logic         access_next_tile;
+  logic [63:0]  access_next_words;
   logic         access_tile;
   logic         access_write;
   logic [7:0]   access_row;
   logic [511:0] access_data;
-  logic [63:0]  access_words;
   logic [511:0] tile_read_data;
   logic [63:0]  mask_read_words;
   logic [15:0]  fill_busy;
 
   atu_ingress #(
     .PASSES      (PASSES),
-    .EGRESS_ROOM (EGRESS_DEPTH + 1),
+    .EGRESS_ROOM (EGRESS_ROOM),
     .BUFFER_ROOM (BUFFER_DEPTH)
   ) u_ingress (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .scan_en         (scan_en),
     .req_valid       (req_valid),
     .req_operand     (req_operand),
@@ -120,10 +133,13 @@ module atu_partition #(
     .issue_port      (issue_port),
     .issue_operand   (issue_operand),
     .issue_compare   (issue_compare),
+    .issue_replay    (issue_replay),
+    .candidate_valid (candidate_valid),
+    .candidate_pair  (candidate_pair),
+    .candidate_bank  (candidate_bank),
     .egress_used     (egress_used),
     .buffer_used     (buffer_used),
-    .bank_hold       (access_valid),
-    .bank_hold_next  (access_next),
+    .bank_hold       (access_next),
     .slot_busy       (slot_busy),
     .alloc_valid     (alloc_valid),
     .alloc_slot      (alloc_slot),
@@ -140,6 +156,34 @@ module atu_partition #(
     .mask_done_half  (mask_done_half)
   );
 
+  // issue stage, which drives the bank reads from flops
+  logic         is_valid;
+  logic [8:0]   is_pixel;
+  logic [2:0]   is_opcode;
+  logic [7:0]   is_mask;
+  logic [6:0]   is_rob;
+  logic         is_port;
+  logic [255:0] is_operand;
+  logic [255:0] is_compare;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      is_valid <= 1'b0;
+    end else begin
+      is_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    is_pixel <= {issue_slot, issue_line, issue_a0};
+    is_opcode <= issue_opcode;
+    is_mask <= issue_mask;
+    is_rob <= issue_rob;
+    is_port <= issue_port;
+    is_operand <= issue_operand;
+    is_compare <= issue_compare;
+  end
+
   // read stage
   logic         rd_valid;
   logic [8:0]   rd_pixel;
@@ -151,21 +195,21 @@ module atu_partition #(
   logic [255:0] rd_compare;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       rd_valid <= 1'b0;
     end else begin
-      rd_valid <= issue_valid;
+      rd_valid <= is_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    rd_pixel <= {issue_slot, issue_line, issue_a0};
-    rd_opcode <= issue_opcode;
-    rd_mask <= issue_mask;
-    rd_rob <= issue_rob;
-    rd_port <= issue_port;
-    rd_operand <= issue_operand;
-    rd_compare <= issue_compare;
+    rd_pixel <= is_pixel;
+    rd_opcode <= is_opcode;
+    rd_mask <= is_mask;
+    rd_rob <= is_rob;
+    rd_port <= is_port;
+    rd_operand <= is_operand;
+    rd_compare <= is_compare;
   end
 
   // forward stage
@@ -180,7 +224,7 @@ module atu_partition #(
   logic [33:0]  fw_word;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       fw_valid <= 1'b0;
     end else begin
       fw_valid <= rd_valid;
@@ -218,7 +262,7 @@ module atu_partition #(
   logic         split_changed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       sp_valid <= 1'b0;
     end else begin
       sp_valid <= fw_valid;
@@ -248,7 +292,6 @@ module atu_partition #(
   logic [255:0] al_operand;
   logic [255:0] al_compare;
   logic [255:0] al_data;
-  logic [23:0]  al_pointers;
   logic [63:0]  al_owner;
   logic [33:0]  al_word;
   logic         al_changed;
@@ -265,9 +308,19 @@ module atu_partition #(
   logic [6:0]   wr_rob;
   logic         wr_port;
 
-  // the mask of the op one ahead comes from the alu stage, two ahead from the write stage
-  assign sp_from_alu = al_valid && al_pixel == sp_pixel;
-  assign sp_from_write = wr_valid && wr_pixel == sp_pixel;
+  // The mask of the op one ahead comes from the alu stage, two ahead from the write stage. Both
+  // matches are found while the op is in the forward stage, so the split starts from flops.
+  logic next_from_alu;
+  logic next_from_write;
+
+  assign next_from_alu = al_load ? sp_valid && sp_pixel == fw_pixel : al_valid && al_pixel == fw_pixel;
+  assign next_from_write = al_valid && al_last && al_pixel == fw_pixel;
+
+  always_ff @(posedge clk) begin
+    sp_from_alu <= next_from_alu;
+    sp_from_write <= next_from_write;
+  end
+
   assign sp_word_newest = sp_from_alu ? al_word : sp_from_write ? wr_word : sp_word;
   assign sp_data_newest = sp_from_write ? wr_data : sp_data;
 
@@ -285,7 +338,7 @@ module atu_partition #(
   assign al_load = !al_valid || al_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       al_valid <= 1'b0;
       al_phase <= 1'b0;
     end else if (al_load) begin
@@ -293,6 +346,30 @@ module atu_partition #(
       al_phase <= 1'b0;
     end else begin
       al_phase <= 1'b1;
+    end
+  end
+
+  // One-hot fragment selects for every sample, split by where the fragment comes from. A
+  // same-pixel op one ahead hands its result over from the write stage.
+  logic [7:0] split_pick [8];
+  logic [7:0] split_pick_forward [8];
+  logic [7:0] split_keep;
+  logic [7:0] split_keep_forward;
+  logic [7:0] al_pick [8];
+  logic [7:0] al_pick_forward [8];
+  logic [7:0] al_keep;
+  logic [7:0] al_keep_forward;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int f = 0; f < 8; f++) begin
+        split_pick[s][f] = sp_word_newest[3*s +: 3] == f[2:0] && !sp_from_alu;
+        split_pick_forward[s][f] = sp_word_newest[3*s +: 3] == f[2:0] && sp_from_alu;
+      end
+    end
+    for (int f = 0; f < 8; f++) begin
+      split_keep[f] = !(|split_owner[8*f +: 8]) && !sp_from_alu;
+      split_keep_forward[f] = !(|split_owner[8*f +: 8]) && sp_from_alu;
     end
   end
 
@@ -306,54 +383,50 @@ module atu_partition #(
   logic [255:0] group_data;
   logic [255:0] group_old;
   logic [7:0]   group_status;
-  logic [255:0] base_data;
-  logic [255:0] base_old;
-  logic [7:0]   base_status;
 
-  // a same-pixel op one ahead hands its result over from the write stage
   assign lane_fragments = al_forward && !al_phase ? wr_data : al_data;
 
   for (genvar i = 0; i < ALU_LANES; i++) begin : g_lane
     logic [3:0] sample;
+    logic [7:0] select;
+    logic [7:0] forward_select;
 
     assign sample = 4'(i) + (al_phase ? 4'(ALU_LANES) : 4'd0);
     assign lane_active[i] = sample < 4'd8;
     assign lane_sample[i] = sample[2:0];
 
+    // the second pass reads the fragments that the first pass saw
+    if (PASSES == 1) begin : g_select
+      assign select = al_pick[i];
+      assign forward_select = al_pick_forward[i];
+    end else begin : g_select
+      assign select = al_phase ? al_pick[lane_sample[i]] | al_pick_forward[lane_sample[i]] : al_pick[lane_sample[i]];
+      assign forward_select = al_phase ? 8'h00 : al_pick_forward[lane_sample[i]];
+    end
+
     atu_alu_lane u_lane (
-      .fragments       (lane_fragments),
-      .pointer         (al_pointers[3*lane_sample[i] +: 3]),
-      .selected        (al_mask[lane_sample[i]]),
-      .opcode          (al_opcode),
-      .minmax_unsigned (minmax_unsigned),
-      .operand         (al_operand[32*lane_sample[i] +: 32]),
-      .compare         (al_compare[32*lane_sample[i] +: 32]),
-      .old_value       (lane_old[i]),
-      .new_value       (lane_new[i]),
-      .status          (lane_status[i])
+      .fragments         (al_data),
+      .forward_fragments (wr_data),
+      .select            (select),
+      .forward_select    (forward_select),
+      .selected          (al_mask[lane_sample[i]]),
+      .opcode            (al_opcode),
+      .minmax_unsigned   (minmax_unsigned),
+      .operand           (al_operand[32*lane_sample[i] +: 32]),
+      .compare           (al_compare[32*lane_sample[i] +: 32]),
+      .old_value         (lane_old[i]),
+      .new_value         (lane_new[i]),
+      .status            (lane_status[i])
     );
   end
 
-  // scatter lane results to the fragments their samples own
+  // old values and status by sample
+  logic [255:0] base_old;
+  logic [7:0]   base_status;
+
   always_comb begin
-    group_data = base_data;
     group_old = base_old;
     group_status = base_status;
-    for (int f = 0; f < 8; f++) begin
-      logic        owned;
-      logic [31:0] value;
-      owned = 1'b0;
-      value = '0;
-      for (int i = 0; i < ALU_LANES; i++) begin
-        if (lane_active[i] && al_owner[8*f + int'(lane_sample[i])]) begin
-          owned = 1'b1;
-          value = value | lane_new[i];
-        end
-      end
-      if (owned) begin
-        group_data[32*f +: 32] = value;
-      end
-    end
     for (int s = 0; s < 8; s++) begin
       for (int i = 0; i < ALU_LANES; i++) begin
         if (lane_active[i] && int'(lane_sample[i]) == s) begin
@@ -365,9 +438,20 @@ module atu_partition #(
   end
 
   if (PASSES == 1) begin : g_single_pass
-    assign base_data = lane_fragments;
     assign base_old = '0;
     assign base_status = '0;
+
+    // scatter lane results to the fragments their samples own, others keep their value
+    always_comb begin
+      for (int f = 0; f < 8; f++) begin
+        logic [31:0] value;
+        value = (al_data[32*f +: 32] & {32{al_keep[f]}}) | (wr_data[32*f +: 32] & {32{al_keep_forward[f]}});
+        for (int i = 0; i < ALU_LANES; i++) begin
+          value = value | (lane_new[i] & {32{al_owner[8*f + i]}});
+        end
+        group_data[32*f +: 32] = value;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (al_load) begin
@@ -378,10 +462,31 @@ module atu_partition #(
     logic [255:0] partial_data;
     logic [255:0] partial_old;
     logic [7:0]   partial_status;
+    logic [255:0] base_data;
 
     assign base_data = al_phase ? partial_data : lane_fragments;
     assign base_old = partial_old;
     assign base_status = partial_status;
+
+    // scatter lane results to the fragments their samples own
+    always_comb begin
+      group_data = base_data;
+      for (int f = 0; f < 8; f++) begin
+        logic        owned;
+        logic [31:0] value;
+        owned = 1'b0;
+        value = '0;
+        for (int i = 0; i < ALU_LANES; i++) begin
+          if (lane_active[i] && al_owner[8*f + int'(lane_sample[i])]) begin
+            owned = 1'b1;
+            value = value | lane_new[i];
+          end
+        end
+        if (owned) begin
+          group_data[32*f +: 32] = value;
+        end
+      end
+    end
 
     // the second pass reads the same fragment values as the first
     always_ff @(posedge clk) begin
@@ -405,7 +510,10 @@ module atu_partition #(
       al_port <= sp_port;
       al_operand <= sp_operand;
       al_compare <= sp_compare;
-      al_pointers <= sp_word_newest[23:0];
+      al_pick <= split_pick;
+      al_pick_forward <= split_pick_forward;
+      al_keep <= split_keep;
+      al_keep_forward <= split_keep_forward;
       al_owner <= split_owner;
       al_word <= {sp_word_newest[33:32], split_referenced, split_pointers};
       al_changed <= split_changed;
@@ -414,7 +522,7 @@ module atu_partition #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n_q) begin
       wr_valid <= 1'b0;
     end else begin
       wr_valid <= al_valid && al_last;
@@ -433,7 +541,6 @@ module atu_partition #(
   end
 
   // tile and mask storage
-  logic [1:0]  mask_bank_busy;
   logic        mask_drain_valid;
   logic        mask_drain_bank;
   logic [7:0]  mask_drain_row;
@@ -445,13 +552,16 @@ module atu_partition #(
     .BUFFER_DEPTH (BUFFER_DEPTH)
   ) u_tile_store (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_n_q),
     .scan_en          (scan_en),
     .read_valid       (issue_valid),
     .read_row         ({issue_slot, issue_line}),
     .read_pair        (issue_a0 ^ issue_line[0]),
-    .rd_valid         (rd_valid),
-    .rd_pixel         (rd_pixel),
+    .candidate_valid  (candidate_valid),
+    .candidate_pair   (candidate_pair),
+    .candidate_bank   (candidate_bank),
+    .is_valid         (is_valid),
+    .is_pixel         (is_pixel),
     .fw_pixel         (fw_pixel),
     .fw_mask          (fw_word),
     .wr_valid         (wr_valid),
@@ -459,12 +569,13 @@ module atu_partition #(
     .wr_data          (wr_data),
     .wr_mask          (wr_word),
     .wr_mask_changed  (wr_changed),
+    .fill_next        (access_next),
+    .fill_next_tile   (access_next_tile),
     .fill_access      (access_valid && access_tile),
     .fill_write       (access_write),
     .fill_row         (access_row),
     .fill_data        (access_data),
     .fill_read_data   (tile_read_data),
-    .mask_bank_busy   (mask_bank_busy),
     .mask_drain_valid (mask_drain_valid),
     .mask_drain_bank  (mask_drain_bank),
     .mask_drain_row   (mask_drain_row),
@@ -477,7 +588,7 @@ module atu_partition #(
 
   atu_mask_store u_mask_store (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .read_valid      (issue_valid),
     .read_row        ({issue_slot, issue_line}),
     .read_bank       (issue_a0),
@@ -485,73 +596,75 @@ module atu_partition #(
     .drain_bank      (mask_drain_bank),
     .drain_row       (mask_drain_row),
     .drain_word      (mask_drain_word),
+    .fill_next       (access_next && !access_next_tile),
+    .fill_next_words (access_next_words),
     .fill_access     (access_valid && !access_tile),
     .fill_write      (access_write),
     .fill_row        (access_row),
-    .fill_words      (access_words),
     .fill_read_words (mask_read_words),
-    .bank_busy       (mask_bank_busy),
     .read_word       (fw_word),
     .err_mask_format (err_mask_format)
   );
 
   // tile fills and evictions
   atu_fill_writeback u_fill_writeback (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .cfg_index       (index),
-    .alloc_valid     (alloc_valid),
-    .alloc_slot      (alloc_slot),
-    .alloc_old_valid (alloc_old_valid),
-    .alloc_old_tag   (alloc_old_tag),
-    .alloc_old_dirty (alloc_old_dirty),
-    .alloc_new_tag   (alloc_new_tag),
-    .alloc_ready     (alloc_ready),
-    .access_valid    (access_valid),
-    .access_next     (access_next),
-    .access_tile     (access_tile),
-    .access_write    (access_write),
-    .access_row      (access_row),
-    .access_data     (access_data),
-    .access_words    (access_words),
-    .tile_read_data  (tile_read_data),
-    .mask_read_words (mask_read_words),
-    .line_done       (line_done),
-    .line_done_slot  (line_done_slot),
-    .line_done_line  (line_done_line),
-    .mask_done       (mask_done),
-    .mask_done_slot  (mask_done_slot),
-    .mask_done_half  (mask_done_half),
-    .slot_busy       (fill_busy),
-    .miss_valid      (miss_valid),
-    .miss_ready      (miss_ready),
-    .miss_addr       (miss_addr),
-    .miss_slot       (miss_slot),
-    .fill_valid      (fill_valid),
-    .fill_slot       (fill_slot),
-    .fill_data       (fill_data),
-    .wb_valid        (wb_valid),
-    .wb_ready        (wb_ready),
-    .wb_addr         (wb_addr),
-    .wb_data         (wb_data)
+    .clk               (clk),
+    .rst_n             (rst_n_q),
+    .scan_en           (scan_en),
+    .cfg_index         (index),
+    .alloc_valid       (alloc_valid),
+    .alloc_slot        (alloc_slot),
+    .alloc_old_valid   (alloc_old_valid),
+    .alloc_old_tag     (alloc_old_tag),
+    .alloc_old_dirty   (alloc_old_dirty),
+    .alloc_new_tag     (alloc_new_tag),
+    .alloc_ready       (alloc_ready),
+    .hold              (issue_replay),
+    .access_valid      (access_valid),
+    .access_next       (access_next),
+    .access_next_tile  (access_next_tile),
+    .access_next_words (access_next_words),
+    .access_tile       (access_tile),
+    .access_write      (access_write),
+    .access_row        (access_row),
+    .access_data       (access_data),
+    .tile_read_data    (tile_read_data),
+    .mask_read_words   (mask_read_words),
+    .line_done         (line_done),
+    .line_done_slot    (line_done_slot),
+    .line_done_line    (line_done_line),
+    .mask_done         (mask_done),
+    .mask_done_slot    (mask_done_slot),
+    .mask_done_half    (mask_done_half),
+    .slot_busy         (fill_busy),
+    .miss_valid        (miss_valid),
+    .miss_ready        (miss_ready),
+    .miss_addr         (miss_addr),
+    .miss_slot         (miss_slot),
+    .fill_valid        (fill_valid),
+    .fill_slot         (fill_slot),
+    .fill_data         (fill_data),
+    .wb_valid          (wb_valid),
+    .wb_ready          (wb_ready),
+    .wb_addr           (wb_addr),
+    .wb_data           (wb_data)
   );
 
   // responses
-  logic [3:0] egress_held;
+  logic transfer;
 
   atu_egress #(
     .DEPTH (EGRESS_DEPTH)
   ) u_egress (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .push        (wr_valid),
     .push_old    (wr_old),
     .push_status (wr_status),
     .push_rob    (wr_rob),
     .push_port   (wr_port),
-    .held        (egress_held),
+    .transfer    (transfer),
     .rsp_valid   (rsp_valid),
     .rsp_ready   (rsp_ready),
     .rsp_old     (rsp_old),
@@ -561,30 +674,31 @@ module atu_partition #(
     .req_credit  (req_credit)
   );
 
-  // room for every op already issued
+  // ops issued and not yet sent, and ops that may still need a write-buffer entry
   logic [3:0]  in_flight;
   logic [15:0] pipe_busy;
 
-  assign in_flight = {3'b000, rd_valid} + {3'b000, fw_valid} + {3'b000, sp_valid} + {3'b000, al_valid} + {3'b000, wr_valid};
-  assign egress_used = egress_held + in_flight;
+  always_ff @(posedge clk) begin
+    if (!rst_n_q) begin
+      egress_used <= '0;
+    end else begin
+      egress_used <= egress_used + {3'b000, issue_valid} - {3'b000, transfer};
+    end
+  end
+
+  assign in_flight = {3'b000, is_valid} + {3'b000, rd_valid} + {3'b000, fw_valid} + {3'b000, sp_valid}
+                   + {3'b000, al_valid} + {3'b000, wr_valid};
   assign buffer_used = buffer_count + in_flight;
 
+  // slots in use by the pipeline
   always_comb begin
-    pipe_busy = '0;
-    if (rd_valid) begin
-      pipe_busy[rd_pixel[8:5]] = 1'b1;
-    end
-    if (fw_valid) begin
-      pipe_busy[fw_pixel[8:5]] = 1'b1;
-    end
-    if (sp_valid) begin
-      pipe_busy[sp_pixel[8:5]] = 1'b1;
-    end
-    if (al_valid) begin
-      pipe_busy[al_pixel[8:5]] = 1'b1;
-    end
-    if (wr_valid) begin
-      pipe_busy[wr_pixel[8:5]] = 1'b1;
+    for (int s = 0; s < 16; s++) begin
+      pipe_busy[s] = (is_valid && is_pixel[8:5] == 4'(s))
+                  || (rd_valid && rd_pixel[8:5] == 4'(s))
+                  || (fw_valid && fw_pixel[8:5] == 4'(s))
+                  || (sp_valid && sp_pixel[8:5] == 4'(s))
+                  || (al_valid && al_pixel[8:5] == 4'(s))
+                  || (wr_valid && wr_pixel[8:5] == 4'(s));
     end
   end
 
