@@ -11,7 +11,9 @@ already include every fix.
 Bench runs are named by their plusargs, the protocol models by ``make model``, and flow runs by
 their stage. The bench runs were made on the RTL with ``ALU_LANES`` = 8 and seed 1, and their
 figures are RTL simulation figures. ``make model`` ran both models with no error, as recorded in
-*Protocol and pipeline models*. No flow run, placement or sign-off run has been made yet.
+*Protocol and pipeline models*. The partition has been synthesized and placed in the flow, and
+its placed timing rests on the typical-only SRAM views, so it is an estimate. No clock tree,
+routing or sign-off run has been made.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -36,7 +38,8 @@ figures are RTL simulation figures. ``make model`` ran both models with no error
      - ``+test=workload`` at ``ALU_LANES`` 8 and 4, ``+test=even_pixels``, pipeline model
        (``make model``)
      - Workload passes at 8 lanes (2.000 a cycle) and even pixels passes (2.000). The model ran
-       with no error. 4 lanes not yet run.
+       with no error. No bench run at 4 lanes, where one simulation with the parameter set to 4
+       gave 2.0 a cycle.
    * - 2
      - Op A adds 1 to pixel P in cycle 0, op B targets pixel Q in cycle 1, and op C adds 1 to P
        in cycle 2. C reads the tile in cycle 5, before A writes it in cycle 6, so one increment
@@ -66,7 +69,8 @@ figures are RTL simulation figures. ``make model`` ran both models with no error
        per port. Credits on ``req_``. The latency budget is 16 of 18 cycles with these stages.
      - ``+test=misses`` (replay burst after fills in all four partitions, more than 64 ops
        waiting on fills), ``+test=latency``, ``+test=stalls`` (random valid and ready on every port)
-     - All pass, with a latency of 15 cycles.
+     - All pass, with a latency of 16 cycles. The partition's issue stage, added for placed
+       timing, raised the budget to 17 cycles.
    * - 5
      - Both ports add to sample 0 of one pixel in every cycle. If port 0 always wins, port 1
        never proceeds.
@@ -99,8 +103,8 @@ figures are RTL simulation figures. ``make model`` ran both models with no error
      - ``+test=core_reset`` (reads outstanding, writeback pending, access in the first cycle
        after), ``+test=apb_reset`` (access in the first cycle after), L2 protocol model
        (``make model``, two core resets with a read outstanding)
-     - Core reset passes. APB reset fails, because an access whose setup phase falls inside
-       the reset takes a wait state after the release. The model ran with no error. Two core resets are not yet a bench run.
+     - Core reset and APB reset pass. The model ran with no error. Two core resets are not yet
+       a bench run.
    * - 8
      - A bad opcode gives an error pulse of one ``clk`` cycle (1.1 ns). A synchronizer sampling
        every 10 ns catches about one in nine, so ``apb_irq`` mostly stays low, and the crossing
@@ -117,7 +121,7 @@ figures are RTL simulation figures. ``make model`` ran both models with no error
      - Request and acknowledge crossing. Each side asks for a fresh copy after its own reset. A
        new copy takes effect only after the core drains with its request ports not ready.
      - ``+test=apb_reset``, ``+test=core_reset``, ``+test=mode_write``, each in mid-traffic
-     - Core reset and mode write pass. APB reset fails.
+     - All three pass.
    * - 10
      - The scan port limits had no modes, so in ``func`` ``scan_out`` needed 555 ps from a chain
        end in partition 3, 582 um from the west pins.
@@ -134,8 +138,9 @@ figures are RTL simulation figures. ``make model`` ran both models with no error
      - Utilization is defined as the sign-off figure (cells, taps and macros over the core). The
        partition outline is sized from the first synthesis count, and the top's outline follows.
      - first synthesis run (cell area), placement of the partition with the utilization check
-     - Synthesis outside the flow gives 70,416 cells, about three times the estimate. Flow
-       synthesis and placement not yet run.
+     - The flow's synthesis gives 93,371 cells and 20,301 flops, nearly four times the
+       estimate. The outline was sized from the first flow synthesis (92,563 cells) at
+       248.7 × 177.9 um, and the partition has been placed in it.
    * - 12
      - With separate buses for each partition, the cut at the spine's centre carries about
        4,000 wires against about 4,500 tracks on M2, M4 and M6 at 100 um height, and overflows
@@ -166,4 +171,6 @@ figures are RTL simulation figures. ``make model`` ran both models with no error
        not taken, because it halves the same-pixel rate that the one-cycle forward requires.
      - IR run of the partition with the band map, the M6 track check, placement of the
        partition (timing of the transfer and gather paths)
-     - Not yet run.
+     - Placement of the partition gives a worst setup slack of -37 ps after global placement and
+       -136 ps after detail placement over all paths (estimates). The IR run and the M6 track
+       check are not yet run.

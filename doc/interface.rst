@@ -227,7 +227,7 @@ The testbench measures two figures.
    * - ``request_latency_cycles``
      - from the cycle in which a request is accepted to the cycle in which its response is first
        valid, with ``rspN_ready`` held high, the tile resident and no other traffic
-     - at most 18 (budget 16)
+     - at most 18 (budget 17)
    * - ``pixel_atomics_per_cycle``
      - accepted requests a cycle over both ports, in a steady window after warm-up, with
        addresses rotating over the four partitions so that the two ports target different

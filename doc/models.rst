@@ -34,7 +34,7 @@ A core reset is one step that clears the partition and the top, keeps the L2 mem
      - 2 mask lines and 16 data lines a partition
    * - landing slots
      - 2
-     - 8 a partition
+     - 4 a partition
    * - read ids an epoch
      - 2
      - up to 128
@@ -82,7 +82,7 @@ Every atomic is an exchange whose operand for sample ``s`` is its own per-pixel 
      - 64
    * - write-buffer entries
      - 1
-     - not yet sized
+     - 8
    * - tile slots
      - 1
      - 16

@@ -79,7 +79,7 @@ to them.
      - tile fill and eviction
    * - partition
      - ``atu_egress``
-     - response FIFO covering the ``rsp_ready`` round trip
+     - response FIFO and two output registers covering the ``rsp_ready`` round trip
 
 Every SRAM is reached through an ``atu_sram_*`` or ``atu_regfile_128x64`` wrapper, every clock
 gate through ``atu_clock_gate`` and every synchronizer through ``atu_sync`` or ``atu_reset_sync``.
@@ -336,8 +336,16 @@ pixels from landing on one pair.
 
 Results reach the banks through an 8-entry write buffer with one entry for each pixel, so a
 second write to a pixel that is still buffered merges into its entry. The data line and the
-mask word of an entry drain separately, the data when its bank pair is not read and the mask
-when its mask bank is not read. Fills and writeback reads take all four banks ahead of both.
+mask word of an entry drain separately. Each drain is chosen one cycle ahead and registered, so
+every bank's enable, write enable and address come from flops. The choice keeps off the bank
+pair and the mask bank that the issue candidate of the current cycle would read, and off every
+bank that the fill engine will take in the next cycle. The drained words are taken from the
+buffer in the drain cycle itself, so a result merged into the entry after the choice is written
+as well.
+
+The banks are granted in this order: a replay from the pending-op queue, then the fill engine
+(fill writes and writeback reads, which take all four tile banks or both mask banks), then a new
+op. Write-buffer drains use only the banks that none of these takes.
 
 A line is marked dirty by every atomic that issues on it, a failed compare-exchange included.
 The two state bits of the decoded mask stay zero.
@@ -392,8 +400,8 @@ one lane for each sample. At 4 lanes the ALU stage takes two passes of four samp
 applies one pixel every other cycle. ``ALU_LANES`` 5 to 7 also take two passes and give the rate
 of 4 lanes.
 
-Operands and compare values of an op that hits travel in pipeline flops (about 2,000). Only ops
-that wait in the pending-op queue write the payload SRAMs.
+Operands and compare values of an op that hits travel in pipeline flops (512 bits in each of
+five stages, about 2,600). Only ops that wait in the pending-op queue write the payload SRAMs.
 
 Partition stages
 ~~~~~~~~~~~~~~~~
@@ -408,24 +416,31 @@ Partition stages
      - request registered at the port
    * - lookup
      - tile table and pending-op queue match, then the op issues, waits or gives way to a
-       replay, and the tile and mask reads of an issued op start
+       replay
+   * - issue
+     - enable, write enable and address of every tile and mask bank registered, bank access
    * - read
      - bank data registered in the column beside its pair
    * - forward
      - newest data and mask of the pixel, from the write stage, the write buffer or the banks
    * - split
-     - split plan and mask rewrite
+     - split plan and mask rewrite, registered as one-hot fragment selects
    * - ALU
      - fragment select, ALU and scatter to fragments, with the one-cycle data forward
    * - write
      - result into the write buffer, old values and status into the response FIFO
    * - output
-     - response FIFO (6 entries) and the ``rsp_`` output register
+     - response FIFO (6 entries) and two ``rsp_`` output registers
 
-A hit takes 8 cycles from the input register to the output register at 8 lanes and 9 cycles at
-4 lanes. The one-cycle loop runs from the write-stage register through the forward mux, the
-fragment select and ALU of each lane and the scatter back to the write-stage register. The
-forward mux and the scatter sit in the lane group beside the ``atu_alu_lane`` instances.
+A hit takes 9 cycles from the input register to the output register at 8 lanes and 10 cycles at
+4 lanes. The issue stage keeps the issue decision and the drain choice off the SRAM pins.
+
+The split stage registers, for every sample, a one-hot select of the fragment that its lane
+reads, either from the op's own data or from the result of a same-pixel op one stage ahead. It
+also registers a keep flag for every fragment that no sample in the mask writes. The one-cycle
+loop therefore runs from the write-stage register through one AND-OR select in each lane, the
+ALU and the scatter back to the write-stage register. The scatter sits in the lane group beside
+the ``atu_alu_lane`` instances.
 
 A split takes effect in the split stage, a cycle before the ALU applies the atomic. It makes no
 separate copy of a fragment. Each lane reads the fragment of its sample by the old pointer and
@@ -461,9 +476,11 @@ however close that op is. The source depends on how many stages ahead the earlie
      - mask store
 
 No stage after the write stage is a source, because the write buffer holds the result from the
-next cycle on. The pipeline model showed that such a source is redundant. A write-buffer entry is not drained while an op on its pixel is in the read stage,
-because the bank data that this op has read is older than the entry and the forward mux must
-still find the entry a cycle later.
+next cycle on. The pipeline model showed that such a source is redundant.
+
+A write-buffer entry is not chosen for a drain while an op on its pixel is in the issue stage.
+That op reads the banks before the drain would write them, so its bank data is older than the
+entry, and the forward mux must still find the entry two cycles later.
 
 Issue and replay
 ~~~~~~~~~~~~~~~~
@@ -478,7 +495,27 @@ the queue.
 An op issues only when the write buffer and the response FIFO have room for it and for every op
 already in flight. Otherwise it goes into the queue, because ``req_`` has no ready and the input
 register never stalls. A full write buffer therefore stops the reads, and the drains take the
-bank pairs. An op also waits in the queue while a fill or writeback holds the banks.
+bank pairs. Both room checks work from registers.
+
+.. list-table:: Room checks at issue
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Resource
+     - Count
+     - Issue allowed while
+   * - response egress
+     - ops issued and not yet transferred on ``rsp_``, kept exactly in a register
+     - count + 1 ≤ 8 (6 FIFO entries and 2 output registers)
+   * - write buffer
+     - entries in use, ops between the issue and the write stage and the op issuing, all taken
+       a cycle earlier and registered
+     - count + 1 ≤ 8
+
+The write-buffer check lags by one cycle and assumes that no entry leaves in that cycle, so it
+can refuse an op that would have fit but never admits one that does not. A new op also goes into
+the queue when the fill engine takes the banks in the next cycle. A replay issues ahead of the
+fill engine, which then waits one cycle.
 
 An op that misses waits in the queue without a tile slot until one is found for its tile. A slot
 is taken as a victim only when no op for it waits in the queue or is in the pipeline, and it has
@@ -500,20 +537,20 @@ The budget is for a hit with no contention, against the limit of 18 cycles.
      - input register, collision, route and ROB allocation, spine register
      - 4
    * - partition
-     - the eight stages of the partition at 8 lanes
-     - 8
+     - the nine stages of the partition at 8 lanes
+     - 9
    * - top
      - response capture and arbitration, ROB write, in-order release, output register
      - 4
    * - total
      -
-     - 16
+     - 17
    * - margin
      -
-     - 2
+     - 1
 
-The ROB has no bypass. In the bench run ``+test=latency`` on the RTL the latency is 15 cycles
-(RTL simulation figure), of which the partition takes 8.
+The ROB has no bypass. In the bench run ``+test=latency`` on the RTL the latency is 16 cycles
+(RTL simulation figure), of which the partition takes 9 and the top 7.
 
 Throughput budget
 ~~~~~~~~~~~~~~~~~
@@ -562,15 +599,17 @@ restores the order. The random-address rate is measured and reported, not budget
      - even pixels only
      - 2.000
 
-The rate at ``ALU_LANES`` = 4 has not been simulated.
+No bench run has been made at ``ALU_LANES`` = 4. One simulation of the RTL with the parameter set
+to 4 gave 2.0 pixel atomics a cycle on the rotating workload, 1.7 on random addresses and a
+latency of 17 cycles.
 
 Bank-port budget
 ~~~~~~~~~~~~~~~~
 
 Each pixel atomic reads its tile-bank pair once and writes it once. Writes go to a write buffer,
-which later reads search and which the bank scheduler drains in cycles when that pair is not
-read. A fill writes one row in all four banks for each of the 16 lines of a tile. An eviction
-reads all four banks for each dirty line of the victim.
+which later reads search and which the bank scheduler drains in cycles when no op and no fill
+takes that pair. A fill writes one row in all four banks for each of the 16 lines of a tile. An
+eviction reads all four banks for each dirty line of the victim.
 
 .. list-table:: Accesses by resource
    :header-rows: 1
@@ -691,16 +730,21 @@ The top maps each read id to a partition and its landing slot, or to the mask ca
      - landing slot
      - 0
 
-A partition has four landing buffers, named by ``miss_slot`` values 0 to 3, and fill data goes
-from its ``fill_`` port straight into them. It works on one tile miss at a time and issues the 18
-reads of a tile in order, mask lines first, with at most four outstanding. The mask cache has at
-most one read outstanding, so the unit has at most 17.
+A partition has four landing buffers, named by ``miss_slot`` values 0 to 3. It works on one tile
+miss at a time and issues the 18 reads of a tile in order, mask lines first, with at most four
+outstanding. The mask cache has at most one read outstanding, so the unit has at most 17.
 
-Each partition's ``miss_`` request is captured in a register of its own at the top, which takes
-at most one read every two cycles from a partition. A round-robin arbiter over the four captures
-and the mask cache loads the ``l2_req_`` output register. Every fill is registered in a landing
-register that never waits, checked against the epoch and steered by its id, either to the
-partition's ``fill_`` port with its slot or to the mask cache. A fill for a partition takes the
+A landing buffer that waits for its fill loads ``fill_data`` on every clock edge and keeps the
+line of the edge at which ``fill_valid`` arrives with its slot. ``fill_data`` therefore drives
+only flop inputs, and ``fill_valid`` and ``fill_slot`` reach only the landing-state flops. A
+partition loads its ``miss_`` output register only while it is empty, because ``miss_ready``
+reaches only ``miss_valid``, so it sends at most one read every two cycles.
+
+Each partition's ``miss_`` request is captured in a register of its own at the top. A
+round-robin arbiter over the four captures and the mask cache loads the ``l2_req_`` output
+register. Every fill is registered in a landing register that never waits, checked against the
+epoch and steered by its id, either to the partition's ``fill_`` port with its slot or to the
+mask cache. A fill for a partition takes the
 fill bus ahead of a line that the mask cache forwards.
 
 A partition's ``wb_`` output register goes through a 4:1 select into the ``l2_wb_`` output
@@ -884,9 +928,14 @@ partition.
      - one-cycle event for each fill row that holds a compressed mask word with nonzero
        reserved bits
 
-``rsp_ready``, ``miss_ready`` and ``wb_ready`` come from flops at the top. The partition uses
-them in the cycle in which they arrive, and they drive only the load enables of its output
-registers.
+``rsp_ready``, ``miss_ready`` and ``wb_ready`` come from flops at the top, and inside the
+partition each reaches only handshake flops. ``miss_ready`` and ``wb_ready`` only clear
+``miss_valid`` and ``wb_valid``. The egress holds a 6-entry FIFO and two output registers that
+are presented on ``rsp_`` in turn. The next response is loaded into the idle output register, so
+no data enable waits for ``rsp_ready``, and ``rsp_valid`` and the response stay stable until the
+transfer. ``rsp_ready`` reaches only the two full flags, the read select, ``rsp_valid`` and
+``req_credit``. The use of ``fill_`` is given in section Read, fill and writeback, and the use of
+``rst_n`` in section Resets.
 
 
 Clocks, resets and crossings
@@ -922,8 +971,11 @@ Resets
 asynchronously and released through ``atu_reset_sync`` (two flops with asynchronous clear). All
 other flops reset synchronously from the synchronized reset, or have no reset when they hold
 datapath values qualified by a valid bit. The read epoch flop has no reset on purpose. A
-partition's ``rst_n`` is the top's synchronized core reset through one register, and the
-partition uses it directly as its synchronous reset.
+partition's ``rst_n`` is the top's synchronized core reset through one register. Inside the
+partition it goes into one more flop, which drives the synchronous reset of every unit, so the
+port reaches a single flop input. The partition's logic therefore leaves reset one cycle after
+its ``rst_n`` rises. The top holds its request ports not ready for longer than that (see below),
+so no request reaches a partition that is still in reset.
 
 A core reset alone discards every request in flight (no response is sent for any of them), every
 dirty tile and every queued writeback. It empties the tile tables and the mask cache and clears
@@ -968,9 +1020,8 @@ The core outputs in the table are gated by the output of the core reset synchron
 fall as soon as ``rst_n`` falls. After the release, ``req0_ready`` and ``req1_ready`` stay 0
 until the core holds its copy of MODE. In the bench run ``+test=core_reset`` on the RTL they rose
 9 cycles after ``rst_n`` was released (RTL simulation figure). Inputs of a domain in reset are
-ignored. Inside the unit,
-the valid outputs of each partition are 0 from the second rising edge of ``clk`` after ``rst_n``
-falls, because of the register on the partition's reset.
+ignored. Inside the unit, the valid outputs of each partition are 0 from the third rising edge
+of ``clk`` after ``rst_n`` falls, because of the two registers on the partition's reset.
 
 Mode crossing
 ~~~~~~~~~~~~~
@@ -1090,11 +1141,11 @@ This estimate is too small, because the flops alone (ports, tags, queue fields a
 come to about 2,200 um² as scan flops, and the partition would land near 58%. Each further
 1,000 um² of cells adds 1,852 um² of core, about 7 um of width and 5 um of height.
 
-The first synthesis of the partition gives 70,416 cells, about 19,200 of them flops, close to
-three times the estimate (section Sizes from synthesis). The flops alone take about 7,000 um² as
-SDFHx1 scan flops, so the core needs at least 30,500 um² (about 207 × 148 um) before any other
-cell is counted. The outline is resized in the flow from this count, and the outline itself comes
-from the first synthesis run of the flow, with the graded cells and the flow's own mapping.
+The flow's synthesis of the current partition RTL gives 93,371 cells, 20,301 of them flops,
+nearly four times the estimate (section Synthesis and placement results). The flops alone take
+about 7,400 um² as SDFHx1 scan flops, so the core needs at least 31,300 um² (about 209 × 149 um)
+before any other cell is counted. The outline is sized from the flow's first synthesis run, with
+the graded cells and the flow's own mapping, and is 248.7 × 177.9 um.
 
 Two macro margins bound the outline from below. Side by side, the eight partition macros are
 151 um wide against a first-estimate width of 181 um. The 84 um tile banks along the south edge
@@ -1354,7 +1405,7 @@ described in *Protocol and pipeline models*. The last run of ``make model`` foun
 either model. Their findings are part of this manual, in sections Same-pixel forwarding, Issue and
 replay, Read epoch, Tile miss and Ordering rule.
 
-The RTL keeps the rules that the models fixed but differs from the pipeline model in three places,
+The RTL keeps the rules that the models fixed but differs from the pipeline model in four places,
 which the model does not cover:
 
 * The model takes the op two stages ahead from the ALU output into the tile-read mux. The RTL
@@ -1364,8 +1415,11 @@ which the model does not cover:
   for each pixel only, so an op to another pixel goes straight through. The model has one tile and
   two pixels in one bank pair, and it does not check this.
 * In the model, a full write buffer takes the bank pair from the read stage and holds it. The RTL
-  issues an op only when the buffer has room for every op in flight, so a full buffer stops the
-  reads before they start.
+  issues an op only when the buffer has room for every op in flight, judged from a count
+  registered a cycle earlier, so a full buffer stops the reads before they start.
+* The RTL has an issue stage between the lookup and the read stage, and it chooses each drain a
+  cycle ahead. An entry is therefore held while an op on its pixel is in the issue stage, where
+  the model holds it for the read stage. The model was not changed for the extra stage.
 
 The bench runs ``+test=same_pixel``, ``+test=even_pixels``, ``+test=misses`` and
 ``+test=stalls`` exercise these differences in RTL simulation.
@@ -1419,34 +1473,63 @@ reset with inverted data, so a stale fill that the unit takes shows as a data er
      - random valid and ready on every port and random L2 delays
 
 
-Sizes from synthesis
---------------------
+Synthesis and placement results
+-------------------------------
 
-.. list-table:: Estimates and results
+.. list-table:: Cell counts from the flow's synthesis
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 28 18 27 27
 
    * - Figure
      - Estimate
-     - Result
+     - First RTL
+     - Current RTL
    * - ``atu_partition`` cells
      - 24,000
-     - 70,416 at ``ALU_LANES`` = 8, 69,593 at 4
+     - 92,563
+     - 93,371
    * - ``atu_partition`` flops
      -
-     - about 19,200
+     - 19,218
+     - 20,301
    * - ``atu_top`` cells
      - 14,000
-     - not yet recorded
+     - 44,322
+     - 44,322
    * - unit cells
      - 110,000
-     - not yet recorded (four partitions alone give 281,664)
+     - 414,574
+     - 417,806
    * - ``ALU_LANES``
      - 8 (4 to 8 accepted)
      - 8
+     - 8
 
-The partition figures come from its first synthesis with Yosys, flat and mapped to the RVT cells
-at TT, not from the flow. ``ALU_LANES`` stays 8, because 4 lanes save about 1% of the cells and
-halve the rate of a partition. The placed timing of the gather path has not been run yet, and the
-choice is reviewed with it. The cell counts of the flow's synthesis runs are recorded with those
-runs.
+The top is synthesized with the partition as a black box, and its RTL did not change between the
+two columns. An earlier flat synthesis with Yosys alone, mapped to the RVT cells at TT, gave
+70,416 partition cells at ``ALU_LANES`` = 8 and 69,593 at 4. ``ALU_LANES`` stays 8, because 4
+lanes save about 1% of the cells and halve the rate of a partition.
+
+.. list-table:: Worst setup slack of ``atu_partition`` at the slow corner
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - First RTL
+     - Current RTL
+   * - synthesis
+     - not recorded
+     - +164 ps
+   * - global placement
+     - -720 ps
+     - -37 ps
+   * - detail placement
+     - not recorded
+     - -136 ps
+
+The placed figures use placement parasitics, ideal clocks and the typical-only SRAM views, so
+they are estimates. The first RTL failed mostly on paths from the write buffer through the issue
+decision and the bank schedule to the SRAM pins, and on four ports used before any register
+(``rst_n``, ``rsp_ready``, ``miss_ready`` and ``fill_valid``). The issue stage, the drain choice
+a cycle ahead and the port changes described in sections Pipeline and Partition interface were
+made for those paths. No clock tree, routing or sign-off run of the partition has been made.
