@@ -4,7 +4,7 @@ SIGNOFF_OUT := build/signoff
 PARTITION_RESULTS := build/atu_partition/results/asap7/atu_partition/base
 TOP_RESULTS := build/atu_top/results/asap7/atu_top/base
 
-.PHONY: model bench mutants early-partition early-top check-partition check-top check-selftest ci
+.PHONY: model bench mutants early-partition early-top check-partition check-top check-selftest ci ci-flow
 
 model:
 	model/run.sh
@@ -21,7 +21,7 @@ early-partition: place-partition
 	signoff run signoff/atu_partition.toml --early $(PARTITION_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/early_partition
 
 early-top: synth-top
-	signoff run signoff/atu_top.toml --early $(TOP_RESULTS)/1_synth.v --out $(SIGNOFF_OUT)/early_top
+	signoff run signoff/atu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early_top
 
 check-partition: place-partition
 	LEVEL=atu_partition ODB=$(PARTITION_RESULTS)/3_place.odb CONFIG=flow/atu_partition/config.mk \
@@ -35,4 +35,12 @@ check-top: place-top
 check-selftest: place-partition
 	tests/check_floorplan_selftest.sh $(PARTITION_RESULTS)/3_place.odb
 
-ci: mutants check-partition check-selftest early-partition early-top
+ci-flow: check-partition check-selftest early-partition early-top
+
+# the function checks and the flow share the machine: they run side by side
+ci: $(GRADE)
+	$(MAKE) --no-print-directory mutants > build/ci_function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$function; status=$$?; \
+	cat build/ci_function.log; \
+	test $$flow -eq 0 && test $$status -eq 0

@@ -24,11 +24,27 @@ foreach path [list $::env(ODB) $::env(CONFIG)] {
 
 set misses 0
 set checks 0
+set opened {}
+
+# misses that signoff/pending lists under floorplan/LEVEL/ITEM stay open without failing the check
+set pending {}
+if {[file readable signoff/pending]} {
+  set handle [open signoff/pending]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp "^floorplan/$level/(\\S+)\\s+\\S" $line -> item]} {
+      lappend pending $item
+    }
+  }
+  close $handle
+}
 
 proc judge {ok name detail} {
   incr ::checks
   if {$ok} {
     puts [format "pass  %-28s %s" $name $detail]
+  } elseif {$name in $::pending} {
+    lappend ::opened $name
+    puts [format "OPEN  %-28s %s" $name $detail]
   } else {
     incr ::misses
     puts [format "MISS  %-28s %s" $name $detail]
@@ -318,5 +334,11 @@ foreach inst $plain_flops {
 judge [expr {[llength $unscanned] == 0}] scan_flops \
   "[llength $unscanned] of [llength $flops] flops are not scan flops [lrange $unscanned 0 3]"
 
-puts "$checks checks, $misses missed"
+foreach item $pending {
+  if {$item ni $opened} {
+    incr misses
+    puts "MISS  pending row floorplan/$level/$item has nothing open under it"
+  }
+}
+puts "$checks checks, $misses missed, [llength $opened] open"
 exit [expr {$misses ? 1 : 0}]

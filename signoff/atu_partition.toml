@@ -2,7 +2,7 @@ include = "signoff/atu_partition.limits.toml"
 design = "designs/atu_partition.json"
 
 [files]
-synth = "build/atu_partition/results/asap7/atu_partition/base/1_synth.v"
+synth = "build/atu_partition/results/asap7/atu_partition/base/1_2_yosys.v"
 odb = "build/atu_partition/results/asap7/atu_partition/base/6_final.odb"
 gds = "build/atu_partition/results/asap7/atu_partition/base/6_final.gds"
 

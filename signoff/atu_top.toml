@@ -3,7 +3,7 @@ design = "designs/atu_top.json"
 patience = 3
 
 [files]
-synth = "build/atu_top/results/asap7/atu_top/base/1_synth.v"
+synth = "build/atu_top/results/asap7/atu_top/base/1_2_yosys.v"
 odb = "build/atu_top/results/asap7/atu_top/base/6_final.odb"
 gds = "build/atu_top/results/asap7/atu_top/base/6_final.gds"
 
@@ -49,3 +49,9 @@ model = ["sim/models/fakeram7_64x256.sv"]
 scheme = "synchroniser"
 from = ["apb_rst_n", "rst_n"]
 reason = "asynchronous reset pins, asserted asynchronously and released through atu_reset_sync"
+
+# the hardened partition, from its own flow run
+[[macro]]
+name = "atu_partition"
+lef = "build/atu_partition/results/asap7/atu_partition/base/atu_partition.lef"
+gds = "build/atu_partition/results/asap7/atu_partition/base/6_final.gds"

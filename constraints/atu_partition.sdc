@@ -1,0 +1,97 @@
+# units: ps and fF
+
+# sign-off names the mode and corner; the flow runs the functional mode at every corner
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set role all
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set role $::env(SIGNOFF_ROLE)
+}
+
+# clk
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 1111
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test inputs, held in each mode
+set test_level [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $test_level [get_ports scan_en]
+set_case_analysis $test_level [get_ports test_mode]
+
+# on-chip variation and aging
+# The graded Liberty already carries the aging at the slow corner. Early data at the fast corner
+# takes a further 0.97. The flow times both corners in one session, so it applies that factor at
+# the slow corner too, where it only tightens hold.
+set fast_data 1.0
+if {$role in {fast all}} {
+    set fast_data 0.97
+}
+set_timing_derate -early -clock -cell_delay 0.95
+set_timing_derate -early -clock -net_delay 0.95
+set_timing_derate -early -data -cell_delay [expr {0.95 * $fast_data}]
+set_timing_derate -early -data -net_delay [expr {0.95 * $fast_data}]
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# SRAM macros
+# Their Liberty is a typical view used at every corner, so their cell delays get 10% each way.
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x34} {
+    set cells [get_lib_cells */$macro]
+    set_timing_derate -early -clock -cell_delay 0.90 $cells
+    set_timing_derate -early -data -cell_delay [expr {0.90 * $fast_data}] $cells
+    set_timing_derate -late -cell_delay 1.10 $cells
+}
+
+# design limits
+set_max_transition 60 [current_design]
+set_max_transition -clock_path 45 [get_clocks clk]
+set_max_fanout 20 [current_design]
+
+# drivers and loads
+set inputs [get_ports {rst_n cfg_* req_valid req_operand* req_compare* req_addr* req_surface* req_opcode* req_mask* req_rob* req_port rsp_ready miss_ready fill_* wb_ready}]
+set outputs [get_ports {req_credit rsp_valid rsp_old* rsp_status* rsp_rob* rsp_port miss_valid miss_addr* miss_slot* wb_valid wb_addr* wb_data* err_*}]
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set test_outputs [get_ports scan_out*]
+
+# The flow leaves the clock's driver off. The timing model for the top is written from the flow's
+# database, and the driver would add its delay to every arc of the model.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
+set_load 10 $outputs
+set_load 10 $test_outputs
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every port is registered on both sides. Inputs leave a capture slice in the spine just above
+# the partition and cross up to 150 um of spine wire with two repeaters: about 70 ps clock to
+# output, 200 ps of wire and 30 ps of skew at the slow corner. Outputs travel the same way back to
+# a spine register. The spine takes half the period in both directions, which leaves the
+# partition 521 ps between its edge and its own port registers.
+set budget [expr {0.5 * $period}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# scan ports have no outside budget in the functional mode, and half the period in shift
+if {$mode eq "shift"} {
+    set scan_budget $budget
+} else {
+    set scan_budget 0
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs

@@ -1,0 +1,142 @@
+# units: ps and fF
+
+# sign-off names the mode and corner; the flow runs the functional mode at every corner
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set role all
+if {[info exists ::env(SIGNOFF_ROLE)]} {
+    set role $::env(SIGNOFF_ROLE)
+}
+
+# clk
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 1111
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# apb_clk, asynchronous to clk
+set apb_period 10000
+create_clock -name apb_clk -period $apb_period [get_ports apb_clk]
+set_clock_uncertainty -setup 35 [get_clocks apb_clk]
+set_clock_uncertainty -hold 8 [get_clocks apb_clk]
+
+# test inputs, held in each mode
+set test_level [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $test_level [get_ports scan_en]
+set_case_analysis $test_level [get_ports test_mode]
+
+# on-chip variation and aging
+# The graded Liberty already carries the aging at the slow corner. Early data at the fast corner
+# takes a further 0.97. The flow times both corners in one session, so it applies that factor at
+# the slow corner too, where it only tightens hold.
+set fast_data 1.0
+if {$role in {fast all}} {
+    set fast_data 0.97
+}
+set_timing_derate -early -clock -cell_delay 0.95
+set_timing_derate -early -clock -net_delay 0.95
+set_timing_derate -early -data -cell_delay [expr {0.95 * $fast_data}]
+set_timing_derate -early -data -net_delay [expr {0.95 * $fast_data}]
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# SRAM macros
+# Their Liberty is a typical view used at every corner, so their cell delays get 10% each way.
+foreach macro {fakeram_256x64 fakeregfile_128x64} {
+    set cells [get_lib_cells */$macro]
+    set_timing_derate -early -clock -cell_delay 0.90 $cells
+    set_timing_derate -early -data -cell_delay [expr {0.90 * $fast_data}] $cells
+    set_timing_derate -late -cell_delay 1.10 $cells
+}
+
+# design limits
+set_max_transition 60 [current_design]
+set_max_transition -clock_path 45 [get_clocks {clk apb_clk}]
+set_max_fanout 20 [current_design]
+
+# ports by interface
+set shader_inputs [get_ports {req0_valid req0_data* req1_valid req1_data* rsp0_ready rsp1_ready}]
+set shader_outputs [get_ports {req0_ready req1_ready rsp0_valid rsp0_data* rsp1_valid rsp1_data*}]
+set l2_inputs [get_ports {l2_req_ready l2_fill_valid l2_fill_data* l2_fill_id* l2_wb_ready}]
+set l2_outputs [get_ports {l2_req_valid l2_req_addr* l2_req_id* l2_fill_ready l2_wb_valid l2_wb_addr* l2_wb_data*}]
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}]
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set scan_outputs [get_ports {scan_out[*]}]
+set clock_reset_inputs [get_ports {clk rst_n test_mode}]
+set apb_clock_reset_inputs [get_ports {apb_clk apb_rst_n}]
+
+# drivers and loads
+if {$mode eq "shift"} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+    set_load 2 [all_outputs]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $shader_inputs $l2_inputs $clock_reset_inputs]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat $apb_inputs $apb_clock_reset_inputs $scan_inputs]
+    set_load 4 [concat $shader_outputs $l2_outputs]
+    set_load 2 [concat $apb_outputs $scan_outputs]
+}
+
+# port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+if {$mode eq "shift"} {
+    set shader_budget [expr {0.5 * $period}]
+    set l2_budget [expr {0.5 * $period}]
+    set apb_budget [expr {0.5 * $apb_period}]
+    set scan_budget [expr {0.5 * $period}]
+} else {
+    set shader_budget 500
+    set l2_budget 610
+    set apb_budget 4000
+    # Scan ports do nothing in this mode, so they get a nominal tenth of the period and no budget
+    # from outside; a zero delay would leave them untimed against the mean clock arrival.
+    set scan_budget [expr {0.1 * $period}]
+}
+
+# shader request and response ports
+set_input_delay {*}$core_outside -max $shader_budget $shader_inputs
+set_input_delay {*}$core_outside -min 0 $shader_inputs
+set_output_delay {*}$core_outside -max $shader_budget $shader_outputs
+set_output_delay {*}$core_outside -min 0 $shader_outputs
+
+# L2 read, fill and writeback ports
+set_input_delay {*}$core_outside -max $l2_budget $l2_inputs
+set_input_delay {*}$core_outside -min 0 $l2_inputs
+set_output_delay {*}$core_outside -max $l2_budget $l2_outputs
+set_output_delay {*}$core_outside -min 0 $l2_outputs
+
+# APB, on its own clock
+set_input_delay {*}$apb_outside -max $apb_budget $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# scan chains: no outside budget in the functional mode
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
+set_output_delay {*}$core_outside -min 0 $scan_outputs
+
+# asynchronous resets
+# Both are asserted asynchronously and released through a synchronizer, so their paths are bound
+# to one core period instead of timed against a clock, and they need no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n apb_rst_n}]
+
+# clock domain crossings
+# The mode fields and error levels cross between clk and apb_clk through synchronizers and
+# handshakes. Each crossing is bound to one core period, so that a bus is never skewed by more than
+# a cycle of the faster clock, and has no hold check.
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_clk]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks clk]

@@ -1,0 +1,24 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+export DESIGN_NAME = atu_partition
+export DESIGN_NICKNAME = atu_partition
+export SDC_FILE = $(PROJECT)/constraints/atu_partition.sdc
+
+export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x34,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x34,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# floorplan
+export DIE_AREA = 0 0 248.67 177.93
+export CORE_AREA = 0.54 0.54 248.13 177.39
+export FOOTPRINT_TCL = $(PROJECT)/flow/atu_partition/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/atu_partition/macros.tcl
+export PDN_TCL = $(PROJECT)/flow/atu_partition/pdn.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/atu_partition/m6_reserve.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/placed_repair.tcl
+
+include $(PROJECT)/flow/stage_hooks.mk

@@ -1,0 +1,33 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
+
+export DESIGN_NAME = atu_top
+export DESIGN_NICKNAME = atu_top
+export SDC_FILE = $(PROJECT)/constraints/atu_top.sdc
+
+# The partition is read as a hardened block, through the abstract and timing models written
+# from its own database.
+PARTITION_VIEWS = $(PROJECT)/build/atu_partition/results/asap7/atu_partition/base
+export SYNTH_BLACKBOXES = atu_partition
+export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/atu_top/blackbox_parameters.tcl
+export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
+	$(PARTITION_VIEWS)/atu_partition.lef
+
+# The partition's SRAM libraries are loaded too, because the slang frontend elaborates every
+# module in rtl/, the partition's SRAM wrappers included, and needs each macro they name.
+export ADDITIONAL_LIBS = $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeram_256x128 fakeram7_64x256 fakeram7_256x34,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES += $(PARTITION_VIEWS)/atu_partition_slow.lib
+export FAST_LIB_FILES += $(PARTITION_VIEWS)/atu_partition_fast.lib
+
+# floorplan
+export DIE_AREA = 0 0 1051.326 301.32
+export CORE_AREA = 0.54 0.54 1050.786 300.78
+export FOOTPRINT_TCL = $(PROJECT)/flow/atu_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/atu_top/macros.tcl
+export PDN_TCL = $(PROJECT)/flow/atu_top/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+
+include $(PROJECT)/flow/stage_hooks.mk

@@ -1,0 +1,39 @@
+PROJECT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT
+
+export PLATFORM = asap7
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# graded Liberty
+export LIB_DIR = $(PROJECT)/build/grade
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $(ADDITIONAL_LIBS)
+
+# synthesis
+# The RVT buffers are loaded only as the ports' driving cell, and DONT_USE_CELLS keeps them out.
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+
+# Hierarchical synthesis runs the coarse passes a second time, and fsm then leaves an $alu with an
+# unconnected input that crashes opt_clean. State machines are extracted in the first run only.
+export SYNTH_ARGS = -noabc -nofsm
+
+# floorplan
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_replace.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# placement
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_enable_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_enable_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/placed_report.tcl
+
+# The flow's own stage reports re-time the whole design several times a stage, minutes each at
+# this size. Placed timing comes from placed_report.tcl instead.
+export SKIP_REPORT_METRICS = 1
