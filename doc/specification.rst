@@ -1395,6 +1395,14 @@ port registers counts against the internal share.
 The minimum external delay is 0 on every port, so each input path must cover the hold time, the
 8 ps uncertainty and the skew of its port registers.
 
+The partition's own budgets follow from the top. Every partition port is registered on both
+sides, and a signal between the spine's capture slice and the partition's port register crosses
+at most about 150 um of spine and partition wire with two repeaters: about 70 ps of clock to
+output, 200 ps of wire and 30 ps of skew at SS. The spine side is given half the period, so each
+partition port has an external delay of 556 ps (50% of 1,111 ps) in ``func`` and, as at the top,
+50% of the 10 ns period in ``shift``. The scan ports of a partition have no external budget in
+``func``. These budgets are stated in the partition's sign-off configuration and its SDC.
+
 
 Protocol models
 ---------------
