@@ -86,7 +86,8 @@
     "fakeregfile_128x64",
     "fakeram_256x128",
     "fakeram7_256x34",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "atu_partition"
   ],
   "platform": "asap7",
   "flow": {
