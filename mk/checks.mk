@@ -4,7 +4,7 @@ SIGNOFF_OUT := build/signoff
 PARTITION_RESULTS := build/atu_partition/results/asap7/atu_partition/base
 TOP_RESULTS := build/atu_top/results/asap7/atu_top/base
 
-.PHONY: model bench mutants early-partition early-top check-partition check-top check-selftest ci ci-flow
+.PHONY: pictures model bench mutants early-partition early-top check-partition check-top check-selftest ci ci-flow
 
 model:
 	model/run.sh
@@ -44,3 +44,10 @@ ci: $(GRADE)
 	wait $$function; status=$$?; \
 	cat build/ci_function.log; \
 	test $$flow -eq 0 && test $$status -eq 0
+
+# layout pictures for the run records, drawn from the placed databases
+pictures:
+	ODB=$(PARTITION_RESULTS)/3_place.odb OUT=build/atu_partition_placed.dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py build/atu_partition_placed.dump runs/atu_partition_placed.png 500
+	ODB=$(TOP_RESULTS)/3_place.odb OUT=build/atu_top_placed.dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl
+	python3 scripts/layout_picture.py build/atu_top_placed.dump runs/atu_top_placed.png 900
