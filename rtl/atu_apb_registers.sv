@@ -20,6 +20,12 @@ module atu_apb_registers (
   output logic        minmax_unsigned
 );
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   localparam logic [11:0] ID_OFFSET = 12'h000;
   localparam logic [11:0] MODE_OFFSET = 12'h004;
   localparam logic [11:0] STATUS_OFFSET = 12'h008;
@@ -55,7 +61,7 @@ module atu_apb_registers (
     .WIDTH (7)
   ) u_to_core_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (reset_n_q),
     .d     ({mode_request_q, mode_q, clear_request_q, clear_mask_q}),
     .q     ({mode_request_core, mode_value_core, clear_request_core, clear_mask_core})
   );
@@ -91,7 +97,7 @@ module atu_apb_registers (
   assign clear_now = clear_request_core && !clear_ack_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       core_mode_q <= 1'b0;
       has_mode_q <= 1'b0;
       mode_ack_q <= 1'b0;

@@ -16,6 +16,12 @@ module atu_collision (
   output logic [1:0][1:0] grant_partition
 );
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // choice of one port among its head and second candidate, given the open partitions
   function automatic logic [4:0] choose (
     input logic       first_present,
@@ -77,14 +83,14 @@ module atu_collision (
   assign grant_partition = {port1_choice[1:0], port0_choice[1:0]};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       priority_q <= 1'b0;
     end else if (follower_lost) begin
       priority_q <= follower;
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_n_q)
     !(grant_valid[0] && grant_valid[1] && !grant_error[0] && !grant_error[1]
       && grant_partition[0] == grant_partition[1]));
 

@@ -8,7 +8,6 @@ module atu_l2_interface (
   output logic [49:0]       l2_req_addr,
   output logic [7:0]        l2_req_id,
   input  logic              l2_fill_valid,
-  output logic              l2_fill_ready,
   input  logic [511:0]      l2_fill_data,
   input  logic [7:0]        l2_fill_id,
   output logic              l2_wb_valid,
@@ -50,14 +49,20 @@ module atu_l2_interface (
   output logic [511:0]     cache_update_data
 );
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // read epoch, kept through a core reset on purpose so that fills of reads
   // issued before the reset are recognised and dropped
   logic reset_seen_q;
   logic epoch_q;
 
   always_ff @(posedge clk) begin
-    reset_seen_q <= rst_n;
-    epoch_q <= epoch_q ^ (rst_n && !reset_seen_q);
+    reset_seen_q <= reset_n_q;
+    epoch_q <= epoch_q ^ (reset_n_q && !reset_seen_q);
   end
 
   // miss capture, one per partition
@@ -104,7 +109,7 @@ module atu_l2_interface (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       capture_valid_q <= '0;
       miss_ready_q <= '0;
     end else begin
@@ -114,19 +119,19 @@ module atu_l2_interface (
   end
 
   // read requests from the partitions and the mask cache
-  logic       request_valid_q;
-  logic [49:0] request_addr_q;
-  logic [7:0] request_id_q;
-  logic       writeback_waiting;
-  logic       read_open;
-  logic [4:0] read_request;
-  logic [4:0] read_grant;
-  logic       read_issue;
+  logic        writeback_waiting;
+  logic        read_open;
+  logic [4:0]  read_request;
+  logic [4:0]  read_grant;
+  logic        read_issue;
   logic [49:0] issue_addr;
-  logic [7:0] issue_id;
+  logic [7:0]  issue_id;
+  logic        request_valid_q;
+  logic        skid_valid_q;
 
   // a read never passes a writeback that is still inside the top
-  assign read_open = !writeback_waiting && (!request_valid_q || l2_req_ready);
+  // l2_req_ready does not reach the arbiter, which waits only on the skid register
+  assign read_open = !writeback_waiting && !skid_valid_q;
   assign read_request = {cache_read_valid, data_read_valid};
   assign read_issue = read_open && |read_request;
 
@@ -134,7 +139,7 @@ module atu_l2_interface (
     .WIDTH (5)
   ) u_read_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n_q),
     .request (read_request),
     .advance (read_open),
     .grant   (read_grant)
@@ -160,32 +165,59 @@ module atu_l2_interface (
   assign capture_take = (read_open ? read_grant[3:0] : 4'b0000) | mask_read_take;
   assign cache_read_taken = read_open && cache_grant;
 
+  logic        request_open;
+  logic        skid_move;
+  logic        request_load;
+  logic [49:0] request_addr_q;
+  logic [7:0]  request_id_q;
+  logic [49:0] skid_addr_q;
+  logic [7:0]  skid_id_q;
+
+  // a read held in the skid register stays there while a writeback waits
+  assign request_open = !request_valid_q || l2_req_ready;
+  assign skid_move = skid_valid_q && !writeback_waiting;
+  assign request_load = request_open && (skid_move || read_issue);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       request_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else begin
-      request_valid_q <= read_issue || (request_valid_q && !l2_req_ready);
+      request_valid_q <= skid_move || read_issue || !request_open;
+      skid_valid_q <= (skid_valid_q && !(request_open && skid_move)) || (read_issue && !request_open);
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      request_addr_q <= issue_addr;
-      request_id_q <= issue_id;
+      skid_addr_q <= issue_addr;
+      skid_id_q <= issue_id;
     end
   end
 
-  assign l2_req_valid = request_valid_q && rst_n;
+  logic request_clock;
+
+  atu_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (request_load),
+    .test_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_addr_q <= skid_valid_q ? skid_addr_q : issue_addr;
+    request_id_q <= skid_valid_q ? skid_id_q : issue_id;
+  end
+
+  assign l2_req_valid = request_valid_q;
   assign l2_req_addr = request_addr_q;
   assign l2_req_id = request_id_q;
 
-  // fill landing register, which never waits
+  // fill landing register at the pins, which never waits
   logic         landing_valid_q;
   logic [7:0]   landing_id_q;
   logic [511:0] landing_data_q;
   logic         landing_clock;
-  logic         landing_current;
-  logic         partition_fill;
 
   atu_clock_gate u_landing_gate (
     .clk       (clk),
@@ -200,29 +232,61 @@ module atu_l2_interface (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       landing_valid_q <= 1'b0;
     end else begin
       landing_valid_q <= l2_fill_valid;
     end
   end
 
-  assign l2_fill_ready = rst_n;
+  // fill steering register in the spine
+  // the epoch compare and the target are decoded here, a cycle ahead of the partitions, and the
+  // mask cache's forwards take the cycles without a fill
+  logic         landing_current;
+  logic         steer_load;
+  logic [3:0]   steer_target;
+  logic [3:0]   steer_valid_q;
+  logic         steer_cache_q;
+  logic [2:0]   steer_slot_q;
+  logic [511:0] steer_data_q;
+  logic         steer_clock;
 
-  // fill steering by id, with the mask cache's forwards in the free cycles
   assign landing_current = landing_valid_q && landing_id_q[7] == epoch_q;
-  assign partition_fill = landing_current && !landing_id_q[6];
-  assign cache_fill_valid = landing_current && landing_id_q[6];
-  assign cache_fill_data = landing_data_q;
-  assign cache_forward_taken = cache_forward_valid && !partition_fill;
+  assign steer_load = landing_current || cache_forward_valid;
+  assign cache_forward_taken = cache_forward_valid && !landing_current;
 
-  for (genvar part = 0; part < 4; part++) begin : gen_fill
-    assign fill_valid[part] = partition_fill ? landing_id_q[4:3] == part
-                                             : cache_forward_valid && cache_forward_partition == part;
+  for (genvar part = 0; part < 4; part++) begin : gen_target
+    assign steer_target[part] = landing_current ? !landing_id_q[6] && landing_id_q[4:3] == part
+                                                : cache_forward_valid && cache_forward_partition == part;
   end
 
-  assign fill_slot = partition_fill ? landing_id_q[2:0] : cache_forward_slot;
-  assign fill_data = partition_fill ? landing_data_q : cache_forward_data;
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      steer_valid_q <= 4'b0000;
+      steer_cache_q <= 1'b0;
+    end else begin
+      steer_valid_q <= steer_target;
+      steer_cache_q <= landing_current && landing_id_q[6];
+    end
+  end
+
+  atu_clock_gate u_steer_gate (
+    .clk       (clk),
+    .enable    (steer_load),
+    .test_en   (scan_en),
+    .gated_clk (steer_clock)
+  );
+
+  always_ff @(posedge steer_clock) begin
+    steer_slot_q <= landing_current ? landing_id_q[2:0] : cache_forward_slot;
+    steer_data_q <= landing_current ? landing_data_q : cache_forward_data;
+  end
+
+  assign fill_valid = steer_valid_q;
+  assign fill_slot = steer_slot_q;
+  assign fill_data = steer_data_q;
+  assign cache_fill_valid = steer_cache_q;
+  assign cache_fill_data = steer_data_q;
 
   // writeback arbitration
   // ready is registered and offered to one partition at a time
@@ -230,6 +294,7 @@ module atu_l2_interface (
   logic         out_wb_new_q;
   logic [49:0]  out_wb_addr_q;
   logic [511:0] out_wb_data_q;
+  logic         port_wb_valid_q;
   logic [3:0]   wb_ready_q;
   logic [3:0]   wb_request;
   logic [3:0]   wb_grant;
@@ -238,8 +303,9 @@ module atu_l2_interface (
   logic [49:0]  wb_select_addr;
   logic [511:0] wb_select_data;
 
+  // the spine register is free for the next grant when it is empty or sure to move south
   assign wb_load = |(wb_valid & wb_ready_q);
-  assign wb_open = !wb_load && (!out_wb_valid_q || l2_wb_ready);
+  assign wb_open = !wb_load && (!out_wb_valid_q || !port_wb_valid_q);
 
   // a mask line goes only when the cache can take its update at once
   for (genvar part = 0; part < 4; part++) begin : gen_wb_request
@@ -250,7 +316,7 @@ module atu_l2_interface (
     .WIDTH (4)
   ) u_wb_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n_q),
     .request (wb_request),
     .advance (wb_open),
     .grant   (wb_grant)
@@ -268,15 +334,24 @@ module atu_l2_interface (
     end
   end
 
+  // handshake between the spine register and the port register
+  logic port_open;
+  logic port_load;
+
+  assign port_open = !port_wb_valid_q || l2_wb_ready;
+  assign port_load = port_open && out_wb_valid_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       wb_ready_q <= '0;
       out_wb_valid_q <= 1'b0;
       out_wb_new_q <= 1'b0;
+      port_wb_valid_q <= 1'b0;
     end else begin
       wb_ready_q <= wb_open ? wb_grant : 4'b0000;
-      out_wb_valid_q <= (out_wb_valid_q && !l2_wb_ready) || wb_load;
+      out_wb_valid_q <= (out_wb_valid_q && !port_open) || wb_load;
       out_wb_new_q <= wb_load;
+      port_wb_valid_q <= out_wb_valid_q || !port_open;
     end
   end
 
@@ -294,14 +369,31 @@ module atu_l2_interface (
     out_wb_data_q <= wb_select_data;
   end
 
+  // port register in the south band
+  logic [49:0]  port_wb_addr_q;
+  logic [511:0] port_wb_data_q;
+  logic         port_wb_clock;
+
+  atu_clock_gate u_port_wb_gate (
+    .clk       (clk),
+    .enable    (port_load),
+    .test_en   (scan_en),
+    .gated_clk (port_wb_clock)
+  );
+
+  always_ff @(posedge port_wb_clock) begin
+    port_wb_addr_q <= out_wb_addr_q;
+    port_wb_data_q <= out_wb_data_q;
+  end
+
   // a granted writeback counts as waiting, since it may land in the same edge as a read
-  assign writeback_waiting = out_wb_valid_q || |wb_ready_q;
+  assign writeback_waiting = port_wb_valid_q || out_wb_valid_q || |wb_ready_q;
   assign wb_ready = wb_ready_q;
   assign cache_update_valid = out_wb_new_q && out_wb_addr_q[49];
   assign cache_update_addr = out_wb_addr_q;
   assign cache_update_data = out_wb_data_q;
-  assign l2_wb_valid = out_wb_valid_q && rst_n;
-  assign l2_wb_addr = out_wb_addr_q;
-  assign l2_wb_data = out_wb_data_q;
+  assign l2_wb_valid = port_wb_valid_q;
+  assign l2_wb_addr = port_wb_addr_q;
+  assign l2_wb_data = port_wb_data_q;
 
 endmodule

@@ -28,17 +28,24 @@ module atu_mask_cache (
   input  logic [511:0]     update_data
 );
 
-  typedef enum logic [2:0] {
-    IDLE,
-    LOOKUP,
-    READ,
-    FORWARD,
-    REQUEST,
-    WAIT,
-    WRITE
-  } state_t;
+  // one-hot state, so that every state decode is a flop
+  localparam int IDLE = 0;
+  localparam int LOOKUP = 1;
+  localparam int READ = 2;
+  localparam int FORWARD = 3;
+  localparam int REQUEST = 4;
+  localparam int WAIT = 5;
+  localparam int WRITE = 6;
 
-  state_t      state_q;
+  logic        reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  (* fsm_encoding = "none" *)
+  logic [6:0]  state_q;
+  logic [6:0]  state_next;
   logic [49:0] op_addr_q;
   logic [1:0]  op_partition_q;
   logic [2:0]  op_slot_q;
@@ -62,7 +69,7 @@ module atu_mask_cache (
   logic        lookup_hit;
   logic [2:0]  lookup_entry;
 
-  assign lookup_addr = (state_q == LOOKUP) ? op_addr_q : update_addr;
+  assign lookup_addr = state_q[LOOKUP] ? op_addr_q : update_addr;
   assign lookup_tag = {lookup_addr[48:47], lookup_addr[43:3]};
 
   always_comb begin
@@ -83,18 +90,18 @@ module atu_mask_cache (
   logic       start_update;
 
   // a read that waited through an update goes before the next one
-  assign update_ok = state_q == IDLE && !reserved_q && !(read_turn_q && |read_valid);
-  assign start_update = state_q == IDLE && update_valid;
+  assign update_ok = state_q[IDLE] && !reserved_q && !(read_turn_q && |read_valid);
+  assign start_update = state_q[IDLE] && update_valid;
   // a writeback that could be granted now keeps a read from starting, whether or not the
   // grant happens, so that the read start does not wait on the late l2_wb_ready
-  assign start_read = state_q == IDLE && !reserved_q && |read_valid && !(update_ok && update_pending);
+  assign start_read = state_q[IDLE] && !reserved_q && |read_valid && !(update_ok && update_pending);
   assign read_take = start_read ? read_grant : 4'b0000;
 
   atu_round_robin #(
     .WIDTH (4)
   ) u_read_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n_q),
     .request (read_valid),
     .advance (start_read),
     .grant   (read_grant)
@@ -121,78 +128,66 @@ module atu_mask_cache (
   logic last_beat;
 
   assign line_hit = lookup_hit && line_valid_q[lookup_entry][line_q];
-  assign allocate = state_q == LOOKUP && !lookup_hit;
+  assign allocate = state_q[LOOKUP] && !lookup_hit;
   assign last_beat = beat_q[1:0] == 2'd3;
 
+  always_comb begin
+    state_next = state_q;
+    if (state_q[IDLE]) begin
+      if (start_update && lookup_hit) begin
+        state_next = 7'b0000001 << WRITE;
+      end else if (!start_update && !update_reserve && start_read) begin
+        state_next = 7'b0000001 << LOOKUP;
+      end
+    end
+    if (state_q[LOOKUP]) begin
+      state_next = line_hit ? 7'b0000001 << READ : 7'b0000001 << REQUEST;
+    end
+    if (state_q[READ] && beat_q == 3'd5) begin
+      state_next = 7'b0000001 << FORWARD;
+    end
+    if (state_q[REQUEST] && l2_read_taken) begin
+      state_next = 7'b0000001 << WAIT;
+    end
+    if (state_q[WAIT] && fill_valid) begin
+      state_next = 7'b0000001 << WRITE;
+    end
+    if (state_q[WRITE] && last_beat) begin
+      state_next = forward_pending_q ? 7'b0000001 << FORWARD : 7'b0000001 << IDLE;
+    end
+    if (state_q[FORWARD] && forward_taken) begin
+      state_next = 7'b0000001 << IDLE;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      state_q <= IDLE;
+    if (!reset_n_q) begin
+      state_q <= 7'b0000001 << IDLE;
       reserved_q <= 1'b0;
       read_turn_q <= 1'b0;
       forward_pending_q <= 1'b0;
       beat_q <= 3'd0;
     end else begin
+      state_q <= state_next;
       if (start_read) begin
         read_turn_q <= 1'b0;
       end else if (start_update && |read_valid) begin
         read_turn_q <= 1'b1;
       end
-      case (state_q)
-        IDLE: begin
-          beat_q <= 3'd0;
-          if (start_update) begin
-            reserved_q <= 1'b0;
-            forward_pending_q <= 1'b0;
-            if (lookup_hit) begin
-              state_q <= WRITE;
-            end
-          end else if (update_reserve) begin
-            reserved_q <= 1'b1;
-          end else if (start_read) begin
-            state_q <= LOOKUP;
-          end
-        end
-        LOOKUP: begin
-          if (line_hit) begin
-            state_q <= READ;
-          end else begin
-            state_q <= REQUEST;
-          end
-        end
-        READ: begin
-          beat_q <= beat_q + 3'd1;
-          if (beat_q == 3'd4) begin
-            state_q <= FORWARD;
-          end
-        end
-        REQUEST: begin
-          if (l2_read_taken) begin
-            state_q <= WAIT;
-          end
-        end
-        WAIT: begin
-          if (fill_valid) begin
-            forward_pending_q <= 1'b1;
-            state_q <= WRITE;
-          end
-        end
-        WRITE: begin
-          beat_q <= beat_q + 3'd1;
-          if (last_beat && forward_pending_q) begin
-            state_q <= FORWARD;
-          end else if (last_beat) begin
-            state_q <= IDLE;
-          end
-        end
-        FORWARD: begin
-          if (forward_taken) begin
-            state_q <= IDLE;
-          end
-        end
-        default: begin
-          state_q <= IDLE;
-        end
-      endcase
+      if (start_update) begin
+        reserved_q <= 1'b0;
+        forward_pending_q <= 1'b0;
+      end else if (state_q[IDLE] && update_reserve) begin
+        reserved_q <= 1'b1;
+      end
+      if (state_q[WAIT] && fill_valid) begin
+        forward_pending_q <= 1'b1;
+      end
+      if (state_q[READ] || state_q[WRITE]) begin
+        beat_q <= beat_q + 3'd1;
+      end else begin
+        beat_q <= 3'd0;
+      end
     end
   end
 
@@ -218,7 +213,7 @@ module atu_mask_cache (
     end else if (start_update) begin
       line_q <= update_addr[2:0];
     end
-    if (state_q == LOOKUP) begin
+    if (state_q[LOOKUP]) begin
       entry_q <= lookup_hit ? lookup_entry : victim_q;
     end else if (start_update) begin
       entry_q <= lookup_entry;
@@ -227,7 +222,7 @@ module atu_mask_cache (
 
   // tile allocation replaces entries in turn
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       victim_q <= 3'd0;
       tile_valid_q <= 8'd0;
       for (int entry = 0; entry < 8; entry++) begin
@@ -239,7 +234,7 @@ module atu_mask_cache (
         tile_valid_q[victim_q] <= 1'b1;
         line_valid_q[victim_q] <= 8'd0;
       end
-      if (state_q == WRITE && last_beat) begin
+      if (state_q[WRITE] && last_beat) begin
         line_valid_q[entry_q][line_q] <= 1'b1;
       end
     end
@@ -267,24 +262,56 @@ module atu_mask_cache (
     assign entry_tag[entry] = tag_q;
   end
 
-  // line buffer, four beats of 128 bits
-  wire  [127:0] buffer [4];
+  // SRAM controls, registered, so that each access takes place in the cycle after its beat
+  logic         sram_enable_q;
+  logic         sram_write_q;
+  logic [7:0]   sram_address_q;
+  logic [127:0] sram_write_data_q;
+  logic         capture_q;
+  logic [1:0]   capture_beat_q;
   logic [127:0] sram_read_data;
-  logic         read_capture;
-  logic [1:0]   capture_beat;
-  logic         load_line;
-  logic [511:0] load_source;
+  wire  [127:0] buffer [4];
 
-  assign read_capture = state_q == READ && beat_q != 3'd0;
-  assign capture_beat = beat_q[1:0] - 2'd1;
-  assign load_line = start_update || (state_q == WAIT && fill_valid);
-  assign load_source = (state_q == WAIT) ? fill_data : update_data;
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      sram_enable_q <= 1'b0;
+      sram_write_q <= 1'b0;
+      capture_q <= 1'b0;
+    end else begin
+      sram_enable_q <= (state_q[READ] && !beat_q[2]) || state_q[WRITE];
+      sram_write_q <= state_q[WRITE];
+      capture_q <= sram_enable_q && !sram_write_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sram_address_q <= {entry_q, line_q, beat_q[1:0]};
+    sram_write_data_q <= buffer[beat_q[1:0]];
+    capture_beat_q <= sram_address_q[1:0];
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : gen_sram
+    atu_sram_256x64 u_sram (
+      .clk          (clk),
+      .enable       (sram_enable_q),
+      .write_enable (sram_write_q),
+      .address      (sram_address_q),
+      .write_data   (sram_write_data_q[64*half +: 64]),
+      .read_data    (sram_read_data[64*half +: 64])
+    );
+  end
+
+  // line buffer, four beats of 128 bits
+  // a fill or update loads the whole line, and a read loads one beat a cycle as it returns
+  logic load_line;
+
+  assign load_line = start_update || (state_q[WAIT] && fill_valid);
 
   for (genvar beat = 0; beat < 4; beat++) begin : gen_line
     logic beat_load;
     logic beat_clock;
 
-    assign beat_load = load_line || (read_capture && capture_beat == beat);
+    assign beat_load = load_line || (capture_q && capture_beat_q == beat);
 
     atu_clock_gate u_beat_gate (
       .clk       (clk),
@@ -296,37 +323,21 @@ module atu_mask_cache (
     logic [127:0] data_q;
 
     always_ff @(posedge beat_clock) begin
-      data_q <= load_line ? load_source[128*beat +: 128] : sram_read_data;
+      if (capture_q) begin
+        data_q <= sram_read_data;
+      end else if (state_q[WAIT]) begin
+        data_q <= fill_data[128*beat +: 128];
+      end else begin
+        data_q <= update_data[128*beat +: 128];
+      end
     end
 
     assign buffer[beat] = data_q;
   end
 
-  // two macros side by side, each holding 64 bits of every beat
-  logic       sram_enable;
-  logic       sram_write;
-  logic [7:0] sram_address;
-  logic [127:0] sram_write_data;
-
-  assign sram_enable = (state_q == READ && beat_q != 3'd4) || state_q == WRITE;
-  assign sram_write = state_q == WRITE;
-  assign sram_address = {entry_q, line_q, beat_q[1:0]};
-  assign sram_write_data = buffer[beat_q[1:0]];
-
-  for (genvar half = 0; half < 2; half++) begin : gen_sram
-    atu_sram_256x64 u_sram (
-      .clk          (clk),
-      .enable       (sram_enable),
-      .write_enable (sram_write),
-      .address      (sram_address),
-      .write_data   (sram_write_data[64*half +: 64]),
-      .read_data    (sram_read_data[64*half +: 64])
-    );
-  end
-
-  assign l2_read_valid = state_q == REQUEST;
+  assign l2_read_valid = state_q[REQUEST];
   assign l2_read_addr = op_addr_q;
-  assign forward_valid = state_q == FORWARD;
+  assign forward_valid = state_q[FORWARD];
   assign forward_partition = op_partition_q;
   assign forward_slot = op_slot_q;
   assign forward_data = {buffer[3], buffer[2], buffer[1], buffer[0]};

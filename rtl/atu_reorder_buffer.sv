@@ -26,26 +26,39 @@ module atu_reorder_buffer #(
   output logic [279:0]      release_data
 );
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // allocation
+  // allocate comes from req_valid through one gate, so it is registered first and the counters
+  // add it a cycle later, with tail and space corrected for it meanwhile
+  logic       allocate_q;
   logic [6:0] tail_q;
   logic [6:0] head_q;
   logic [7:0] count_q;
+  logic [7:0] count_now;
   logic       capture;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
+      allocate_q <= 1'b0;
       tail_q <= 7'd0;
       head_q <= 7'd0;
       count_q <= 8'd0;
     end else begin
-      tail_q <= tail_q + {6'd0, allocate};
+      allocate_q <= allocate;
+      tail_q <= tail_q + {6'd0, allocate_q};
       head_q <= head_q + {6'd0, capture};
-      count_q <= count_q + {7'd0, allocate} - {7'd0, capture};
+      count_q <= count_q + {7'd0, allocate_q} - {7'd0, capture};
     end
   end
 
-  assign tail = tail_q;
-  assign space = count_q < 8'd127;
+  assign count_now = count_q + {7'd0, allocate_q};
+  assign tail = tail_q + {6'd0, allocate_q};
+  assign space = count_now < 8'd127;
 
   // write arbitration over the partitions
   logic [3:0]   write_request;
@@ -62,7 +75,7 @@ module atu_reorder_buffer #(
     .WIDTH (4)
   ) u_write_arbiter (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n_q),
     .request (write_request),
     .advance (1'b1),
     .grant   (write_grant)
@@ -150,7 +163,7 @@ module atu_reorder_buffer #(
     assign entry_status[entry] = status_q;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n_q) begin
         done_q <= 1'b0;
       end else if (write_hit || (issue_hit && issue_error)) begin
         done_q <= 1'b1;
@@ -191,7 +204,7 @@ module atu_reorder_buffer #(
   assign read_enable = capture ? |(done & after_head_select) : |(done & head_select);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       read_pending_q <= 1'b0;
     end else begin
       read_pending_q <= read_enable;

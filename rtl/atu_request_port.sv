@@ -35,6 +35,12 @@ module atu_request_port (
   output logic         empty
 );
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   logic [1:0]   valid_q;
   logic [1:0]   pending_q;
   logic         older_q;
@@ -139,7 +145,7 @@ module atu_request_port (
   assign ready_next = accept_open && rob_space && !(&busy_next);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       valid_q <= '0;
       pending_q <= '0;
       older_q <= 1'b0;

@@ -18,6 +18,12 @@ module atu_response_slice (
   input  logic         out_pop
 );
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   logic [1:0]   count_q;
   logic         write_slot_q;
   logic [1:0]   read_select_q;
@@ -69,7 +75,7 @@ module atu_response_slice (
 
   // offer a slot only if one stays free whatever is popped, because ready is registered
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       count_q <= 2'd0;
       write_slot_q <= 1'b0;
       read_select_q <= 2'b01;

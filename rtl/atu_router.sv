@@ -31,6 +31,12 @@ module atu_router (
   input  logic [3:0]        partition_req_credit
 );
 
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
   // credits
   logic [3:0]      credit_return_q;
   logic [3:0][6:0] credit_count_q;
@@ -44,7 +50,7 @@ module atu_router (
     assign full[part] = credit_count_q[part] == 7'd64;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n_q) begin
         credit_count_q[part] <= 7'd64;
       end else begin
         credit_count_q[part] <= credit_count_q[part] - {6'd0, spend[part]} + {6'd0, credit_return_q[part]};
@@ -55,7 +61,7 @@ module atu_router (
   assign credits_home = &full;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       credit_return_q <= '0;
     end else begin
       credit_return_q <= partition_req_credit;
@@ -106,7 +112,7 @@ module atu_router (
     assign hit[1] = routed[1] && issue_address[1][2:1] == part;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!reset_n_q) begin
         target_select_q[part] <= 2'b00;
       end else begin
         target_select_q[part] <= hit;
@@ -128,7 +134,7 @@ module atu_router (
     assign partition_req_rob[part] = (spine_rob_q[0] & {7{select[0]}}) | (spine_rob_q[1] & {7{select[1]}});
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!reset_n_q)
     !(routed[0] && routed[1] && issue_address[0][2:1] == issue_address[1][2:1]));
 
 endmodule

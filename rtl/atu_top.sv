@@ -66,9 +66,31 @@ module atu_top (
     .rst_n_out (apb_synced_rst_n)
   );
 
+  // Every unit registers core_rst_n again on entry, so that the synchronizer drives a few flops
+  // and each unit's reset tree starts at its own register.
   always_ff @(posedge clk) begin
     partition_rst_n_q <= core_rst_n;
   end
+
+  // port gates
+  // They clear with the core reset and release two cycles after it, once the units have left
+  // reset, so the ready and valid outputs come from a flop through one gate.
+  logic shader_port_rst_n;
+  logic l2_port_rst_n;
+
+  atu_reset_sync u_shader_port_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (shader_port_rst_n)
+  );
+
+  atu_reset_sync u_l2_port_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (l2_port_rst_n)
+  );
 
   // request ports
   logic [1:0]          port_req_valid;
@@ -103,8 +125,8 @@ module atu_top (
 
   assign port_req_valid = {req1_valid, req0_valid};
   assign port_req_data = {req1_data, req0_data};
-  assign req0_ready = port_req_ready[0] && core_rst_n;
-  assign req1_ready = port_req_ready[1] && core_rst_n;
+  assign req0_ready = port_req_ready[0] && shader_port_rst_n;
+  assign req1_ready = port_req_ready[1] && shader_port_rst_n;
 
   for (genvar port = 0; port < 2; port++) begin : gen_request
     atu_request_port u_request_port (
@@ -244,8 +266,8 @@ module atu_top (
   logic [1:0][279:0]   port_rsp_data;
 
   assign port_rsp_ready = {rsp1_ready, rsp0_ready};
-  assign rsp0_valid = port_rsp_valid[0];
-  assign rsp1_valid = port_rsp_valid[1];
+  assign rsp0_valid = port_rsp_valid[0] && shader_port_rst_n;
+  assign rsp1_valid = port_rsp_valid[1] && shader_port_rst_n;
   assign rsp0_data = port_rsp_data[0];
   assign rsp1_data = port_rsp_data[1];
 
@@ -288,6 +310,8 @@ module atu_top (
   end
 
   // L2 interface and mask cache
+  logic                l2_req_valid_unit;
+  logic                l2_wb_valid_unit;
   logic [3:0]          partition_miss_valid;
   logic [3:0]          partition_miss_ready;
   logic [3:0][49:0]    partition_miss_addr;
@@ -324,15 +348,14 @@ module atu_top (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
     .scan_en                 (scan_en),
-    .l2_req_valid            (l2_req_valid),
+    .l2_req_valid            (l2_req_valid_unit),
     .l2_req_ready            (l2_req_ready),
     .l2_req_addr             (l2_req_addr),
     .l2_req_id               (l2_req_id),
     .l2_fill_valid           (l2_fill_valid),
-    .l2_fill_ready           (l2_fill_ready),
     .l2_fill_data            (l2_fill_data),
     .l2_fill_id              (l2_fill_id),
-    .l2_wb_valid             (l2_wb_valid),
+    .l2_wb_valid             (l2_wb_valid_unit),
     .l2_wb_ready             (l2_wb_ready),
     .l2_wb_addr              (l2_wb_addr),
     .l2_wb_data              (l2_wb_data),
@@ -368,6 +391,10 @@ module atu_top (
     .cache_update_addr       (cache_update_addr),
     .cache_update_data       (cache_update_data)
   );
+
+  assign l2_req_valid = l2_req_valid_unit && l2_port_rst_n;
+  assign l2_fill_ready = l2_port_rst_n;
+  assign l2_wb_valid = l2_wb_valid_unit && l2_port_rst_n;
 
   atu_mask_cache u_mask_cache (
     .clk               (clk),

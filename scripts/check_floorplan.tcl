@@ -318,7 +318,7 @@ if {$level eq "atu_top"} {
 }
 
 # scan flops
-set allowed_plain {*u_reset_sync* *u_apb_reset_sync* *u_core_reset_sync*}
+set allowed_plain {*reset_sync*}
 set unscanned {}
 foreach inst $plain_flops {
   set listed 0
