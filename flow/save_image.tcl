@@ -1,8 +1,5 @@
-# openroad -exit flow/save_image.tcl, with IMAGE_ODB and IMAGE_PNG set; placement and macros only
+# openroad -exit flow/save_image.tcl, with IMAGE_ODB and IMAGE_PNG set
+# The cells are too small to draw at this scale, so the picture is their density over the macros.
 
 read_db $::env(IMAGE_ODB)
-
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/*" visible false
-save_image -width 900 $::env(IMAGE_PNG)
+save_image -width 900 -display_option {{Layers/*} false} -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE_PNG)

@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run that decided something has its own record beside this table. Timing is at the slow
-corner (graded SS Liberty, 5% OCV, 35 ps setup uncertainty) for setup and at the fast corner for
-hold, with placement parasitics and ideal clocks. Figures of the top rest on the partition's
-timing model from a placed database, and every figure that includes an SRAM path rests on the
-typical-only SRAM views, so both are estimates.
+Every run that decided something has its own record beside this table. Setup is timed at the
+slow corner (graded SS Liberty) and hold at the fast corner, with 5% OCV, 35 ps setup and 8 ps
+hold uncertainty, placement parasitics and ideal clocks. Paths through an SRAM rest on its
+typical-only view, and the top's paths into and out of a partition rest on the partition's timing
+model, so all of these figures are estimates. Overflow is the global placer's routing estimate
+(the share of overflowed tiles), since no run has reached global routing yet. Area is the
+standard cell area; the partition's macros add 9,480 um2 and the top's macros 180,635 um2.
 
 .. list-table::
    :header-rows: 1
@@ -19,18 +21,50 @@ typical-only SRAM views, so both are estimates.
      - DRC count
      - area (um2)
    * - partition 1 (:doc:`partition_synthesis`)
-     - synthesis
+     - synthesis, crashed in Yosys, then passed
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-     - 21,933
+     - 12,664
    * - partition 2 (:doc:`partition_placement`)
-     - global placement, timing-driven repair never finished
+     - global placement, stopped after 25 minutes
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+   * - partition 3 (:doc:`partition_placement`)
+     - detailed placement
+     - -833.4
+     - -312,948
+     - -18.4
+     - 14.6%
+     - not run
+     - 17,718
+   * - partition 4 (:doc:`partition_placement`), revised RTL
+     - detailed placement
+     - -135.7
+     - -9,924
+     - -11.7
+     - 18.3%
+     - not run
+     - 18,151
+   * - partition 5 (:doc:`partition_placement`), setup repair at placement
+     - detailed placement
+     - -9.7
+     - -36
+     - -12.0
+     - 18.3%
+     - not run
+     - 18,149
+   * - top 1 (:doc:`top_placement`)
+     - detailed placement
+     - -682.0
+     - -374,509
+     - -2.0
+     - 55.8%
+     - not run
+     - 19,699

@@ -76,3 +76,51 @@ are used before any register, against the rule that every partition port is regi
 half the period spent outside the partition, their logic has 521 ps. These go to the partition
 RTL. The flops of this run were partly SLVT, swapped by the floorplan's repair before scan
 replacement; the replacement now maps every flop to its LVT scan twin.
+
+Revised RTL and setup repair at placement
+-----------------------------------------
+
+The partition RTL was revised after that list: 93,371 cells and 20,301 flops at synthesis. Placed
+the same way, it failed on 287 endpoints by at most 135.7 ps:
+
+========================================================  ========  =======  =====
+start to end                                              failing   worst    depth
+========================================================  ========  =======  =====
+``sp_from_write`` to ``al_keep``, ``al_keep_forward``      16        -136 ps  36
+``sp_from_write`` to ``al_word``, ``al_owner``             44        -92 ps   36
+``g_lane.select`` to ``wr_data``                           195       -80 ps   29
+``u_fill_writeback/landing_state`` to tile store drains    18        -31 ps   33
+========================================================  ========  =======  =====
+
+These are 30 to 36 cells deep with the SLVT share at 9.5%, so sizing and threshold swaps on them
+should recover the difference. A trial ``repair_timing -setup`` on the placed database, at the
+slow corner alone, reached a WNS of +0.04 ps in 137 seconds with 143 threshold swaps and SLVT at
+9.2%. It is now part of placement, before legalization (``flow/placed_repair.tcl``); hold repair
+waits for the clock tree. In the flow, with both corners loaded, it took 20 minutes::
+
+   [INFO RSZ-0051] Resized 346 instances: 35 up, 0 up match, 0 down, 311 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+=========================  =============  ==================
+figure                     before repair  after repair
+=========================  =============  ==================
+setup WNS, slow            -135.7 ps      -9.7 ps
+setup TNS, slow            -9,924 ps      -36 ps
+failing endpoints          287            12
+hold WNS, fast             -11.7 ps       -12.0 ps
+cells                      124,020        123,997
+SLVT share                 9.5%           9.7%
+cell area                  18,151 um2     18,149 um2
+utilization                63.1%          63.1%
+=========================  =============  ==================
+
+The 12 endpoints left are ``sp_from_write`` to ``al_keep`` and ``al_keep_forward`` (31 cells) and
+one ``wr_data`` bit. The flops are LVT. Hold at the fast corner fails by up to 12 ps in the ingress
+with ideal clocks, which the clock tree's repair will see with real latencies. The routing
+estimate still reported 18.3% of its tiles overflowed, so congestion is the next thing to check,
+at global routing.
+
+.. image:: partition_placed.png
+
+The picture shows the cell density over the macros: highest at the middle above the tile banks,
+where the ALU lanes are, and lowest in the south corners beside the outer banks.

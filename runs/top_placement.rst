@@ -25,9 +25,10 @@ Placement
 Timing-driven global placement took 50 minutes. Its first repair inserted buffers on 16,706
 nets and doubled the cell area (``repair_design delta area: 9005.979 um^2 (+98.81%)``), which
 is the 60 ps transition limit on spine and L2 nets of several hundred micrometres. The routing
-estimate reported more than half of its tiles overflowed, most of them over the partitions,
-where the estimate has no layer above M6 to count (``Number of overflowed tiles: 542900
-(55.76%)``). Global routing will say whether M7 over the partitions carries the L2 wires.
+estimate reported more than half of its tiles overflowed (``Number of overflowed tiles: 542900
+(55.76%)``), which is the partitions' share of the die (177,000 of 316,800 um2). No top cell can
+be placed there, so the 16 routability passes that followed could not change it. Global routing
+will say whether M7 over the partitions carries the L2 wires.
 
 =========================  ==================
 figure                     placed

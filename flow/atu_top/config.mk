@@ -28,6 +28,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# The placer's routing estimate counts the partitions as overflowed (55.8% of the tiles, the
+# partitions' share of the die), where no top cell can go, so its routability passes only cost
+# time. Routing is judged by the global router instead.
 export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
 
 include $(PROJECT)/flow/stage_hooks.mk
