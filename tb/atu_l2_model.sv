@@ -22,7 +22,7 @@ module atu_l2_model (
     logic [49:0] line;
     logic [511:0] data;
     longint due;
-    bit stale;
+    int unsigned resets;
   } read_t;
 
   read_t reads [$];
@@ -42,6 +42,8 @@ module atu_l2_model (
   bit epoch_known;
   bit epoch_taken;
   logic epoch_bit;
+  int unsigned core_resets;
+  int unsigned epoch_resets;
 
   initial begin
     l2_req_ready = 1'b0;
@@ -53,18 +55,28 @@ module atu_l2_model (
 
   // reads in flight at a core reset are answered later, with data that must not be used
   always @(negedge rst_n) begin
+    if (stale_outstanding() != 0) begin
+      bench_error($sformatf("core reset with %0d fills still owed from before the previous core reset", stale_outstanding()));
+    end
     reset_seen = 1;
     epoch_taken = 0;
+    core_resets++;
     foreach (reads[i]) begin
-      reads[i].stale = 1;
       if (l2_corrupt_stale) begin
         reads[i].data = ~reads[i].data;
       end
     end
-    if (presenting) begin
-      presented.stale = 1;
-    end
   end
+
+  // fills still owed for reads accepted before the last core reset
+  function automatic int stale_outstanding();
+    int count;
+    count = presenting && presented.resets != core_resets;
+    foreach (reads[i]) begin
+      count += reads[i].resets != core_resets;
+    end
+    return count;
+  endfunction
 
   function automatic bit line_well_formed(logic [49:0] line);
     return !line[49] || line[46:44] == 3'b000;
@@ -73,7 +85,7 @@ module atu_l2_model (
   function automatic void dump();
     $display("  L2: cycle %0d, fill shown %b id %h, %0d reads waiting", cycle, presenting, presented.id, reads.size());
     foreach (reads[i]) begin
-      $display("    id %h line %h due %0d stale %b", reads[i].id, reads[i].line, reads[i].due, reads[i].stale);
+      $display("    id %h line %h due %0d stale %b", reads[i].id, reads[i].line, reads[i].due, reads[i].resets != core_resets);
     end
   endfunction
 
@@ -87,7 +99,7 @@ module atu_l2_model (
       id_busy[presented.id] = 0;
       presenting = 0;
       l2_outstanding--;
-      if (presented.stale) begin
+      if (presented.resets != core_resets) begin
         l2_stale_fills++;
       end
     end
@@ -120,10 +132,12 @@ module atu_l2_model (
         bench_error($sformatf("read of line %h overtakes its pending writeback", l2_req_addr));
       end
       if (!epoch_taken) begin
-        if (epoch_known && l2_req_id[7] == epoch_bit) begin
-          bench_error($sformatf("read id %h: epoch bit did not toggle over the core reset", l2_req_id));
+        if (epoch_known && l2_req_id[7] != (epoch_bit ^ 1'((core_resets - epoch_resets) % 2))) begin
+          bench_error($sformatf("read id %h: epoch bit does not follow the %0d core resets since it was last seen",
+                                l2_req_id, core_resets - epoch_resets));
         end
         epoch_bit = l2_req_id[7];
+        epoch_resets = core_resets;
         epoch_known = 1;
         epoch_taken = 1;
       end else if (l2_req_id[7] != epoch_bit) begin
@@ -133,7 +147,10 @@ module atu_l2_model (
       read.line = l2_req_addr;
       read.data = l2_line(l2_req_addr);
       read.due = cycle + longint'($urandom_range(l2_delay_max, l2_delay_min));
-      read.stale = 0;
+      if (l2_req_addr[49]) begin
+        read.due += l2_mask_delay_extra;
+      end
+      read.resets = core_resets;
       reads.push_back(read);
       id_busy[l2_req_id] = 1;
       l2_reads++;
@@ -147,6 +164,11 @@ module atu_l2_model (
       if (written.exists(l2_req_addr)) begin
         l2_refetches++;
       end
+    end
+
+    // the unit issues no read while one of its writebacks waits
+    if (l2_req_valid && !request_held && l2_wb_valid) begin
+      bench_error($sformatf("read of line %h issued while the writeback of line %h waits", l2_req_addr, l2_wb_addr));
     end
 
     // valid held with stable payload until the transfer
@@ -166,7 +188,7 @@ module atu_l2_model (
     if (!presenting && !l2_hold_fills) begin
       ready_ones.delete();
       foreach (reads[i]) begin
-        if (reads[i].due <= cycle) begin
+        if (reads[i].due <= cycle && !(l2_hold_current && reads[i].resets == core_resets)) begin
           ready_ones.push_back(i);
         end
       end

@@ -122,9 +122,11 @@ package atu_ref_model;
 
   int unsigned l2_delay_min = 6;
   int unsigned l2_delay_max = 40;
+  int unsigned l2_mask_delay_extra;
   int unsigned l2_req_ready_pct = 100;
   int unsigned l2_wb_ready_pct = 100;
   bit l2_hold_fills;
+  bit l2_hold_current;
   bit l2_corrupt_stale;
   int unsigned l2_reads;
   int unsigned l2_mask_reads;

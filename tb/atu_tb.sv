@@ -12,7 +12,7 @@ module atu_tb;
   localparam int STARVATION_LIMIT = 64;
   localparam int CLEAR_CYCLES = 8;
   localparam int STALL_LIMIT = 2000;
-  localparam int WATCHDOG_US = 100;
+  localparam int WATCHDOG_US = 200;
 
   // clocks
 
@@ -556,17 +556,51 @@ module atu_tb;
     measure_rate(200, 1000, rate);
     drain("random");
     $display("FIGURE random_pixel_atomics_per_cycle %0.3f", rate);
+    run_tile_neighbours();
   endtask
 
   task automatic run_even_pixels();
     tile_t tiles [$];
     real rate;
+    real pair_rate;
+    logic [47:0] pair_pixel [2][3];
+    int line;
+    int which;
     tile_list(4, tiles);
     warm(tiles);
     push_rotating(tiles, 1500, 1'b1);
     measure_rate(200, 1000, rate);
     drain("even pixels");
     $display("FIGURE even_pixel_atomics_per_cycle %0.3f", rate);
+
+    // an even pixel of an even line and an odd pixel of an odd line share bank pair A
+    pair_rate = 0.0;
+    for (int round = 0; round < 6; round++) begin
+      for (int port = 0; port < 2; port++) begin
+        line = 2 * $urandom_range(7);
+        pair_pixel[port][0] = tile_pixel(tiles[0].tile, round % 2 + 2 * port, 2 * line);
+        pair_pixel[port][1] = tile_pixel(tiles[0].tile, round % 2 + 2 * port, 2 * line + 3);
+        pair_pixel[port][2] = tile_pixel(tiles[0].tile, round % 2 + 2 * port, 2 * line + 2);
+      end
+
+      // alternating, then the first pixel on every fourth op, then a pause on pair B after its second access
+      for (int i = 0; i < 500; i++) begin
+        for (int port = 0; port < 2; port++) begin
+          case (round / 2)
+            0: which = i % 2;
+            1: which = i % 4 != 0;
+            default: which = i % 8 == 0 || i % 8 == 4 ? 0 : i % 8 < 4 ? 1 : 2;
+          endcase
+          push(make_op(port, tiles[0], pair_pixel[port][which], any_opcode(), random_mask()));
+        end
+      end
+      if (round < 2) begin
+        measure_rate(50, 300, rate);
+        pair_rate += rate / 2.0;
+      end
+      drain("one bank pair");
+    end
+    $display("even pixels: two pixels alternating on one bank pair, %0.3f atomics a cycle over both ports", pair_rate);
   endtask
 
   task automatic run_latency();
@@ -591,14 +625,14 @@ module atu_tb;
   endtask
 
   // compressed pointer patterns in the tile's mask lines
-  function automatic void preload_masks(tile_t tile, bit reserved_bits);
+  function automatic void preload_masks(tile_t tile, bit reserved_bits, bit split_only = 1'b0);
     logic [47:0] address;
     logic [511:0] line;
     logic [31:0] word;
     for (int m = 0; m < 8; m++) begin
       for (int j = 0; j < 16; j++) begin
         word = '0;
-        case ($urandom_range(2))
+        case (split_only ? $urandom_range(2, 1) : $urandom_range(2))
           0: word[23:0] = '0;
           1: word[23:0] = 24'($urandom());
           default: begin
@@ -719,19 +753,181 @@ module atu_tb;
     $display("two ports: longest wait for an accept %0d and %0d cycles", worst_gap[0], worst_gap[1]);
   endtask
 
+  // tile id with one bit flipped, surface bits included
+  function automatic tile_t neighbour_tile(tile_t tile, int bit_index);
+    logic [42:0] id;
+    tile_t other;
+    id = {tile.surface, tile.tile} ^ (43'd1 << bit_index);
+    other.surface = id[42:41];
+    other.tile = id[40:0];
+    return other;
+  endfunction
+
+  task automatic wait_for_writeback(input string what);
+    for (int i = 0; i < 2000 && !l2_wb_valid; i++) begin
+      @(posedge clk);
+    end
+    if (!l2_wb_valid) begin
+      bench_error($sformatf("%s: no writeback appeared", what));
+    end
+  endtask
+
+  // tiles one id bit apart
+  task automatic run_tile_neighbours();
+    tile_t cube [$];
+    tile_t base [11];
+    tile_t tile;
+    logic [3:0] corner;
+
+    // a four-bit cube of tile ids fills the sixteen slots of each partition. Its tiles are loaded one
+    // at a time, so that the slots are taken in turn, and the second pass loads each cube in reverse
+    // order, which gives each slot the other value of the cube's bits.
+    l2_delay_min = 1;
+    l2_delay_max = 3;
+    foreach (base[g]) begin
+      base[g] = random_tile();
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 11; g++) begin
+        cube.delete();
+        for (int position = 0; position < 16; position++) begin
+          corner = pass == 0 ? position : 15 - position;
+          tile = base[g];
+          for (int d = 0; d < 4; d++) begin
+            if (corner[d]) begin
+              tile = neighbour_tile(tile, (4 * g + d) % 43);
+            end
+          end
+          cube.push_back(tile);
+          warm('{tile});
+        end
+        foreach (cube[i]) begin
+          for (int p = 0; p < 4; p++) begin
+            push(make_op(p % 2, cube[i], random_pixel(cube[i], p), any_opcode(), random_mask()));
+          end
+        end
+        drain("tiles one bit apart");
+      end
+    end
+  endtask
+
   task automatic run_misses();
     tile_t tiles [$];
+    tile_t resident [$];
+    tile_t fresh [$];
     tile_t cold [$];
     tile_t tile;
     longint accepted_before;
+    int unsigned reads_before;
+    int chain_key [2];
+
+    // sixteen tiles a partition stay resident
+    l2_delay_min = 2;
+    l2_delay_max = 8;
+    tile_list(16, resident);
+    warm(resident);
+    reads_before = l2_reads;
+    for (int i = 0; i < 64; i++) begin
+      for (int port = 0; port < 2; port++) begin
+        tile = resident[(i + 8 * port) % 16];
+        push(make_op(port, tile, random_pixel(tile, (i / 16 + 2 * port) % 4), any_opcode(), random_mask()));
+      end
+    end
+    drain("sixteen resident tiles");
+    if (l2_reads != reads_before) begin
+      bench_error($sformatf("misses: %0d L2 reads while sixteen tiles were resident in every partition", l2_reads - reads_before));
+    end
+
+    // ops that reach the lookup while their tile fills line by line
+    tile_list(2, cold);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 120; i++) begin
+        for (int port = 0; port < 2; port++) begin
+          tile = i % 2 == 0 ? cold[port] : resident[$urandom_range(15)];
+          push(make_op(port, tile, random_pixel(tile, round + 2 * port), any_opcode(), random_mask()));
+        end
+      end
+      drain("ops during a fill");
+    end
+
+    // reads held behind a waiting writeback, from every partition
+    tile_list(3, fresh);
+    l2_wb_ready_pct = 0;
+    push(make_op(0, fresh[0], random_pixel(fresh[0], 0), OP_ADD, 8'h01));
+    wait_for_writeback("held writeback");
+    reads_before = l2_reads;
+    push(make_op(0, fresh[1], random_pixel(fresh[1], 0), OP_CMPXCHG, 8'hFF));
+    for (int p = 1; p < 4; p++) begin
+      push(make_op(1, fresh[2], random_pixel(fresh[2], p), any_opcode(), random_mask()));
+    end
+    foreach (resident[i]) begin
+      push(make_op(0, resident[i], random_pixel(resident[i], 0), any_opcode(), random_mask()));
+    end
+    wait_cycles(300);
+    if (l2_reads != reads_before) begin
+      bench_error($sformatf("misses: %0d L2 reads accepted while a writeback waited", l2_reads - reads_before));
+    end
+    l2_wb_ready_pct = 100;
+    drain("reads behind a held writeback");
+    foreach (resident[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        push(make_op(p % 2, resident[i], random_pixel(resident[i], p), any_opcode(), random_mask()));
+      end
+    end
+    drain("refetch after the held writeback");
+
+    // victims chosen with atomics in flight, seventeen tiles on two pixels each
+    tile_list(17, fresh);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 800; i++) begin
+        for (int port = 0; port < 2; port++) begin
+          tile = fresh[$urandom_range(16)];
+          push(make_op(port, tile, tile_pixel(tile.tile, round + 2 * port, 7 * $urandom_range(1)), any_opcode(), random_mask()));
+        end
+      end
+      drain("victims with atomics in flight");
+    end
+    foreach (fresh[i]) begin
+      for (int p = 0; p < 4; p++) begin
+        push(make_op(p % 2, fresh[i], tile_pixel(fresh[i].tile, p, 0), OP_OR, 8'hFF));
+        push(make_op(p % 2, fresh[i], tile_pixel(fresh[i].tile, p, 7), OP_OR, 8'hFF));
+      end
+    end
+    drain("victims read back");
+
+    // mask lines land after the data lines of their half. Ops to a second cold tile, which is fetched
+    // after the first, move the waiting ops up the queue.
+    l2_mask_delay_extra = 100;
+    for (int round = 0; round < 4; round++) begin
+      l2_hold_fills = 1'b1;
+      tile_list(2, cold);
+      preload_masks(cold[0], 1'b0, 1'b1);
+      for (int p = 0; p < 4; p++) begin
+        push(make_op(p / 2, cold[0], tile_pixel(cold[0].tile, p, 16), any_opcode(), random_mask()));
+      end
+      for (int i = 1; i < 16 * round; i++) begin
+        for (int p = 0; p < 4; p++) begin
+          push(make_op(p / 2, cold[1], random_pixel(cold[1], p), any_opcode(), random_mask()));
+        end
+      end
+      for (int k = 17; k < 32; k++) begin
+        for (int p = 0; p < 4; p++) begin
+          push(make_op(p / 2, cold[0], tile_pixel(cold[0].tile, p, k), any_opcode(), random_mask()));
+        end
+      end
+      wait_cycles(100 + 40 * round);
+      l2_hold_fills = 1'b0;
+      drain("mask lines after data lines");
+    end
+    l2_mask_delay_extra = 0;
+
+    // more tiles than slots, so tiles are evicted and fetched again
     l2_delay_min = 10;
     l2_delay_max = 120;
     l2_req_ready_pct = 85;
     l2_wb_ready_pct = 70;
-
-    // more tiles than slots, so tiles are evicted and fetched again
     tile_list(24, tiles);
-    for (int i = 0; i < 250; i++) begin
+    for (int i = 0; i < 100; i++) begin
       for (int port = 0; port < 2; port++) begin
         tile = tiles[$urandom_range(tiles.size() - 1)];
         push(make_op(port, tile, random_pixel(tile, $urandom_range(3)), any_opcode(), random_mask()));
@@ -742,13 +938,14 @@ module atu_tb;
       bench_error($sformatf("misses: %0d writebacks and %0d refetches, both must be nonzero", l2_writebacks, l2_refetches));
     end
 
-    // more ops than the partition's queue holds, all waiting on fills
+    // more ops than the queue holds, all waiting on fills, in long chains on a few pixels of each port
     l2_hold_fills = 1'b1;
     tile_list(3, cold);
+    chain_key = '{$urandom_range(15), 16 + $urandom_range(15)};
     for (int i = 0; i < 90; i++) begin
       for (int port = 0; port < 2; port++) begin
         tile = cold[$urandom_range(cold.size() - 1)];
-        push(make_op(port, tile, random_pixel(tile, 0), any_opcode(), random_mask()));
+        push(make_op(port, tile, tile_pixel(tile.tile, 0, chain_key[port]), any_opcode(), random_mask()));
       end
     end
     accepted_before = board.accepted[0] + board.accepted[1];
@@ -901,13 +1098,48 @@ module atu_tb;
     end
   endtask
 
+  // reset between edges, in mid-traffic, with requests waiting at the ports for the first ready cycle
+  task automatic core_reset_pulse(input tile_t tiles [$]);
+    int ready_wait;
+    logic [31:0] data;
+    #(period_ns / 3.0);
+    rst_n = 1'b0;
+    #0.02;
+    check_core_quiet("as rst_n asserts");
+    l2_wb_ready_pct = 100;
+    l2_delay_min = 6;
+    l2_delay_max = 40;
+    wait_cycles(45);
+    apb_read(REG_STATUS, data);
+    if (data[1]) begin
+      bench_error($sformatf("STATUS %h during the core reset, CORE_READY must be 0", data));
+    end
+    apb_expect(REG_ID, ID_VALUE);
+
+    push_random(tiles, 150);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    ready_wait = 0;
+    while (!(ready_since_reset[0] && ready_since_reset[1])) begin
+      @(posedge clk);
+      ready_wait++;
+      if (ready_wait > 2000) begin
+        bench_error("request ports not ready after the core reset");
+        break;
+      end
+    end
+    if (!taken_at_first_ready[0] || !taken_at_first_ready[1]) begin
+      bench_error("a request held at the port was not taken in the first ready cycle after the core reset");
+    end
+    $display("core reset: ready %0d cycles after release", ready_wait);
+  endtask
+
   task automatic run_core_reset();
     tile_t tiles [$];
     tile_t fresh [$];
     tile_t tile;
     bit writeback_waiting;
-    int ready_wait;
-    logic [31:0] data;
+    int unsigned stale_before;
 
     write_mode(1'b1);
     tile_list(18, tiles);
@@ -953,42 +1185,25 @@ module atu_tb;
       bench_error("core reset: no writeback waiting with reads and requests outstanding");
     end
 
-    // reset between edges, in mid-traffic
-    #(period_ns / 3.0);
-    rst_n = 1'b0;
-    #0.02;
-    check_core_quiet("as rst_n asserts");
-    l2_wb_ready_pct = 100;
-    l2_delay_min = 6;
-    l2_delay_max = 40;
-    wait_cycles(45);
-    apb_read(REG_STATUS, data);
-    if (data[1]) begin
-      bench_error($sformatf("STATUS %h during the core reset, CORE_READY must be 0", data));
-    end
-    apb_expect(REG_ID, ID_VALUE);
+    core_reset_pulse(tiles);
 
-    // requests wait at the ports for the first cycle that ready is high
-    push_random(tiles, 150);
-    #(period_ns / 3.0);
-    rst_n = 1'b1;
-    ready_wait = 0;
-    while (!(ready_since_reset[0] && ready_since_reset[1])) begin
+    // the second reset follows the last fill owed from before the first, with reads of the new epoch held open
+    l2_hold_current = 1'b1;
+    for (int i = 0; i < 3000 && !(u_l2.stale_outstanding() == 0 && l2_outstanding != 0); i++) begin
       @(posedge clk);
-      ready_wait++;
-      if (ready_wait > 2000) begin
-        bench_error("request ports not ready after the core reset");
-        break;
-      end
     end
-    if (!taken_at_first_ready[0] || !taken_at_first_ready[1]) begin
-      bench_error("a request held at the port was not taken in the first ready cycle after the core reset");
+    if (u_l2.stale_outstanding() != 0 || l2_outstanding == 0) begin
+      bench_error($sformatf("core reset: %0d fills from before the first reset and %0d reads in all open at the second",
+                            u_l2.stale_outstanding(), l2_outstanding));
     end
-    $display("core reset: ready %0d cycles after release", ready_wait);
+    stale_before = l2_stale_fills;
+    core_reset_pulse(tiles);
+    l2_hold_current = 1'b0;
 
     drain("after core reset");
-    if (l2_stale_fills == 0) begin
-      bench_error("core reset: no fill from before the reset was returned");
+    if (stale_before == 0 || l2_stale_fills == stale_before) begin
+      bench_error($sformatf("core reset: %0d and %0d fills from before the two resets returned, both must be nonzero",
+                            stale_before, l2_stale_fills - stale_before));
     end
     apb_expect(REG_ERR_STATUS, 32'h0);
     apb_expect(REG_STATUS, 32'h2);
