@@ -7,39 +7,61 @@ from two shader ports, and keeps the tiles it works on in SRAM backed by the GPU
 on ASAP7 for 900 MHz at SS, 0.63 V, 100 C with a 15-year aging grade, as a top level (`atu_top`)
 and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros.
 
-![atu_partition after global placement](runs/atu_partition_placed.png)
+![atu_partition after placement](runs/atu_partition_placed.png)
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
-global placement exist at full size for both levels. Routing, clock trees, scan stitching and the
-whole sign-off run have not been done yet.
+placement exist at full size for both levels, and the partition meets its placed timing target.
+Clock trees, scan stitching, routing, GDS and the whole sign-off run have not been done yet.
 
 ## Targets and results
 
-Figures come from commit FIGURES_COMMIT unless a row says otherwise. RTL simulation figures come
-from the testbench on the RTL. Placement figures rest on the typical-only SRAM views and are
-estimates.
+RTL simulation figures come from the testbench on the RTL of commit 97d6664. Partition placement
+figures come from the flow on commit cd39c84, whose partition RTL, constraints and flow are those
+of 97d6664. The top's placement figures come from the earlier top RTL of commit 810b498.
+Placement figures rest on the typical-only SRAM views and are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate, spread addresses | 2.0 pixel atomics a cycle | 2.000 | bench `+test=workload` on the RTL |
-| request-to-response latency, hit | at most 18 cycles | 15 | bench `+test=latency` on the RTL |
-| random addresses (reported only) | none | 1.744 a cycle | bench `+test=random` on the RTL |
+| request-to-response latency, hit | at most 18 cycles | 16 | bench `+test=latency` on the RTL |
+| random addresses (reported only) | none | 1.743 a cycle | bench `+test=random` on the RTL |
 | bench runs | all pass | 12 of 12 | `make bench` |
-| mutants, all draw / control draw | 26 of 30 / 14 of 20 | MUTANTS_FIGURE | `make mutants` |
-| partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 92,563 | runs/partition_synthesis.rst |
-| top cells at synthesis | at most 42,000 (1.5 x 28,000) | 44,322 | runs/partition_synthesis.rst |
-| partition setup WNS after placement, SS | no worse than -56 ps | PARTITION_WNS | runs/README.rst |
-| top setup WNS after placement, SS | no worse than -56 ps | TOP_WNS | runs/README.rst |
-| partition utilization | 54% | PARTITION_UTIL | `make check-partition` |
-| partition aspect ratio | near 1.4 | 1.40 (248.67 x 177.93 um) | `make check-partition` |
-| SLVT share | at most 25% of cells | PARTITION_SLVT | `make check-partition` |
+| coverage of the RTL by all runs | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff run signoff/atu_top.toml --only coverage` |
+| mutants, all draw / control draw | 26 of 30 / 14 of 20 | partition passes both; top 25 of 30 / passes | `make mutants` |
+| partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 93,371 | partition synthesis by the flow |
+| top cells at synthesis | at most 42,000 (1.5 x 28,000) | 47,354 | top synthesis by the flow |
+| partition setup WNS after placement, SS | no worse than -56 ps | -9.7 ps (TNS -36 ps) | runs/README.rst, partition 5 |
+| partition hold WNS after placement, FF, ideal clocks | not negative | -12.0 ps (hold is repaired after the clock tree) | runs/README.rst, partition 5 |
+| top setup WNS after placement, SS | no worse than -56 ps | -682 ps, on the top RTL before its timing revision | runs/README.rst, top 1 |
+| partition utilization after placement | 54% | 63.1% | `make check-partition` |
+| partition outline | near 1:1.4 | 248.67 x 177.93 um (1.40) | `make check-partition` |
+| top channels between partitions | at most 12 um | 11.97 um | `make check-top` on top 1 |
+| SLVT share | at most 25% of cells | partition 9.3%, top 3.0% | `make check-partition`, `make check-top` |
 | M6 reserve in the partition | a third of the tracks | 33.6% of the core height in 32 bands | `make check-partition` |
 | L2 protocol and pipeline models | no error | no error, 2 min 34 s | `make model` |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run | |
 
 ## Open items
 
-OPEN_ITEMS
+Each of these stands in `signoff/pending` with its figure.
+
+- **Top mutants.** 25 of 30 in the all draw against 26. The survivors are in the partitions'
+  write-buffer drain and in the top's writeback gate; they need stimulus that no bench run gives
+  yet.
+- **Cell counts.** Both levels are over the sign-off size limit: the partition at 93,371 cells
+  (20,301 flops) against 72,000, the top at 47,354 (17,430 flops) against 42,000. The plan's
+  queue, tile table, buffers and reorder-buffer side bits alone need these flops, and every ASAP7
+  flop comes with an output inverter. Meeting the limit needs a reviewed change of the plan (for
+  example a shallower queue or reorder buffer), not a synthesis setting.
+- **Partition utilization.** 63.1% after placement against 54%: placement repair added about
+  31,000 cells to the synthesized count. An outline of 268.7 x 192.2 um gives 54% at the placed
+  count, and the top's outline grows with it.
+- **Top timing.** The top was placed once, before its RTL timing revision, and missed setup by
+  682 ps. The revised top RTL has +234 ps of slack at synthesis and has not been placed yet.
+- **Not yet run.** Scan stitching and the chain flush, clock trees at both levels, routing, GDS,
+  the partition's routed views, the whole `signoff run`, flat timing across the hierarchy, IR
+  drop and the four-state simulation of the whole top. Coverage is measured but not yet part of
+  CI, which adds it at RTL freeze.
 
 ## Building
 
