@@ -11,9 +11,10 @@ already include every fix.
 Bench runs are named by their plusargs, the protocol models by ``make model``, and flow runs by
 their stage. The bench runs were made on the RTL with ``ALU_LANES`` = 8 and seed 1, and their
 figures are RTL simulation figures. ``make model`` ran both models with no error, as recorded in
-*Protocol and pipeline models*. The partition has been synthesized and placed in the flow, and
-its placed timing rests on the typical-only SRAM views, so it is an estimate. No clock tree,
-routing or sign-off run has been made.
+*Protocol and pipeline models*. The bench detects 26 of 30 and 15 of 20 mutants at the top and
+27 of 30 and 19 of 20 in the partition. The partition has been synthesized and placed in the
+flow, and the top synthesized. Placed timing rests on the typical-only SRAM views, so it is an
+estimate. No clock tree, routing or sign-off run has been made.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -35,11 +36,11 @@ routing or sign-off run has been made.
        SRAMs. Tile and mask writes pass through a write buffer drained while the pair is idle.
        The bank pairs swap on odd lines. The specification derives the bank-port budget with
        fills.
-     - ``+test=workload`` at ``ALU_LANES`` 8 and 4, ``+test=even_pixels``, pipeline model
-       (``make model``)
-     - Workload passes at 8 lanes (2.000 a cycle) and even pixels passes (2.000). The model ran
-       with no error. No bench run at 4 lanes, where one simulation with the parameter set to 4
-       gave 2.0 a cycle.
+     - ``+test=workload`` at ``ALU_LANES`` 8 and 4, ``+test=even_pixels`` (even pixels, then
+       two pixels of one bank pair alternating), pipeline model (``make model``)
+     - Workload passes at 8 lanes (2.000 a cycle) and even pixels passes (2.000, and 1.033 on
+       one bank pair). The model ran with no error. No bench run at 4 lanes, where one
+       simulation with the parameter set to 4 gave 2.0 a cycle.
    * - 2
      - Op A adds 1 to pixel P in cycle 0, op B targets pixel Q in cycle 1, and op C adds 1 to P
        in cycle 2. C reads the tile in cycle 5, before A writes it in cycle 6, so one increment
@@ -59,7 +60,7 @@ routing or sign-off run has been made.
        has a two-entry head window whose second entry may go first to another partition. The
        random-address rate is reported separately.
      - ``+test=workload`` (goal 2.0), ``+test=random`` (rate reported)
-     - Both pass, at 2.000 and 1.744 a cycle.
+     - Both pass, at 2.000 and 1.743 a cycle.
    * - 4
      - When a tile fills in all four partitions, four replays a cycle target one port's ROB,
        which takes one write a cycle. ``rsp_`` had no ready, so responses were lost. ``req_``
@@ -89,8 +90,9 @@ routing or sign-off run has been made.
        landing place, so ``l2_fill_ready`` never waits on another fill. A replay waits for both
        line and masks. The L2 must apply an accepted writeback before any later read of that
        line, as the interface manual states.
-     - ``+test=misses`` (fills in random order, evict and refill of one tile), L2 protocol model
-       (``make model``)
+     - ``+test=misses`` (fills in random order, evict and refill of one tile, victims chosen
+       with atomics in flight, reads held behind a writeback that waits), the bench's L2 model
+       (no read presented while ``l2_wb_valid`` is high), L2 protocol model (``make model``)
      - Passes. The model ran with no error.
    * - 7
      - ``rst_n`` asserts while read id 3 is outstanding and a writeback waits on
@@ -101,10 +103,11 @@ routing or sign-off run has been made.
        dirty tiles. The read id carries an epoch bit that survives a core reset.
        ``apb_pready`` stays low until the APB reset synchronizer releases.
      - ``+test=core_reset`` (reads outstanding, writeback pending, access in the first cycle
-       after), ``+test=apb_reset`` (access in the first cycle after), L2 protocol model
-       (``make model``, two core resets with a read outstanding)
-     - Core reset and APB reset pass. The model ran with no error. Two core resets are not yet
-       a bench run.
+       after, a second core reset at the stated limit), ``+test=apb_reset`` (access in the first
+       cycle after), the bench's L2 model (epoch across any number of core resets, no core reset
+       while fills from before the previous one are owed), L2 protocol model (``make model``,
+       two core resets with a read outstanding)
+     - Core reset and APB reset pass. The model ran with no error.
    * - 8
      - A bad opcode gives an error pulse of one ``clk`` cycle (1.1 ns). A synchronizer sampling
        every 10 ns catches about one in nine, so ``apb_irq`` mostly stays low, and the crossing
@@ -140,7 +143,8 @@ routing or sign-off run has been made.
      - first synthesis run (cell area), placement of the partition with the utilization check
      - The flow's synthesis gives 93,371 cells and 20,301 flops, nearly four times the
        estimate. The outline was sized from the first flow synthesis (92,563 cells) at
-       248.7 × 177.9 um, and the partition has been placed in it.
+       248.7 × 177.9 um. Placed in it, the partition reaches 63.1% against 54%. Open, because
+       the outline must grow to 268.7 × 192.2 um.
    * - 12
      - With separate buses for each partition, the cut at the spine's centre carries about
        4,000 wires against about 4,500 tracks on M2, M4 and M6 at 100 um height, and overflows
@@ -171,6 +175,6 @@ routing or sign-off run has been made.
        not taken, because it halves the same-pixel rate that the one-cycle forward requires.
      - IR run of the partition with the band map, the M6 track check, placement of the
        partition (timing of the transfer and gather paths)
-     - Placement of the partition gives a worst setup slack of -37 ps after global placement and
-       -136 ps after detail placement over all paths (estimates). The IR run and the M6 track
-       check are not yet run.
+     - With setup repair before legalization, the placed partition has a WNS of -9.7 ps and a
+       TNS of -36 ps at SS (target -56 ps), and hold at FF with ideal clocks is -12 ps
+       (estimates). The IR run and the M6 track check are not yet run.

@@ -100,7 +100,7 @@ Ports
      - out
      - 1
      - ``clk``
-     - fill ready, 1 whenever the core is out of reset
+     - fill ready, 1 outside a core reset and the two cycles after its release
    * - ``l2_fill_data``
      - in
      - 512
@@ -189,7 +189,9 @@ Ports
 
 The resets are asserted asynchronously and released inside the unit through a synchronizer on
 their own clock. Each must stay low for at least 4 rising edges of its clock, because the flops
-behind it reset synchronously. Two core resets must be further apart than the longest L2 read
+behind it reset synchronously. The core's ready and valid outputs fall as soon as ``rst_n``
+falls and are held at 0 until two ``clk`` cycles after the core reset synchronizer releases
+(specification, section Resets). Two core resets must be further apart than the longest L2 read
 latency, counted from the release of the first to the assertion of the second, to meet the fill
 rule in section L2 requirements.
 
@@ -202,6 +204,8 @@ happens on a rising edge of ``clk`` where valid and ready are both high. Once ra
 high with stable data until the transfer, except when a reset of the sender's domain withdraws
 it. The unit keeps this rule on its outputs and requires it of the shader and the L2 on its
 inputs. A ready may rise or fall in any cycle, with or without a transfer.
+The ready inputs (``rsp0_ready``, ``rsp1_ready``, ``l2_req_ready``, ``l2_wb_ready``) reach only
+the valid and skid flops of their port inside the unit.
 
 
 Requests and responses
@@ -412,7 +416,8 @@ target the same partition in one cycle, or compete for the same L2 line, registe
      - Its response takes its place in its port's order, and the requests around it are not
        affected.
    * - First cycle after a core reset ends
-     - ``l2_fill_ready`` is 1 from the release of the core reset synchronizer, and a fill from
+     - ``l2_fill_ready``, ``l2_req_valid`` and ``l2_wb_valid`` stay 0 for two ``clk`` cycles
+       after the core reset synchronizer releases. ``l2_fill_ready`` is then 1, and a fill from
        before the reset is accepted and dropped. ``reqN_ready`` stays 0 until the core has
        loaded MODE from the APB side. A request presented in the first cycle with
        ``reqN_ready`` 1 is accepted and processed normally, and misses because every tile slot

@@ -168,27 +168,39 @@ The models depend on these rules, which the RTL must follow:
 Bench runs from the counterexamples
 -----------------------------------
 
+Each failing case of the models is part of a bench run on the RTL, named in the last column.
+The bench's L2 model also checks rule 8, by failing on any read presented while ``l2_wb_valid``
+is high, and rule 9, by failing on a core reset asserted while fills for reads from before the
+previous core reset are still owed.
+
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - case
      - stimulus
      - expected result
+     - bench run
    * - core reset with a read outstanding
      - issue a tile miss and a dirty eviction, assert ``rst_n`` with the read outstanding and the writeback waiting for ``l2_wb_ready``, return the stale fill after release, then assert ``rst_n`` again and fetch the tile
      - the stale fill is dropped, the withdrawn writeback never reaches L2, and the new read returns the L2 data
+     - ``+test=core_reset``
    * - two core resets with reads outstanding
      - assert ``rst_n`` with reads outstanding, return their fills after release, and assert ``rst_n`` again only after the last of them
      - every stale fill is dropped in both epochs (closer resets are outside the stated limit)
+     - ``+test=core_reset``
    * - one bank pair
      - alternate atomics to an even pixel of an even line and an odd pixel of an odd line of one resident tile, with three or more in flight
      - no lost or stale result, and the throughput loss is reported
+     - ``+test=even_pixels``
    * - victim with atomics in flight
      - keep atomics to tile A in the pipeline while a miss on tile B chooses A's slot
      - the eviction waits, and A's results reach L2
+     - ``+test=misses``
    * - clean refetch behind a waiting writeback
      - evict a dirty tile with ``l2_wb_ready`` held low, fetch and evict a second tile with failing compare-exchanges only, then access the first tile again
      - no ``l2_req`` for the first tile until its writeback is accepted, and the reread data is the written data
+     - ``+test=misses``
    * - same pixel at distances 1 to 4
      - atomics to one pixel, interleaved with another pixel of the same bank pair, with and without splits
      - results equal in-order application
+     - ``+test=same_pixel``

@@ -594,7 +594,7 @@ restores the order. The random-address rate is measured and reported, not budget
      - 2.000
    * - ``+test=random``
      - uniformly random
-     - 1.744
+     - 1.743
    * - ``+test=even_pixels``
      - even pixels only
      - 2.000
@@ -742,22 +742,28 @@ reaches only ``miss_valid``, so it sends at most one read every two cycles.
 
 Each partition's ``miss_`` request is captured in a register of its own at the top. A
 round-robin arbiter over the four captures and the mask cache loads the ``l2_req_`` output
-register. Every fill is registered in a landing register that never waits, checked against the
-epoch and steered by its id, either to the partition's ``fill_`` port with its slot or to the
-mask cache. A fill for a partition takes the
-fill bus ahead of a line that the mask cache forwards.
+register, which has a skid register behind it. ``l2_req_ready`` loads only these two registers'
+valid flops, so it does not reach the arbiter.
 
-A partition's ``wb_`` output register goes through a 4:1 select into the ``l2_wb_`` output
-register. ``wb_ready`` comes from a flop and is offered round-robin to one partition for one
-cycle at a time.
+Every fill is registered at the pins in a landing register that never waits. It then passes a
+steering register in the spine, where the epoch compare and the target are decoded a cycle
+ahead of the partitions, and goes either to the partition's ``fill_`` port with its slot or to
+the mask cache. A fill for a partition takes the fill bus ahead of a line that the mask cache
+forwards. The steering register adds one cycle to every fill.
+
+A partition's ``wb_`` output register goes through a 4:1 select into a writeback register in
+the spine and from there into the ``l2_wb_`` output register in the south band, so
+``l2_wb_data`` does not cross from the spine to the pins in one cycle. The south-band register
+adds one cycle to every writeback. ``wb_ready`` comes from a flop and is offered round-robin to
+one partition for one cycle at a time.
 
 Read epoch
 ~~~~~~~~~~
 
-``l2_req_id[7]`` is the read epoch. It comes from a flop without reset that toggles on the first
-edge of ``clk`` after the core reset synchronizer releases. A fill whose ``l2_fill_id[7]``
-differs from the current epoch is accepted and dropped, so a fill for a read issued before a
-core reset cannot land in a slot reused after it.
+``l2_req_id[7]`` is the read epoch. It comes from a flop without reset that toggles on the second
+edge of ``clk`` after the core reset synchronizer releases, one cycle after the L2 interface leaves
+its own reset. A fill whose ``l2_fill_id[7]`` differs from the current epoch is accepted and
+dropped, so a fill for a read issued before a core reset cannot land in a slot reused after it.
 
 One bit tells apart only the current epoch and the one before it. The L2 protocol model showed
 the failing case: with a read outstanding, two core resets bring the epoch back to its old value,
@@ -786,6 +792,9 @@ and always continue to L2. The cache is written through, so it never holds dirty
 core reset clears it.
 
 The mask cache does one operation at a time, and a waiting read and a waiting update take turns.
+Its states are one-hot and the enable, write enable and address of its SRAMs come from flops, so
+every access takes place in the cycle after the step that asks for it. This adds two cycles to a
+read hit.
 A mask-line writeback is accepted from a partition only when the cache can apply its update at
 once. Because every read waits while a writeback is inside the top, a writeback held for a cache
 that is busy with a read would deadlock against that read. With one operation at a time, a
@@ -970,8 +979,12 @@ Resets
 ``rst_n`` resets the core and ``apb_rst_n`` the APB domain. Both are active low, asserted
 asynchronously and released through ``atu_reset_sync`` (two flops with asynchronous clear). All
 other flops reset synchronously from the synchronized reset, or have no reset when they hold
-datapath values qualified by a valid bit. The read epoch flop has no reset on purpose. A
-partition's ``rst_n`` is the top's synchronized core reset through one register. Inside the
+datapath values qualified by a valid bit. The read epoch flop has no reset on purpose.
+
+Every unit of the top registers the synchronized core reset once on entry and resets its flops
+from that register, so the synchronizer drives only a few loads and each unit's reset tree
+starts at its own flop. A partition's ``rst_n`` is the top's synchronized core reset through one
+register. Inside the
 partition it goes into one more flop, which drives the synchronous reset of every unit, so the
 port reaches a single flop input. The partition's logic therefore leaves reset one cycle after
 its ``rst_n`` rises. The top holds its request ports not ready for longer than that (see below),
@@ -1016,12 +1029,20 @@ the APB reset are kept in the core's sticky bits.
      - unaffected
      - 0
 
-The core outputs in the table are gated by the output of the core reset synchronizer, so they
-fall as soon as ``rst_n`` falls. After the release, ``req0_ready`` and ``req1_ready`` stay 0
-until the core holds its copy of MODE. In the bench run ``+test=core_reset`` on the RTL they rose
-9 cycles after ``rst_n`` was released (RTL simulation figure). Inputs of a domain in reset are
-ignored. Inside the unit, the valid outputs of each partition are 0 from the third rising edge
-of ``clk`` after ``rst_n`` falls, because of the two registers on the partition's reset.
+The core outputs in the table are gated by two port-gating reset synchronizers, one for the shader
+ports (``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid``) and one for the L2 ports
+(``l2_req_valid``, ``l2_wb_valid``, ``l2_fill_ready``). Both are cleared by the core reset
+synchronizer, so the outputs fall as soon as ``rst_n`` falls. They release two ``clk`` cycles after
+the core reset synchronizer, one cycle after the units leave reset, so every gated output comes
+from a flop through one gate. ``l2_fill_ready`` is the L2 port gate itself. After the release,
+``req0_ready`` and ``req1_ready`` stay 0 until the core holds its copy of MODE. In the bench run
+``+test=core_reset`` on the RTL they rose 10 cycles after ``rst_n`` was released (RTL simulation
+figure). Inputs of a domain in reset are ignored. Inside the unit, the valid outputs of each
+partition are 0 from the third rising edge of ``clk`` after ``rst_n`` falls, because of the two
+registers on the partition's reset.
+
+The ready inputs ``rsp0_ready``, ``rsp1_ready``, ``l2_req_ready`` and ``l2_wb_ready`` load only the
+skid and valid flops of their ports, so none of them reaches deeper logic in the cycle it arrives.
 
 Mode crossing
 ~~~~~~~~~~~~~
@@ -1049,8 +1070,8 @@ and in the RTL the cleared bit shows in ERR_STATUS about five ``apb_clk`` cycles
 Test
 ----
 
-Every flop is a scan flop except the two reset synchronizers (four flops). The chains are split by
-clock domain.
+Every flop is a scan flop except the four reset synchronizers (eight flops). The chains are split
+by clock domain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1146,6 +1167,11 @@ nearly four times the estimate (section Synthesis and placement results). The fl
 about 7,400 um² as SDFHx1 scan flops, so the core needs at least 31,300 um² (about 209 × 149 um)
 before any other cell is counted. The outline is sized from the flow's first synthesis run, with
 the graded cells and the flow's own mapping, and is 248.7 × 177.9 um.
+
+Placement, with its repair, adds about 31,000 cells to the synthesized count, and the placed
+partition reaches 63.1%. At the placed count the outline must grow to 268.7 × 192.2 um to give
+54%, and the top's outline grows with it. The partition has not yet been placed in the larger
+outline.
 
 Two macro margins bound the outline from below. Side by side, the eight partition macros are
 151 um wide against a first-estimate width of 181 um. The 84 um tile banks along the south edge
@@ -1444,6 +1470,11 @@ the last core reset must hold a state that its pixels passed through, and every 
 back must have zero reserved bits. The L2 model returns the fill of a read issued before a core
 reset with inverted data, so a stale fill that the unit takes shows as a data error.
 
+The L2 model also checks the unit's side of the L2 rules. It fails the run when a read is
+presented while ``l2_wb_valid`` is high, when the epoch bit of a read does not follow the number
+of core resets since the last read it saw, and when a core reset is asserted while fills for
+reads from before the previous core reset are still owed.
+
 .. list-table:: Bench runs (``+test=``)
    :header-rows: 1
    :widths: 18 82
@@ -1457,28 +1488,52 @@ reset with inverted data, so a stale fill that the unit takes shows as a data er
      - 32 single hits, one at a time, prints the largest ``request_latency_cycles`` and fails
        above 18
    * - ``random``
-     - uniformly random addresses, prints the rate
+     - uniformly random addresses, prints the rate, then resident tiles whose ids differ in one
+       bit, over all 43 tag bits
    * - ``even_pixels``
-     - even pixels only, prints the rate
+     - even pixels only, prints the rate, then two pixels of one bank pair alternating
    * - ``same_pixel``
      - ops to one pixel at distances 1 to 4 among other pixels, with and without splits
    * - ``two_ports``
      - both ports on one sample, then on other samples of one pixel, both ports must progress
    * - ``misses``
      - more tiles than slots with random L2 delays, more than 64 ops waiting on held fills, a
-       replay burst into one port after a cold tile fills in all four partitions
+       replay burst into one port after a cold tile fills in all four partitions, victims chosen
+       with atomics in flight, reads held behind a writeback that waits for ``l2_wb_ready``
    * - ``errors``
      - register map, a single error request, a clear while error events continue, every error
        kind on both ports, interrupt enables, a mask word with reserved bits
    * - ``core_reset``
      - core reset in mid-traffic with reads outstanding and a writeback waiting, requests held at
-       the ports for the first ready cycle, MODE kept
+       the ports for the first ready cycle, MODE kept, then a second core reset right after the
+       last fill owed from before the first, with reads of the new epoch open
    * - ``apb_reset``
      - APB reset in mid-traffic, an access held from inside the reset, MODE kept
    * - ``mode_write``
      - MODE writes during traffic
    * - ``stalls``
      - random valid and ready on every port and random L2 delays
+
+All twelve runs together take about 27 s. Mutation testing draws 30 mutants from all of the RTL
+and 20 from its control logic at each level. Over all runs the line coverage of the RTL is 100%
+and the branch coverage 99.8%.
+
+.. list-table:: Mutants detected
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - All RTL
+     - Control logic
+   * - ``atu_top``
+     - 26 of 30
+     - 15 of 20
+   * - ``atu_partition``
+     - 27 of 30
+     - 19 of 20
+
+The one branch not covered is the ``test_mode`` branch of the reset synchronizer, which no
+functional run selects.
 
 
 Synthesis and placement results
@@ -1503,20 +1558,29 @@ Synthesis and placement results
    * - ``atu_top`` cells
      - 14,000
      - 44,322
-     - 44,322
+     - 47,354
+   * - ``atu_top`` flops
+     -
+     -
+     - 17,430
    * - unit cells
      - 110,000
      - 414,574
-     - 417,806
+     - 420,838
    * - ``ALU_LANES``
      - 8 (4 to 8 accepted)
      - 8
      - 8
 
-The top is synthesized with the partition as a black box, and its RTL did not change between the
-two columns. An earlier flat synthesis with Yosys alone, mapped to the RVT cells at TT, gave
-70,416 partition cells at ``ALU_LANES`` = 8 and 69,593 at 4. ``ALU_LANES`` stays 8, because 4
-lanes save about 1% of the cells and halve the rate of a partition.
+The top is synthesized with the partition as a black box. Its current RTL registers the reset of
+each unit, gates the port outputs from their own reset synchronizers, drives the mask cache's
+SRAM controls from flops and adds the fill steering and south-band writeback registers (sections
+Read, fill and writeback, Tile miss and Resets). This raised its worst setup slack at synthesis,
+before wires, from +106 ps to +234 ps, and the hit latency stayed at 16 cycles.
+
+An earlier flat synthesis with Yosys alone, mapped to the RVT cells at TT, gave 70,416 partition
+cells at ``ALU_LANES`` = 8 and 69,593 at 4. ``ALU_LANES`` stays 8, because 4 lanes save about 1% of
+the cells and halve the rate of a partition.
 
 .. list-table:: Worst setup slack of ``atu_partition`` at the slow corner
    :header-rows: 1
@@ -1534,10 +1598,18 @@ lanes save about 1% of the cells and halve the rate of a partition.
    * - detail placement
      - not recorded
      - -136 ps
+   * - placement with setup repair before legalization
+     -
+     - -9.7 ps
 
-The placed figures use placement parasitics, ideal clocks and the typical-only SRAM views, so
-they are estimates. The first RTL failed mostly on paths from the write buffer through the issue
-decision and the bank schedule to the SRAM pins, and on four ports used before any register
-(``rst_n``, ``rsp_ready``, ``miss_ready`` and ``fill_valid``). The issue stage, the drain choice
-a cycle ahead and the port changes described in sections Pipeline and Partition interface were
-made for those paths. No clock tree, routing or sign-off run of the partition has been made.
+Setup repair on the placed netlist, before legalization, brings the partition to a WNS of
+-9.7 ps and a TNS of -36 ps at SS, inside the placed target of -56 ps. Hold at FF with ideal
+clocks is -12 ps and is left to the repair after the clock tree. Utilization after placement is
+63.1% against the 54% target (section Partition outline). The placed figures use placement
+parasitics, ideal clocks and the typical-only SRAM views, so they are estimates.
+
+The first RTL failed mostly on paths from the write buffer through the issue decision and the bank
+schedule to the SRAM pins, and on four ports used before any register (``rst_n``, ``rsp_ready``,
+``miss_ready`` and ``fill_valid``). The issue stage, the drain choice a cycle ahead and the port
+changes described in sections Pipeline and Partition interface were made for those paths. No clock
+tree, routing or sign-off run of the partition has been made.

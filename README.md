@@ -27,7 +27,7 @@ Placement figures rest on the typical-only SRAM views and are estimates.
 | random addresses (reported only) | none | 1.743 a cycle | bench `+test=random` on the RTL |
 | bench runs | all pass | 12 of 12 | `make bench` |
 | coverage of the RTL by all runs | 90% of lines and branches | 100% of lines, 99.8% of branches | `signoff run signoff/atu_top.toml --only coverage` |
-| mutants, all draw / control draw | 26 of 30 / 14 of 20 | partition passes both; top 25 of 30 / passes | `make mutants` |
+| mutants, all draw / control draw | 26 of 30 / 14 of 20 | top 26 / 15, partition 27 / 19 | `make mutants` |
 | partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 93,371 | partition synthesis by the flow |
 | top cells at synthesis | at most 42,000 (1.5 x 28,000) | 47,354 | top synthesis by the flow |
 | partition setup WNS after placement, SS | no worse than -56 ps | -9.7 ps (TNS -36 ps) | runs/README.rst, partition 5 |
@@ -45,9 +45,6 @@ Placement figures rest on the typical-only SRAM views and are estimates.
 
 Each of these stands in `signoff/pending` with its figure.
 
-- **Top mutants.** 25 of 30 in the all draw against 26. The survivors are in the partitions'
-  write-buffer drain and in the top's writeback gate; they need stimulus that no bench run gives
-  yet.
 - **Cell counts.** Both levels are over the sign-off size limit: the partition at 93,371 cells
   (20,301 flops) against 72,000, the top at 47,354 (17,430 flops) against 42,000. The plan's
   queue, tile table, buffers and reorder-buffer side bits alone need these flops, and every ASAP7
