@@ -77,8 +77,9 @@ tool. `make model` also needs Debian's `rumur` package.
 | `make model` | the Murphi models of the L2 protocol and the partition pipeline |
 | `make ci` | the continuous-integration sequence, run by `.ci/run` |
 
-The test command is `make ci`. `signoff/pending` lists every check that is known to fail, with its
-figure and cause.
+The test command is `make ci`. It takes over an hour on 15 cores, most of it the partition's
+timing-driven placement and setup repair, against the 20 minutes aimed at. `signoff/pending` lists
+every check that is known to fail, with its figure and cause.
 
 ## Documents
 
