@@ -20,7 +20,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - overflow
      - DRC count
      - area (um2)
-   * - partition 1 (:doc:`partition_synthesis`)
+   * - partition 1 (Partition synthesis)
      - synthesis, crashed in Yosys, then passed
      - n/a
      - n/a
@@ -28,7 +28,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - n/a
      - n/a
      - 12,664
-   * - partition 2 (:doc:`partition_placement`)
+   * - partition 2 (Partition placement)
      - global placement, stopped after 25 minutes
      - n/a
      - n/a
@@ -36,7 +36,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - n/a
      - n/a
      - n/a
-   * - partition 3 (:doc:`partition_placement`)
+   * - partition 3 (Partition placement)
      - detailed placement
      - -833.4
      - -312,948
@@ -44,7 +44,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 14.6%
      - not run
      - 17,718
-   * - partition 4 (:doc:`partition_placement`), revised RTL
+   * - partition 4 (Partition placement), revised RTL
      - detailed placement
      - -135.7
      - -9,924
@@ -52,7 +52,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 18.3%
      - not run
      - 18,151
-   * - partition 5 (:doc:`partition_placement`), setup repair at placement
+   * - partition 5 (Partition placement), setup repair at placement
      - detailed placement
      - -9.7
      - -36
@@ -60,7 +60,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 18.3%
      - not run
      - 18,149
-   * - top 1 (:doc:`top_placement`)
+   * - top 1 (Top placement)
      - detailed placement
      - -682.0
      - -374,509
@@ -68,3 +68,19 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 55.8%
      - not run
      - 19,699
+   * - top 2
+     - global placement, stopped when the top RTL was revised
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top 3 (Top placement), revised RTL
+     - detailed placement
+     - -533.0
+     - -68,004
+     - -9.7
+     - not estimated
+     - not run
+     - 21,939

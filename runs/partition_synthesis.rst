@@ -34,16 +34,16 @@ the end in 7 minutes.
 First count
 -----------
 
-========================  ============  ===========
-figure                    partition     top
-========================  ============  ===========
-cells                     92,563        44,322
-flops                     19,218        15,561
-area, macros included     21,933 um2    11,246 um2
-macro area (Liberty)      9,270 um2     2,647 um2
-SLVT share                23.1%         17.4%
-cell limit (sign-off)     72,000        42,000
-========================  ============  ===========
+=====================  ==========  ==========
+figure                 partition   top
+=====================  ==========  ==========
+cells                  92,563      44,322
+flops                  19,218      15,561
+area, macros included  21,933 um2  11,246 um2
+macro area (Liberty)   9,270 um2   2,647 um2
+SLVT share             23.1%       17.4%
+cell limit (sign-off)  72,000      42,000
+=====================  ==========  ==========
 
 The top was synthesized with ``atu_partition`` as a black box. Both levels are over their cell
 limits, and the flops are three times the plan's estimate: 19,218 in the partition against about

@@ -17,7 +17,7 @@ Clock trees, scan stitching, routing, GDS and the whole sign-off run have not be
 
 RTL simulation figures come from the testbench on the RTL of commit 97d6664. Partition placement
 figures come from the flow on commit cd39c84, whose partition RTL, constraints and flow are those
-of 97d6664. The top's placement figures come from the earlier top RTL of commit 810b498.
+of 97d6664. The top's placement figures come from the top RTL of commit 5e3799c.
 Placement figures rest on the typical-only SRAM views and are estimates.
 
 | target | limit | measured | run |
@@ -32,11 +32,11 @@ Placement figures rest on the typical-only SRAM views and are estimates.
 | top cells at synthesis | at most 42,000 (1.5 x 28,000) | 47,354 | top synthesis by the flow |
 | partition setup WNS after placement, SS | no worse than -56 ps | -9.7 ps (TNS -36 ps) | runs/README.rst, partition 5 |
 | partition hold WNS after placement, FF, ideal clocks | not negative | -12.0 ps (hold is repaired after the clock tree) | runs/README.rst, partition 5 |
-| top setup WNS after placement, SS | no worse than -56 ps | -682 ps, on the top RTL before its timing revision | runs/README.rst, top 1 |
+| top setup WNS after placement, SS | no worse than -56 ps | -533 ps (TNS -68 ns), on the revised top RTL | runs/README.rst, top 3 |
 | partition utilization after placement | 54% | 63.1% | `make check-partition` |
 | partition outline | near 1:1.4 | 248.67 x 177.93 um (1.40) | `make check-partition` |
-| top channels between partitions | at most 12 um | 11.97 um | `make check-top` on top 1 |
-| SLVT share | at most 25% of cells | partition 9.3%, top 3.0% | `make check-partition`, `make check-top` |
+| top channels between partitions | at most 12 um | 11.97 um | `make check-top` |
+| SLVT share | at most 25% of cells | partition 9.3%, top 7.1% | `make check-partition`, `make check-top` |
 | M6 reserve in the partition | a third of the tracks | 33.6% of the core height in 32 bands | `make check-partition` |
 | L2 protocol and pipeline models | no error | no error, 2 min 34 s | `make model` |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run | |
@@ -53,8 +53,9 @@ Each of these stands in `signoff/pending` with its figure.
 - **Partition utilization.** 63.1% after placement against 54%: placement repair added about
   31,000 cells to the synthesized count. An outline of 268.7 x 192.2 um gives 54% at the placed
   count, and the top's outline grows with it.
-- **Top timing.** The top was placed once, before its RTL timing revision, and missed setup by
-  682 ps. The revised top RTL has +234 ps of slack at synthesis and has not been placed yet.
+- **Top timing.** The revised top RTL (+234 ps at synthesis) placed at -533 ps. The worst paths
+  are the L2 port registers and their reset synchronizer, which the placer put in the spine, far
+  from the south L2 pins; a placement region over the south band for them is the next step.
 - **Not yet run.** Scan stitching and the chain flush, clock trees at both levels, routing, GDS,
   the partition's routed views, the whole `signoff run`, flat timing across the hierarchy, IR
   drop and the four-state simulation of the whole top. Coverage is measured but not yet part of
