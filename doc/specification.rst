@@ -493,6 +493,14 @@ whose line and masks are present replay round-robin, so the replay order between
 A replay takes the lookup stage's issue slot ahead of a new op, and the new op then goes into
 the queue.
 
+A new op goes into the lowest free entry. That entry is kept as a registered one-hot, worked out
+a cycle ahead for the three cases of the cycle (an op enters, an op replays, neither). Each
+entry's payload registers sit behind a clock gate that opens whenever the lookup stage holds an
+op and the entry is the free one, whether or not the op then enters the queue; an entry's payload
+is read only while the entry is valid, and only an entering op makes it valid. The gate's enable
+is therefore two registers and one AND gate deep, which matters because the gate's clock arrives
+ahead of the registers that launch its enable.
+
 An op issues only when the write buffer and the response FIFO have room for it and for every op
 already in flight. Otherwise it goes into the queue, because ``req_`` has no ready and the input
 register never stalls. A full write buffer therefore stops the reads, and the drains take the

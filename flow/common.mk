@@ -43,6 +43,7 @@ export SKIP_REPORT_METRICS = 1
 # The tree's timing is repaired only once the constraints have measured the registers' mean clock
 # arrival, which the port budgets count from.
 export LAYER_PARASITICS_FILE = $(PROJECT)/flow/wire_rc.tcl
+export PRE_CTS_TCL ?= $(PROJECT)/flow/sram_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -52,6 +53,7 @@ export TNS_END_PERCENT = 20
 # Timing is repaired after the clock tree only. Repair at global route would add a detailed
 # placement and an incremental route, which take long at this size.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_report.tcl
 export DETAILED_ROUTE_END_ITERATION = 30
 
 # The SRAM models ship with an abstract only.

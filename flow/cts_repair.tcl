@@ -1,8 +1,16 @@
 # Port budgets count from the registers' mean clock arrival, which the constraints measure only
 # once the tree is built. They are read again before the repair.
+# SRAM clock pins back onto the register tree (flow/sram_clock_detach.tcl took them off)
+source $::env(PROJECT)/flow/sram_clock_attach.tcl
+
 set ::clock_tree_built 1
 source $::env(PROJECT)/constraints/$::env(DESIGN_NAME).sdc
 estimate_parasitics -placement
+
+# a level's own balancing of the built tree, ahead of repair
+if {[info exists ::env(CTS_BALANCE_TCL)]} {
+    source $::env(CTS_BALANCE_TCL)
+}
 
 # chains in clock-leaf order, so that scan neighbours share their branch of the built tree
 source $::env(PROJECT)/flow/scan_restitch.tcl

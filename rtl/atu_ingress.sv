@@ -279,11 +279,44 @@ module atu_ingress #(
   assign room_next = 5'(egress_used) + 5'd2 <= 5'(EGRESS_ROOM) && buffer_room_next;
   assign read_replay = pick_valid && !enqueue && room_next && (PASSES == 1 || !issue_valid);
 
+  // The lowest free entry is kept as a registered one-hot, so that the queue entries' clock-gate
+  // enables need no index decode. Its next value is found for the three cases of this cycle in
+  // parallel (an entry written, an entry replayed, neither) and picked at the end.
+  logic [ENTRIES-1:0] free_onehot;
+  logic [ENTRIES-1:0] free_after_write;
+  logic [ENTRIES-1:0] free_after_replay;
+  logic [ENTRIES-1:0] free_after_none;
+  logic [ENTRIES-1:0] pick_onehot;
+
+  function automatic logic [ENTRIES-1:0] lowest_set(input logic [ENTRIES-1:0] vector);
+    lowest_set = vector & (~vector + 1'b1);
+  endfunction
+
+  always_comb begin
+    pick_onehot = '0;
+    pick_onehot[pick_index] = 1'b1;
+    free_after_write = lowest_set(~q_valid & ~free_onehot);
+    free_after_replay = lowest_set(~q_valid | pick_onehot);
+    free_after_none = lowest_set(~q_valid);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_onehot <= ENTRIES'(1);
+    end else if (enqueue) begin
+      free_onehot <= free_after_write;
+    end else if (read_replay) begin
+      free_onehot <= free_after_replay;
+    end else begin
+      free_onehot <= free_after_none;
+    end
+  end
+
   always_comb begin
     free_index = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (!q_valid[e]) begin
-        free_index = 6'(e);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (free_onehot[e]) begin
+        free_index = free_index | 6'(e);
       end
     end
   end
@@ -632,14 +665,19 @@ module atu_ingress #(
     logic line_now;
     logic half_now;
 
-    assign write = enqueue && free_index == e;
+    logic capture;
+
+    // A free entry's payload registers may take any lookup: they are read only while q_valid is
+    // set, which needs write.
+    assign capture = lk_valid && free_onehot[e];
+    assign write = enqueue && free_onehot[e];
     assign resolve = resolve_assign && resolve_index == e;
     assign line_now = line_done && q_slot[e] == line_done_slot && q_key[e][4:1] == line_done_line;
     assign half_now = mask_done && q_slot[e] == mask_done_slot && q_key[e][4] == mask_done_half;
 
     atu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write),
+      .enable    (capture),
       .test_en   (scan_en),
       .gated_clk (gated_clk)
     );

@@ -1,4 +1,4 @@
-include = "signoff/atu_top.limits.toml"
+include = ["signoff/atu_top.limits.toml", "signoff/atu_top.power.toml"]
 design = "designs/atu_top.json"
 patience = 3
 

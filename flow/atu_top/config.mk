@@ -6,7 +6,7 @@ export SDC_FILE = $(PROJECT)/constraints/atu_top.sdc
 
 # The partition is read as a hardened block, through the abstract and timing models written
 # from its own database.
-PARTITION_VIEWS = $(PROJECT)/build/atu_partition/results/asap7/atu_partition/base
+export PARTITION_VIEWS = $(PROJECT)/build/atu_partition/results/asap7/atu_partition/base
 export SYNTH_BLACKBOXES = atu_partition
 export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/atu_top/blackbox_parameters.tcl
 export ADDITIONAL_LEFS = $(foreach macro,fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef) \
@@ -39,6 +39,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock nets above the leaves run on M6 and M7, from the west clock pin to the spine's middle.
 export MIN_CLK_ROUTING_LAYER = M6
 export CLOCK_WIRE_LAYER = M6
+export PRE_CTS_TCL = $(PROJECT)/flow/atu_top/clock_trunk.tcl
+export CTS_BALANCE_TCL = $(PROJECT)/flow/atu_top/partition_clock_pad.tcl
 
 include $(PROJECT)/flow/stage_hooks.mk
 $(stage_results)/2_2_floorplan_macro.odb: $(PROJECT)/flow/atu_top/south_band.tcl

@@ -1,0 +1,17 @@
+# The core clock enters at the west pin at the spine's height. A trunk buffer at the spine's
+# centre takes every load of the pin's net, so that the tree is built from the spine's centre
+# outwards and the wire from the pin to it runs on the clock layers (M6 and M7). SRAM clock pins
+# are taken off first, as at the partition.
+source [file join $::env(PROJECT) flow sram_clock_detach.tcl]
+
+set core [[ord::get_db_block] getCoreArea]
+set die [[ord::get_db_block] getDieArea]
+set trunk_x [expr {([ord::dbu_to_microns [$core xMin]] + [ord::dbu_to_microns [$core xMax]]) / 2.0}]
+set clock_pin [[[ord::get_db_block] findBTerm clk] getBBox]
+set trunk_y [expr {([ord::dbu_to_microns [$clock_pin yMin]] + [ord::dbu_to_microns [$clock_pin yMax]]) / 2.0}]
+insert_buffer -buffer_cell [get_lib_cells */BUFx24_ASAP7_75t_L] -net [get_nets clk] \
+    -location [list $trunk_x $trunk_y] -buffer_name clk_trunk -net_name clk_spine
+detailed_placement
+set placed [[[ord::get_db_block] findInst clk_trunk] getLocation]
+puts [format "clock trunk: clk_trunk at %.2f %.2f um drives [llength [[[ord::get_db_block] findNet clk_spine] getITerms]] pins" \
+    [ord::dbu_to_microns [lindex $placed 0]] [ord::dbu_to_microns [lindex $placed 1]]]
