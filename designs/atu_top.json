@@ -67,7 +67,7 @@
     "plusargs": [
       "+test=workload,latency +seed=1",
       "+test=random +seed=1",
-      "+test=same_pixel,two_ports +seed=1",
+      "+test=same_pixel,two_ports,buffer_merge +seed=1",
       "+test=misses +seed=1",
       "+test=errors,mode_write +seed=1",
       "+test=core_reset,apb_reset +seed=1",

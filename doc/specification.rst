@@ -1395,6 +1395,13 @@ registers are balanced rather than the partition pins. Balancing the pins instea
 spine registers about 120 ps before partition registers at FF and need thousands of hold
 buffers. ``apb_clk`` drives only the top's APB domain.
 
+SRAM clock pins are kept out of the tree builder's sinks. After the tree is built, each goes onto
+the ungated clock net of the flops that drive most of its inputs (their leaf, or the net into
+their clock gate), so that the SRAM's 50 ps hold is met against its own launch flops. An SRAM
+whose inputs come through logic goes onto the nearest register leaf. At the top, delay buffers
+ahead of each partition's clock pin bring the middle of the partition's register arrivals (the
+mean of its view's minimum and maximum clock tree paths) to the mean arrival at the top's flops.
+
 
 Timing
 ------
@@ -1629,6 +1636,13 @@ rising edge of ``clk``, that the outputs in the table of section Resets are 0.
        L2 model refuses for 400 cycles its data line (first pass) or its second mask line (second
        pass, so the partition finishes its own part). The tile misses again meanwhile, with reads
        wanted in the other partitions, and its ADD of 1 must return the old value 15, not 11
+   * - ``buffer_merge``
+     - in each partition, eight ops on seven pixels of one bank pair (the first pixel twice), then
+       40 ops to one more pixel of that pair, which queue behind each other and keep the pair read
+       in every cycle. Because the second write to a buffered pixel merges, seven entries are in
+       use and an op to another pixel of the pair on the other port must see a hit's latency (at
+       most 18 cycles). The RTL gives 17, so the margin is one cycle, and the check counts on no
+       replay taking that op's issue slot
    * - ``victim_race``
      - after a core reset, sixteen tiles fill each partition's slots in order, then five rounds of
        a hit on the partition's next victim and a miss to a new tile in the same partition 1 to 7
@@ -1643,14 +1657,17 @@ rising edge of ``clk``, that the outputs in the table of section Resets are 0.
        core reset alone (unsigned compares) and three overlaps with an APB reset (MODE reads 0,
        signed compares)
 
-The sign-off bench step takes at most twelve simulations, so four of them run two tests one after
-the other (``+test=workload,latency``, ``same_pixel,two_ports``, ``errors,mode_write`` and
-``core_reset,apb_reset``). All twelve runs together take about 37 s.
+The sign-off bench step takes at most twelve simulations, so four of them run several tests one
+after the other (``+test=workload,latency``, ``same_pixel,two_ports,buffer_merge``,
+``errors,mode_write`` and ``core_reset,apb_reset``). All twelve runs together take about 39 s at
+the partition level.
 
 Mutation testing draws 30 mutants from all of the RTL and 20 from its control logic at each
-level. Over all runs the line coverage of the RTL is 100% and the branch coverage 99.8%. These
-figures were measured before the ``flush``, ``wb_order``, ``victim_race`` and ``reset_mode`` runs
-were added.
+level. Over all runs the line coverage of the RTL is 100% at both levels and the branch coverage
+99.8% at the top and 100% in the partition. The figures below come from the RTL of the queue's
+registered free entry, before ``buffer_merge`` was added. That run fails on a copy of the RTL with
+the partition's survivor in the write buffer's merge (below), and passes on the RTL at both
+levels. The mutant check has not been run again with it.
 
 .. list-table:: Mutants detected
    :header-rows: 1
@@ -1660,11 +1677,11 @@ were added.
      - All RTL
      - Control logic
    * - ``atu_top``
-     - 28 of 30
+     - 29 of 30
      - 17 of 20
    * - ``atu_partition``
      - 28 of 30
-     - 20 of 20
+     - 19 of 20
 
 The mutants that survive change no response, writeback or register, or change only timing that
 this manual leaves free.
@@ -1677,10 +1694,6 @@ this manual leaves free.
      - Fault
      - Why no run can fail
    * - ``atu_top``
-     - queue entry 63 of partition 3 taken as free in the free-entry search
-     - it differs only when all 64 entries wait and one more op arrives, which the 64 credits
-       rule out
-   * - ``atu_top``
      - bit 33 of the split stage's mask word in partition 1 held at 0
      - the state bits are always 0 and never leave the partition
    * - ``atu_top``
@@ -1688,8 +1701,10 @@ this manual leaves free.
      - the row written is the one an op reads, and that op's result rewrites it before the bank
        data of the pixel is used again
    * - ``atu_top``
-     - write-buffer entry 2 of partition 2 chosen twice for one mask drain
-     - the second drain writes the same word again and costs one mask-bank cycle
+     - a write-buffer entry of partition 2 chosen again for a mask drain while its drain is
+       under way
+     - the second drain writes the same word, or the newer word of a merge, to the same row, and
+       costs one mask-bank cycle, and the order of mask drains is free
    * - ``atu_top``
      - the spine writeback register taken as full
      - a writeback is granted only when the port register is empty, so lines leave more slowly
@@ -1699,8 +1714,13 @@ this manual leaves free.
      - only the order in which waiting ops find their tile changes, and that order is free
    * - ``atu_partition``
      - write-buffer entry 0 never merges a second write to its pixel
-     - the second write takes a higher entry, which the forward mux and the drain order both
-       treat as newer, so only buffer room is lost
+     - caught by ``buffer_merge``, added after this draw: the lost entry refuses an op that the
+       room check must admit (49 cycles instead of 17)
+   * - ``atu_partition``
+     - the clock gate of queue entry 52's payload opened whenever the entry is free, without an
+       op in the lookup stage
+     - a free entry's payload is never read, and only an entering op, which opens the gate in the
+       RTL too, makes the entry valid
 
 The one branch not covered is the ``test_mode`` branch of the reset synchronizer, which no
 functional run selects.

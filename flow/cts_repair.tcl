@@ -1,8 +1,8 @@
-# Port budgets count from the registers' mean clock arrival, which the constraints measure only
-# once the tree is built. They are read again before the repair.
 # SRAM clock pins back onto the register tree (flow/sram_clock_detach.tcl took them off)
 source $::env(PROJECT)/flow/sram_clock_attach.tcl
 
+# Port budgets count from the registers' mean clock arrival, which the constraints measure only
+# once the tree is built. They are read again before the repair.
 set ::clock_tree_built 1
 source $::env(PROJECT)/constraints/$::env(DESIGN_NAME).sdc
 estimate_parasitics -placement
@@ -15,6 +15,9 @@ if {[info exists ::env(CTS_BALANCE_TCL)]} {
 # chains in clock-leaf order, so that scan neighbours share their branch of the built tree
 source $::env(PROJECT)/flow/scan_restitch.tcl
 
+# the built tree, so that a repair can be tried again without building it
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 # CTS_REPAIR = 0 builds the tree without repair, for a first look at a level whose timing is far
 # from closed.
 if {[info exists ::env(CTS_REPAIR)] && !$::env(CTS_REPAIR)} {
@@ -23,9 +26,22 @@ if {[info exists ::env(CTS_REPAIR)] && !$::env(CTS_REPAIR)} {
 
 # Setup repair is capped: on the partition it reached -49 ps within 100 iterations and then ran
 # for 40 minutes more without gain, on the clock gates' enables in the operand queue.
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 200 -verbose
+# CTS_SETUP_REPAIR = 0 leaves setup to a later pass where misses need RTL or floorplan changes
+# that repair cannot make, and which would take it hours.
+if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
+    repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 200 -verbose
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-detailed_placement
+
+# Hold buffers gather at the SRAMs' pin edges, where the legalizer may find no room within its
+# default reach. A second pass may move them further, and a failed one leaves a database to read.
+if {[catch {detailed_placement} message]} {
+    puts "detailed placement after repair failed ($message), trying again with a wider reach"
+    if {[catch {detailed_placement -max_displacement {2000 400}} message]} {
+        write_db $::env(RESULTS_DIR)/4_1_cts_unplaced.odb
+        error "detailed placement after repair failed again: $message"
+    }
+}
 check_placement -verbose
 
 estimate_parasitics -placement

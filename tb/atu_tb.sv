@@ -1718,6 +1718,66 @@ module atu_tb;
     bench_error($sformatf("%s: line %h never left the unit", what, line));
   endtask
 
+  // Eight ops on seven pixels of pair A leave seven write-buffer entries, because the second write
+  // to a buffered pixel merges. The room check then admits one new op at once. Requests that wait
+  // behind one pixel of pair A keep that pair read in every cycle, so nothing drains meanwhile.
+  task automatic run_buffer_merge();
+    tile_t tiles [$];
+    logic [47:0] pixel [9];
+    atu_op lone;
+    atu_op probe;
+    longint base;
+    longint lone_latency;
+    longint probe_latency;
+    int waited;
+    tile_list(1, tiles);
+    warm(tiles);
+    for (int partition = 0; partition < 4; partition++) begin
+      // A[0] = A[3] = 0 puts a pixel on pair A, and local index 3 is on pair A as well
+      for (int i = 0; i < 8; i++) begin
+        pixel[i] = tile_pixel(tiles[0].tile, partition, 4 * i);
+      end
+      pixel[8] = tile_pixel(tiles[0].tile, partition, 3);
+
+      lone = make_op(1, tiles[0], pixel[8], any_opcode(), random_mask());
+      push(lone);
+      drain("buffer merge, lone op");
+      wait_cycles(32);
+
+      base = board.accepted[0];
+      push(make_op(0, tiles[0], pixel[0], any_opcode(), random_mask()));
+      for (int i = 0; i < 7; i++) begin
+        push(make_op(0, tiles[0], pixel[i], any_opcode(), random_mask()));
+      end
+      for (int i = 0; i < 40; i++) begin
+        push(make_op(0, tiles[0], pixel[7], any_opcode(), random_mask()));
+      end
+
+      // the probe goes out once the eight ops are written and the pixel-7 queue has formed
+      waited = 0;
+      while (board.accepted[0] < base + 20 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (board.accepted[0] - base < 30) begin
+        probe = make_op(1, tiles[0], pixel[8], any_opcode(), random_mask());
+        push(probe);
+      end else begin
+        bench_error($sformatf("buffer merge: port 0 ran ahead, %0d accepted", board.accepted[0] - base));
+      end
+      drain("buffer merge");
+
+      lone_latency = lone.first_valid_cycle - lone.accept_cycle;
+      probe_latency = probe.first_valid_cycle - probe.accept_cycle;
+      $display("buffer merge: partition %0d, lone op %0d cycles, op beside a queued pixel %0d cycles",
+               partition, lone_latency, probe_latency);
+      if (probe_latency > LATENCY_LIMIT) begin
+        bench_error($sformatf("buffer merge: partition %0d took %0d cycles for an op with write-buffer room, limit %0d",
+                              partition, probe_latency, LATENCY_LIMIT));
+      end
+    end
+  endtask
+
   task automatic run_wb_order();
     tile_t tiles [$];
     tile_t cold [$];
@@ -2128,6 +2188,7 @@ module atu_tb;
         "stalls": run_stalls();
         "flush": run_flush();
         "wb_order": run_wb_order();
+        "buffer_merge": run_buffer_merge();
         "victim_race": run_victim_race();
         "reset_mode": run_reset_mode();
         default: bench_error($sformatf("unknown test %s", test_names[n]));

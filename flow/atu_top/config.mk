@@ -42,5 +42,13 @@ export CLOCK_WIRE_LAYER = M6
 export PRE_CTS_TCL = $(PROJECT)/flow/atu_top/clock_trunk.tcl
 export CTS_BALANCE_TCL = $(PROJECT)/flow/atu_top/partition_clock_pad.tcl
 
+# The placed top misses setup by up to 0.8 ns on wires across the die (the L2 fill data from the
+# south band to the mask cache, flush_req to partition 3), which need pipeline stages in the RTL.
+# Repair would spend hours on them, so this pass repairs hold only.
+export CTS_SETUP_REPAIR = 0
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/atu_top/final_layer_rc.tcl
+
 include $(PROJECT)/flow/stage_hooks.mk
 $(stage_results)/2_2_floorplan_macro.odb: $(PROJECT)/flow/atu_top/south_band.tcl

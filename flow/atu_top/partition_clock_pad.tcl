@@ -74,7 +74,7 @@ if {[llength $flops] == 0} {
 set target [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
 puts [format "clock pad: top flops' mean arrival %.1f ps at SS, partition registers' middle %.1f ps after the pin" $target $inside]
 
-set pad_cell [get_lib_cells */BUFx4_ASAP7_75t_L]
+set pad_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
 set partitions [get_cells -filter "ref_name == atu_partition" *]
 if {[llength $partitions] == 0} {
     utl::error FLW 314 "clock pad: no atu_partition instance"

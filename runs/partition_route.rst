@@ -1,0 +1,79 @@
+Partition on the registered free-entry RTL: clock tree, routing and GDS
+=======================================================================
+
+These runs took ``atu_partition`` from the RTL of the queue's registered free entry (commit
+9b6c5e2) through synthesis, placement, the clock tree and routing. Figures are at SS for setup and
+FF for hold and rest on the typical-only SRAM views, so they are estimates.
+
+Placement
+---------
+
+Synthesis and placement ran unchanged from partition 7. Placement gave 125,794 cells at 54.5%
+utilization with 10.7% SLVT, and the placed repair closed setup::
+
+   [INFO RSZ-0094] Found 149 endpoints with setup violations.
+       final | ... |    0.263 | ...
+   slow setup: WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   fast hold: WNS -11.3 ps, TNS -1196.9 ps, 251 failing endpoints
+
+Clock tree, partition 8
+-----------------------
+
+The SRAM clock pins were taken off before the tree and each was hung on the nearest register leaf
+after it. The queue entries' gates no longer led the setup misses after the tree: the worst was
+now a tile slot's gate (``u_ingress/g_slot[8].u_gate``), at -140.5 ps, and repair reached -4.1 ps.
+Restitching the chains by clock leaf cut the leaf changes along the chains from 14,728 to 3,067.
+
+Hold failed at 10,799 endpoints, led by the operand SRAM's write data (-129.7 ps). That SRAM had
+been hung on a register leaf, while the flops that launch its data sit behind the lookup stage's
+clock gate, whose branch arrives earlier. Repair added 2,369 hold buffers, most of them at the
+SRAMs' pin edges, and the legalizer then failed::
+
+   [INFO RSZ-0032] Inserted 2369 hold buffers.
+   [INFO DPL-0034] Detailed placement failed on the following 94 instances:
+   [INFO DPL-0035]  u_ingress/lk_operand\[216\]$_DFF_P_
+   Error: cts.tcl, 90 DPL-0036
+
+No database was written, so the run was lost after 45 minutes of repair.
+
+Clock tree, partition 9
+-----------------------
+
+Three changes followed. Each SRAM clock pin now goes to the ungated net that clocks most of the
+flops driving its inputs, or that feeds their clock gate, and only otherwise to the nearest
+register leaf. The built tree is saved before repair (``4_1_cts_tree.odb``), and a legalizer that
+fails after repair is tried once more with a reach of 2,000 by 400 um before the run stops with
+its database saved. The operand and compare SRAMs went onto the net into the lookup stage's gate::
+
+   sram clocks: u_ingress/u_operand_sram/u_macro/clk on clknet_leaf_23_clk, the ungated clock of 254 of its launching flops
+
+Setup after the tree started at -140.5 ps and repair ended at -12.5 ps on three endpoints
+(``u_fill_writeback/job_masks``). Hold then failed at 9,605 endpoints, worst -171.1 ps, now on
+``u_ingress/lk_operand`` and ``lk_compare``, whose capture and launch flops sit on two different
+gated branches. Repair added 15,612 hold buffers in 40 minutes and left -102.8 ps. The legalizer
+failed again within its default reach and passed with the wider one, moving cells by up to
+49.4 um, which cost setup::
+
+   [INFO RSZ-0032] Inserted 15612 hold buffers.
+   detailed placement after repair failed (DPL-0036), trying again with a wider reach
+   max displacement           49.4 u
+   worst slack max -137.06
+   worst slack min -98.76
+
+==========================  ===========  ==============  ==============
+figure                      placed       partition 8     partition 9
+==========================  ===========  ==============  ==============
+setup WNS, SS               0.0 ps       -4.1 ps before  -137.1 ps
+                                         legalization
+setup TNS, SS               0            n/a             -1,603 ps
+hold WNS, FF                -11.3 ps     -108.6 ps       -98.8 ps
+                            (ideal)      before
+                                         legalization
+hold buffers                n/a          2,369           15,612
+cells                       125,794      n/a             153,675
+==========================  ===========  ==============  ==============
+
+The cause of most hold buffers is the tree's coarse balance of gated branches: the clock gates of
+the lookup and input stages and of the queue entries reach their flops up to about 170 ps apart.
+The next change is to measure each gated branch's mean arrival after the tree and put delay
+buffers ahead of the early gates, as the top does ahead of its partitions, before any hold repair.
