@@ -165,3 +165,9 @@ signoff-top: signoff-partition final-top
 	test $$verdict -eq 0 && test $$checks -eq 0
 
 signoff: signoff-top
+
+# the top's IR feed points for sign-off, from its grid (signoff/atu_top.power.toml is generated)
+.PHONY: power-sources-top
+power-sources-top: floorplan-top
+	ODB=$(TOP_RESULTS)/2_floorplan.odb OUT=signoff/atu_top.power.toml \
+		openroad -exit -no_init -no_splash scripts/bump_sources.tcl

@@ -78,6 +78,22 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 13.7%
      - not run
      - 18,598 placed
+   * - partition 8 (Partition route), registered free entry
+     - clock tree with repair; legalization after hold repair failed, no database
+     - 0.0 placed; -4.1 after setup repair
+     - 0 placed
+     - -11.3 placed (ideal); -108.6 after hold repair
+     - 13.1% at placement
+     - not run
+     - 18,380 placed
+   * - partition 9 (Partition route), SRAM clocks on their launch flops' clock
+     - clock tree with repair; global route overflowed after its first pass, stopped
+     - -137.1 after the tree, repair and a wide legalization
+     - -1,603 after the tree
+     - -98.8 after 15,612 hold buffers
+     - global route: 390,457 in the report of iteration 5
+     - not run
+     - n/a
    * - top 1 (Top placement)
      - detailed placement
      - -682.0
@@ -118,3 +134,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not estimated (routability passes off)
      - not run
      - 24,941 placed
+   * - top 6 (Top route), registered free entry, trunk and partition clock pads
+     - clock tree without repair; global route stopped with GRT-0228
+     - -804.7 placed; -1,517.6 after the tree
+     - -1,292,928 placed
+     - -3.2 placed (ideal); -595.0 after the tree
+     - not estimated (routability passes off)
+     - not run
+     - 28,192 placed

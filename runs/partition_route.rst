@@ -75,5 +75,40 @@ cells                       125,794      n/a             153,675
 
 The cause of most hold buffers is the tree's coarse balance of gated branches: the clock gates of
 the lookup and input stages and of the queue entries reach their flops up to about 170 ps apart.
-The next change is to measure each gated branch's mean arrival after the tree and put delay
-buffers ahead of the early gates, as the top does ahead of its partitions, before any hold repair.
+Padding the early branches did not help (below).
+
+Global route, partition 9
+-------------------------
+
+Global routing (M2 to M6, 2,256 clock nets above the leaves on M5 and M6) took 20 minutes for pin
+access and then left overflow after its first pass::
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+
+The congestion report of the fifth extra iteration listed 13,537 overflowed edges (10,000 of them
+horizontal, where the report stops counting) and a total overflow of 390,457, nearly all of it in
+a band from 120 to 170 um high and 50 to 160 um from the west edge, just under the pin edge and
+between the payload SRAMs. The placement shows why. At a density of 0.62 the placer packed the
+cells towards the pins on the north edge, and left the corners beside the tile banks in the south
+empty, although the utilization is 54.5%:
+
+.. image:: atu_partition_placed.png
+
+The route was stopped after six of its 30 extra iterations. The next run places at a density of
+0.58, just above the utilization, so that the corners take cells. The 15,612 hold buffers and the
+chains restitched by clock leaf (33.0 mm of chain wire before, 78.1 mm after) add to the same
+layers. Detailed routing, GDS, the views from the routed database and sign-off were not run.
+
+Gated branch padding, tried on partition 9's tree
+-------------------------------------------------
+
+On a copy of the built tree, before repair, delay buffers were put ahead of each clock gate whose
+flops arrived early on average, up to the mean of the 6,123 ungated flops (422.5 ps at SS). That
+padded 51 of the 112 gates with 82 buffers and brought the earliest branch from -76.7 ps to
+-6.2 ps, but hold at FF got worse overall::
+
+   before: hold WNS -162.6 ps, TNS -211442.6 ps, 7561 failing
+   after: hold WNS -132.3 ps, TNS -252635.5 ps, 9038 failing
+
+Paths into a padded branch lose what paths out of it gain, and the worst misses come from late
+branches, which padding cannot move. The padding is not part of the flow.

@@ -60,3 +60,20 @@ inputs, and was stopped after a few minutes: at that rate it would have run for 
 that come from the tree, not from the paths. The level went on to routing from the built tree
 without repair, to reach GDS and a first sign-off run. An own H-tree from the trunk (buffers
 placed by script, sinks moved to its taps, the builder run on the tap nets) is the next change.
+
+Global route, top 6
+-------------------
+
+Global routing of the built tree (M2 to M7, clock nets above the leaves on M6 and M7) stopped
+after 24 minutes, at the end of pin access and before its first pass had finished::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (834, 467) usage=3411 limit=3300
+   write_db .../5_1_grt-failed.odb
+
+The router gives the edge in its own grid coordinates, which were not converted here, so where
+on the die the edge lies was not read. The level has two sources of such demand that the
+floorplan does not serve: the 512-bit fill and writeback buses between the south band and the
+spine, which must cross the partition row through a 12 um channel or over the partitions on M7
+alone, and the spine's centre, where the reorder buffer's register files, the mask cache and most
+of the level's logic gather. No congestion map was written. Detailed routing, GDS and sign-off
+were not run at the top.

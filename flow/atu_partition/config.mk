@@ -18,7 +18,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
-export PLACE_DENSITY = 0.62
+# At 0.62 the placer packed the cells under the pin edge and left the corners beside the tile
+# banks empty, and global routing overflowed there. 0.58 lies just above the utilization.
+export PLACE_DENSITY = 0.58
 export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/placed_repair.tcl
 
 # clock tree

@@ -11,37 +11,42 @@ and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
-command added. Routing, GDS, the partition's routed views and the whole sign-off run have not
-been done yet, and RTL freeze has not been declared.
+command added. Neither level has been routed: global routing overflows in the partition and stops
+with an error at the top (runs/partition_route.rst, runs/top_route.rst). GDS, the partition's
+routed views and the whole sign-off run have therefore not been made, and RTL freeze has not been
+declared, because the top's placement calls for two more pipeline stages in its RTL.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the RTL and bench of commit 93abf09, at both levels. The partition's
-placement and clock tree figures come from the flow of commit a55c849 and later on that RTL, and
-the top's from commit 53866d7's top constraints on the same RTL (runs/README.rst names each run).
-Layout figures rest on the typical-only SRAM views and on placement parasitics, so they are
-estimates.
+Bench, coverage and mutant figures come from the RTL and bench of commit 9b6c5e2 at both levels
+(the mutant figures before the `buffer_merge` run was added in commit 2f14f94). Layout figures
+come from the flow of commit 2f14f94 and its successors on that RTL, in the runs that the last
+column names (runs/README.rst). They rest on the typical-only SRAM views and on placement
+parasitics, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sustained rate, spread addresses | 2.0 pixel atomics a cycle | 2.000 | bench `+test=workload` on the RTL |
 | request-to-response latency, hit | at most 18 cycles | 16 | bench `+test=latency` on the RTL |
 | random addresses (reported only) | none | 1.743 a cycle | bench `+test=random` on the RTL |
-| bench runs | all pass | 12 of 12 (16 runs, some combined) | `make bench` |
+| bench runs | all pass | 12 of 12 (17 tests, some in one simulation) | `make bench` |
 | coverage of the RTL | 90% of lines and branches | top 100% / 99.8%, partition 100% / 100% | `make mutants` (coverage check) |
-| mutants, all draw / control draw | 85% / 70% | top 28 of 30 / 17 of 20, partition 28 of 30 / 20 of 20 | `make mutants` |
-| partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 92,833 | partition synthesis, run partition 7 |
-| top cells at synthesis | at most 42,000 (1.5 x 28,000) | 47,631 | top synthesis, run top 5 |
-| partition setup WNS after placement, SS | not negative | 0.0 ps | run partition 7 |
-| partition setup WNS after the clock tree, SS | not negative | -43.4 ps (TNS -1.6 ns), after capped repair | run partition 7 |
-| partition hold WNS after the clock tree, FF | not negative | -107.3 ps after 25,518 hold buffers | run partition 7 |
-| top setup WNS after the clock tree, no repair, SS | not negative | -1,202 ps (scan paths, since left out of the flow's setup) | run top 5 |
-| partition utilization after placement | 54% | 54.9% | `make check-partition` |
+| mutants, all draw / control draw | 85% / 70% | top 29 of 30 / 17 of 20, partition 28 of 30 / 19 of 20 | `make mutants` |
+| partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 93,841 | partition synthesis, run partition 8 |
+| top cells at synthesis | at most 42,000 (1.5 x 28,000) | 47,620 | top synthesis, run top 6 |
+| partition setup WNS after placement, SS | not negative | 0.0 ps | run partition 8 |
+| partition setup WNS after the clock tree, SS | not negative | -137.1 ps (TNS -1.6 ns), after repair and a wide legalization | run partition 9 |
+| partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers | run partition 9 |
+| partition global route | no overflow | overflow after the first pass (390,457 in the report of iteration 5); stopped | run partition 9 |
+| top setup WNS after placement, SS | not negative | -804.7 ps (die crossings without a register) | run top 6 |
+| top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns | run top 6 |
+| top global route | no overflow | stopped with GRT-0228 | run top 6 |
+| partition utilization after placement | 54% | 54.5% | run partition 8, `make check-partition` |
 | partition outline | near 1:1.4 | 268.70 x 192.24 um (1.40) | `make check-partition` |
 | top channels between partitions | at most 12 um | 11.95 um | `make check-top` |
-| SLVT share | at most 25% of cells | partition 10.4%, top 11.6%, placed | `make check-partition`, `make check-top` |
+| SLVT share | at most 25% of cells | partition 10.7%, top 17.0%, placed | runs partition 8 and top 6 |
 | M6 reserve in the partition | a third of the tracks | 34.0% of the core height in 35 bands | `make check-partition` |
-| scan | every flop but the reset synchronizers | 20,305 partition flops in 16 chains; top 17 chains | `make check-partition`, scan stitch log |
+| scan | every flop but the reset synchronizers | 20,369 partition flops in 16 chains; top 17,432 flops in 17 chains | scan stitch log, runs partition 8 and top 6 |
 | L2 protocol and pipeline models | no error | no error | `make model` |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run; `--early` passes at the partition | `make early-partition` |
 
@@ -49,32 +54,38 @@ estimates.
 
 Each of these stands in `signoff/pending` with its figure, or is not run yet.
 
-- **Cell counts.** Both levels are over the sign-off size limit: the partition at 92,833 cells
-  (20,305 flops) against 72,000, the top at 47,631 against 42,000. The plan's queue, tile table,
+- **Cell counts.** Both levels are over the sign-off size limit: the partition at 93,841 cells
+  (20,369 flops) against 72,000, the top at 47,620 against 42,000. The plan's queue, tile table,
   buffers and reorder-buffer side bits alone need these flops, and every ASAP7 flop comes with an
   output inverter. Meeting the limit needs a reviewed change of the plan (for example a shallower
   queue or reorder buffer), not a synthesis setting.
-- **Partition clock tree.** Gated branches are balanced coarsely (hold skew -156 ps at FF). The
-  queue entries' clock-gate enables miss setup by about 49 ps, and scan neighbours on different
-  branches miss hold by up to 108 ps after 23,000 hold buffers. The next steps are a registered
-  one-hot free-entry pointer for the queue's gate enables and chains reordered by clock leaf on
-  the built tree (runs/partition_clock_tree.rst).
-- **Top clock tree and timing.** The first top tree reaches its registers at up to 1.6 ns and the
-  partitions' clock pins at about 1 ns (hold skew -827 ps); functional paths from the spine's
-  middle to partition 3 and to the south band miss by up to 0.8 ns before any repair
-  (runs/top_clock_tree.rst).
-- **Routing.** Global routing of both levels' first trees left overflow after its first pass,
-  and neither had converged when it was recorded (partition 9 of 30 extra iterations in 35
-  minutes, top 3 in 25). Detailed routing was not started. The partition's 25,518 hold buffers
-  and the top's unrepaired tree are the first causes to remove.
+- **Partition clock tree and hold.** The queue entries' gate enables no longer fail setup, and
+  setup after repair ends at -12.5 ps. Hold fails at 9,605 endpoints before repair, led by flops
+  of the lookup stage whose launch and capture sit on different gated branches, and repair needs
+  15,612 buffers, which the legalizer places only with a reach of 49 um (runs/partition_route.rst).
+  Padding the early gated branches to the ungated flops' mean, tried on the built tree, made hold
+  worse and is not in the flow.
+- **Partition routing.** Global routing overflowed in the first pass, under the pin edge where
+  the placer had packed the cells at a density of 0.62 and left the corners beside the tile banks
+  empty. The next run places at 0.58.
+- **Top timing and routing.** Two die crossings have no register: the L2 fill data from the
+  south band to the mask cache (-805 ps at placement) and `flush_req` to partition 3 (-788 ps).
+  Each needs a pipeline stage in the RTL. The top's tree from the new trunk reaches its flops at
+  about 2 ns, and global routing stopped with GRT-0228 (runs/top_route.rst).
+- **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
+  survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
+  refused op in the lookup stage keeping drains off its bank pair, which the manual's section
+  Issue and replay does not state. The mutant check has not been run again with this run.
 - **APB budget in shift (tool).** In shift the sign-off command requires half of the 10 ns
   period as the outside delay of every port and does not take the APB's 4 ns budget, which the
   constraints keep in both modes because a register read is combinational from `apb_paddr` to
   `apb_prdata`. The `sdc` items `input_delay/shift` and `output_delay/shift` stand in
   `signoff/pending` with a `tool:` reason, and `make flat-timing` times the APB ports in shift
-  against 4 ns instead.
-- **Top IR drop.** The top's `power.sources` at the chip's bump pitch are not yet given in
-  `signoff/atu_top.toml`, so sign-off would feed the grid over its whole top layer.
+  against 4 ns instead. They were not tried again in a whole run, since none was made.
+- **Top IR drop.** The top's `power.sources` now stand in `signoff/atu_top.power.toml`, written
+  by `scripts/bump_sources.tcl` from the top's grid for a 100 um bump array per rail with 16 um
+  pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
+  assumption. No drop has been computed with it yet.
 - **Not yet run.** Detailed routing, GDS, the routed partition views, the whole `signoff run` in
   every mode and corner, flat timing across the hierarchy, the layout metric scripts on routed
   databases, the scan shift simulation on final netlists and static IR drop. The project scripts
@@ -99,6 +110,7 @@ tool. `make model` also needs Debian's `rumur` package.
 | `make early-partition`, `make early-top` | `signoff run --early` on the placed partition and the synthesized top |
 | `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks beside it (not yet run) |
 | `make layout-partition`, `make clock-report-partition`, `make flat-timing`, `make scan-shift-partition`, `make xcheck` | the project's own checks: M6 tracks, clock layers and SLVT share, clock skew and insertion, flat timing across the hierarchy, a shift through every chain, a four-state simulation; each has a `-selftest` target that must fail on damaged input |
+| `make power-sources-top` | writes `signoff/atu_top.power.toml`, the top's IR feed points at the bump pitch, from its grid |
 | `make model` | the Murphi models of the L2 protocol and the partition pipeline |
 | `make ci` | the continuous-integration sequence, run by `.ci/run` |
 
