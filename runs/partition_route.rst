@@ -75,7 +75,17 @@ cells                       125,794      n/a             153,675
 
 The cause of most hold buffers is the tree's coarse balance of gated branches: the clock gates of
 the lookup and input stages and of the queue entries reach their flops up to about 170 ps apart.
-Padding the early branches did not help (below).
+Padding the early branches did not help (below). On the built tree before repair, the hold misses
+at FF split as follows (placement parasitics, both corners loaded):
+
+==========================  ========  =====================================================
+endpoints                   failing   largest units
+==========================  ========  =====================================================
+flop data inputs            4,817     u_egress 1,734, u_ingress 1,245, u_fill_writeback 1,134
+scan inputs                 2,159     u_ingress 1,067, u_tile_store 400, u_egress 304
+SRAM inputs                 585       u_tile_store 551
+all                         7,561
+==========================  ========  =====================================================
 
 Global route, partition 9
 -------------------------

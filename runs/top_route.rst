@@ -70,9 +70,10 @@ after 24 minutes, at the end of pin access and before its first pass had finishe
    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (834, 467) usage=3411 limit=3300
    write_db .../5_1_grt-failed.odb
 
-The router gives the edge in its own grid coordinates, which were not converted here, so where
-on the die the edge lies was not read. The level has two sources of such demand that the
-floorplan does not serve: the 512-bit fill and writeback buses between the south band and the
+The router's grid has 1,985 by 553 cells of 0.57 um, so that edge lies at 475.4, 266.2 um, in the
+spine about 90 um west of its centre, between the top of the mask cache SRAMs (258 um) and the
+foot of the reorder buffer's register files (280 um), where the level's logic is densest. The
+level has two sources of such demand that the floorplan does not serve: the 512-bit fill and writeback buses between the south band and the
 spine, which must cross the partition row through a 12 um channel or over the partitions on M7
 alone, and the spine's centre, where the reorder buffer's register files, the mask cache and most
 of the level's logic gather. No congestion map was written. Detailed routing, GDS and sign-off
