@@ -104,10 +104,27 @@ empty, although the utilization is 54.5%:
 
 .. image:: atu_partition_placed.png
 
-The route was stopped after six of its 30 extra iterations. The next run places at a density of
-0.58, just above the utilization, so that the corners take cells. The 15,612 hold buffers and the
+The route was stopped after six of its 30 extra iterations. The 15,612 hold buffers and the
 chains restitched by clock leaf (33.0 mm of chain wire before, 78.1 mm after) add to the same
 layers. Detailed routing, GDS, the views from the routed database and sign-off were not run.
+
+Placement density, partition 10
+-------------------------------
+
+Partition 10 placed the same netlist at a density of 0.58. Placement gave 126,427 cells at 54.6%
+utilization with setup met (0.0 ps) and -13.6 ps of ideal-clock hold. The corners beside the tile
+banks still stayed empty, although smaller. The utilization counts the macros, while the density
+applies to the standard cells alone, which take 44% of the area that the macros leave, so at 0.58
+a quarter of that area still stays free:
+
+.. image:: atu_partition_placed_density58.png
+
+To judge the placement without waiting for the tree, the placed database was routed globally as
+it stood (ideal clock nets routed as signals, no hold buffers). Its first pass still overflowed,
+but the congestion report of the fifth extra iteration held 4,093 overflowed edges and a total
+overflow of 5,521, against 390,457 for partition 9 after its tree. What is left lies at the
+compare SRAM's pin edge under the north pins and in the column between the tile banks at the
+south edge.
 
 Gated branch padding, tried on partition 9's tree
 -------------------------------------------------

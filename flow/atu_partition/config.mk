@@ -19,7 +19,8 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 # At 0.62 the placer packed the cells under the pin edge and left the corners beside the tile
-# banks empty, and global routing overflowed there. 0.58 lies just above the utilization.
+# banks empty, and global routing overflowed there. The standard cells take 44% of the area that
+# the macros leave.
 export PLACE_DENSITY = 0.58
 export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/placed_repair.tcl
 
