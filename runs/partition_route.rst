@@ -124,7 +124,15 @@ it stood (ideal clock nets routed as signals, no hold buffers). Its first pass s
 but the congestion report of the fifth extra iteration held 4,093 overflowed edges and a total
 overflow of 5,521, against 390,457 for partition 9 after its tree. What is left lies at the
 compare SRAM's pin edge under the north pins and in the column between the tile banks at the
-south edge.
+south edge. The extra iterations reduce it slowly:
+
+===================================  ===============  ===============
+congestion report                    edges            total overflow
+===================================  ===============  ===============
+after 5 extra iterations             4,093            5,521
+after 10                             2,120            2,388
+after 15                             1,558            1,878
+===================================  ===============  ===============
 
 Gated branch padding, tried on partition 9's tree
 -------------------------------------------------
@@ -139,3 +147,13 @@ padded 51 of the 112 gates with 82 buffers and brought the earliest branch from 
 
 Paths into a padded branch lose what paths out of it gain, and the worst misses come from late
 branches, which padding cannot move. The padding is not part of the flow.
+
+Placement density 0.48, tried on partition 10's netlist
+-------------------------------------------------------
+
+The same floorplan placed at a density of 0.48 filled the corners beside the tile banks. Placement
+gave 129,092 cells at 55.2% utilization with 11.3% SLVT. The spread cost timing: the placed repair
+started from 1,546 failing endpoints (-153.1 ps) instead of 133, and ended at -8.6 ps on four
+endpoints, with -17.5 ps of ideal-clock hold.
+
+.. image:: atu_partition_placed_density48.png
