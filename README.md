@@ -38,7 +38,8 @@ parasitics, so they are estimates.
 | partition setup WNS after the clock tree, SS | not negative | -137.1 ps (TNS -1.6 ns), after repair and a wide legalization | run partition 9 |
 | partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers | run partition 9 |
 | partition global route | no overflow | overflow after the first pass (390,457 in the report of iteration 5); stopped | run partition 9 |
-| partition global route of the placed database, density 0.58 | no overflow | total overflow 5,521 after 5 extra iterations, 1,878 after 15 | run partition 10 |
+| partition global route of the placed database, density 0.58 | no overflow | total overflow 5,521 after 5 extra iterations, 1,878 after 15, 3,087 after 20; stopped | run partition 10 |
+| partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
 | top setup WNS after placement, SS | not negative | -804.7 ps (die crossings without a register) | run top 6 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns | run top 6 |
 | top global route | no overflow | stopped with GRT-0228 | run top 6 |
@@ -69,8 +70,9 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
 - **Partition routing.** Global routing of partition 9 overflowed in the first pass, under the
   pin edge where the placer had packed the cells at a density of 0.62 and left the corners beside
   the tile banks empty. At 0.58 (partition 10) the placed database, routed globally without its
-  tree, fell from 5,521 of total overflow after five extra iterations to 1,878 after fifteen, at
-  the compare SRAM's pin edge and between the tile banks, so it still does not route. The standard
+  tree, fell from 5,521 of total overflow after five extra iterations to 1,878 after fifteen and
+  rose to 3,087 after twenty, at the compare SRAM's pin edge and between the tile banks, so it
+  still does not route. The standard
   cells take 44% of the area that the macros leave, so a lower density, fewer hold buffers and
   wider macro pin channels are the next steps.
 - **Top timing and routing.** Two die crossings have no register: the L2 fill data from the
