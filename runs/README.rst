@@ -94,6 +94,23 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - global route: 390,457 in the report of iteration 5
      - not run
      - n/a
+   * - partition 10 (Partition route), density 0.58
+     - placement routed globally without its tree, stopped after 20 extra iterations; clock tree
+       with setup repair, hold repair stopped
+     - 0.0 placed; +1.2 after the tree and repair
+     - 0 placed
+     - -13.6 placed (ideal); -81.9 when hold repair was stopped
+     - global route of the placed database: 3,087 after 20 iterations
+     - not run
+     - 18,465 placed
+   * - partition 11 (Partition route), density 0.48, placement only
+     - detailed placement; global route of the placed database
+     - -8.6
+     - -21
+     - -17.5 (ideal)
+     - see its record
+     - not run
+     - 18,782
    * - top 1 (Top placement)
      - detailed placement
      - -682.0

@@ -132,7 +132,16 @@ congestion report                    edges            total overflow
 after 5 extra iterations             4,093            5,521
 after 10                             2,120            2,388
 after 15                             1,558            1,878
+after 20                             2,532            3,087
 ===================================  ===============  ===============
+
+The overflow rose again between the fifteenth and the twentieth iteration, and the route was
+stopped there: at 0.58 the placement does not route even before the tree and its hold buffers.
+
+The tree was built on this placement as in partition 9. Setup after the tree started at -128.2 ps
+on the operand SRAM's address and repair met it (+1.2 ps). Hold then failed at 10,480 endpoints,
+worst -100.9 ps on a scan input of the queue. Hold repair was stopped after 20 minutes, at -81.9
+ps with a TNS of -101.5 ns and 3,592 buffers, since the placement under it does not route.
 
 Gated branch padding, tried on partition 9's tree
 -------------------------------------------------
@@ -148,8 +157,8 @@ padded 51 of the 112 gates with 82 buffers and brought the earliest branch from 
 Paths into a padded branch lose what paths out of it gain, and the worst misses come from late
 branches, which padding cannot move. The padding is not part of the flow.
 
-Placement density 0.48, tried on partition 10's netlist
--------------------------------------------------------
+Placement density 0.48, partition 11
+------------------------------------
 
 The same floorplan placed at a density of 0.48 filled the corners beside the tile banks. Placement
 gave 129,092 cells at 55.2% utilization with 11.3% SLVT. The spread cost timing: the placed repair

@@ -72,9 +72,9 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   the tile banks empty. At 0.58 (partition 10) the placed database, routed globally without its
   tree, fell from 5,521 of total overflow after five extra iterations to 1,878 after fifteen and
   rose to 3,087 after twenty, at the compare SRAM's pin edge and between the tile banks, so it
-  still does not route. The standard
-  cells take 44% of the area that the macros leave, so a lower density, fewer hold buffers and
-  wider macro pin channels are the next steps.
+  still does not route. The standard cells take 44% of the area that the macros leave, so a lower
+  density (0.48 fills the corners, partition 11), fewer hold buffers and wider macro pin channels
+  are the next steps.
 - **Top timing and routing.** Two die crossings have no register: the L2 fill data from the
   south band to the mask cache (-805 ps at placement) and `flush_req` to partition 3 (-788 ps).
   Each needs a pipeline stage in the RTL. The top's tree from the new trunk reaches its flops at
