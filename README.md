@@ -20,8 +20,10 @@ declared, because the top's placement calls for two more pipeline stages in its 
 
 Bench, coverage and mutant figures come from the RTL and bench of commit 9b6c5e2 at both levels
 (the mutant figures before the `buffer_merge` run was added in commit 2f14f94). Layout figures
-come from the flow of commit 2f14f94 and its successors on that RTL, in the runs that the last
-column names (runs/README.rst). They rest on the typical-only SRAM views and on placement
+come from the flow of commit 9b6c5e2 (partition 8, with an earlier form of the SRAM clock
+script, and top 6's placement), 2f14f94 (partition 9) and 32d6748 (top 6's tree and route,
+partition 10, and partition 11 with the placement density set to 0.48 on the command line), all
+on that RTL, in the runs that the last column names (runs/README.rst). They rest on the typical-only SRAM views and on placement
 parasitics, so they are estimates.
 
 | target | limit | measured | run |
