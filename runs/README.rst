@@ -108,7 +108,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - -8.6
      - -21
      - -17.5 (ideal)
-     - see its record
+     - global route of the placed database: 12,943 after 5 iterations
      - not run
      - 18,782
    * - top 1 (Top placement)

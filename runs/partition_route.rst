@@ -166,3 +166,11 @@ started from 1,546 failing endpoints (-153.1 ps) instead of 133, and ended at -8
 endpoints, with -17.5 ps of ideal-clock hold.
 
 .. image:: atu_partition_placed_density48.png
+
+Routed globally as placed, partition 11 overflowed more than partition 10: the report of the
+fifth extra iteration held 9,944 edges and a total overflow of 12,943 (5,521 at 0.58). The
+overflow moved south, into the 18 um column between the two pairs of tile banks and the area
+above it, where both banks of each pair face their pins, and the cells that now fill the south
+half crowd those pin edges. The route was stopped there. Density alone does not route the
+partition; the tile banks' shared pin column (and the compare SRAM's pin edge under the north
+pins) must be widened or turned, and the placement kept at 0.58 until then.

@@ -41,6 +41,7 @@ parasitics, so they are estimates.
 | partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers | run partition 9 |
 | partition global route | no overflow | overflow after the first pass (390,457 in the report of iteration 5); stopped | run partition 9 |
 | partition global route of the placed database, density 0.58 | no overflow | total overflow 5,521 after 5 extra iterations, 1,878 after 15, 3,087 after 20; stopped | run partition 10 |
+| partition global route of the placed database, density 0.48 | no overflow | total overflow 12,943 after 5 extra iterations; stopped | run partition 11 |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
 | top setup WNS after placement, SS | not negative | -804.7 ps (die crossings without a register) | run top 6 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns | run top 6 |
@@ -74,9 +75,10 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   the tile banks empty. At 0.58 (partition 10) the placed database, routed globally without its
   tree, fell from 5,521 of total overflow after five extra iterations to 1,878 after fifteen and
   rose to 3,087 after twenty, at the compare SRAM's pin edge and between the tile banks, so it
-  still does not route. The standard cells take 44% of the area that the macros leave, so a lower
-  density (0.48 fills the corners, partition 11), fewer hold buffers and wider macro pin channels
-  are the next steps.
+  still does not route. At 0.48 (partition 11) the cells fill the corners but crowd the 18 um
+  column that the two pairs of tile banks share for their pins, and the overflow after five extra
+  iterations was 12,943. The next steps are a wider or turned tile-bank pin column and more room
+  at the compare SRAM's pin edge, and fewer hold buffers.
 - **Top timing and routing.** Two die crossings have no register: the L2 fill data from the
   south band to the mask cache (-805 ps at placement) and `flush_req` to partition 3 (-788 ps).
   Each needs a pipeline stage in the RTL. The top's tree from the new trunk reaches its flops at
