@@ -125,11 +125,10 @@ tool. `make model` also needs Debian's `rumur` package.
 | `make model` | the Murphi models of the L2 protocol and the partition pipeline |
 | `make ci` | the continuous-integration sequence, run by `.ci/run` |
 
-The test command is `make ci`. In a clean clone of commit d2c241d it took 88 minutes on 15 cores
-that other runs shared, most of it the partition's synthesis, timing-driven placement and setup
-repair, against the 20 minutes aimed at. That run failed only the top's early check, on the two
-items that commit 93abf09 then fixed or listed (verified with the same early run on the later
-commit, not with a second clean clone). `signoff/pending` lists
+The test command is `make ci`. In a clean clone of commit 475211a, with an empty `HOME`, it
+passed in 53 minutes on 15 cores that other runs shared for its first half, most of it the
+partition's synthesis and timing-driven placement and the mutants. The commits after it change
+only documents and run records. `signoff/pending` lists
 every check that is known to fail, with its figure and cause.
 
 ## Documents
