@@ -22,6 +22,7 @@
     "rtl/atu_collision.sv",
     "rtl/atu_router.sv",
     "rtl/atu_response_slice.sv",
+    "rtl/atu_partition_slice.sv",
     "rtl/atu_reorder_buffer.sv",
     "rtl/atu_response_port.sv",
     "rtl/atu_mask_cache.sv",

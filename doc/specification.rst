@@ -44,8 +44,13 @@ to them.
      - ``atu_reorder_buffer``
      - per port, a 4:1 round-robin write arbiter over the partitions and in-order release
    * - top
-     - ``atu_response_slice`` (4)
-     - two-entry capture of each partition's responses above it, which drives ``rsp_ready``
+     - ``atu_partition_slice`` (4)
+     - capture register of each partition's requests above it, with the partition's flush, mode,
+       credit and error levels
+   * - top
+     - ``atu_response_slice`` (8)
+     - two-entry capture of each partition's responses above it, which drives ``rsp_ready``, and
+       a second one beside the reorder buffers
    * - top
      - ``atu_response_port`` (2)
      - output registers
@@ -543,14 +548,15 @@ The budget is for a hit with no contention, against the limit of 18 cycles.
      - Stages
      - Cycles
    * - top
-     - input register, collision, route and ROB allocation, spine register
-     - 4
+     - input register, collision, route and ROB allocation, spine register, capture slice
+     - 5
    * - partition
      - the nine stages of the partition at 8 lanes
      - 9
    * - top
-     - response capture and arbitration, ROB write, in-order release, output register
-     - 4
+     - response capture above the partition and beside the ROB, arbitration and ROB bypass,
+       output register
+     - 3
    * - total
      -
      - 17
@@ -558,8 +564,18 @@ The budget is for a hit with no contention, against the limit of 18 cycles.
      -
      - 1
 
-The ROB has no bypass. In the bench run ``+test=latency`` on the RTL the latency is 16 cycles
-(RTL simulation figure), of which the partition takes 9 and the top 7.
+Every wire between the spine's centre and a partition has a cycle of its own. The request
+payload is registered in the spine and again in the capture slice above its partition, and a
+response passes the slice above its partition and a second slice beside the ROB. Each slice
+drives its outputs from a head register, so no select lies between a slice and the wire.
+
+A response for the entry at the ROB's head goes straight from the arbiter to the response port
+when the port can take it, and its entry is not marked done. Any other response is written to
+the register file and released in order from there, which takes two more cycles. The tag, error
+and status bits of the head entry are held in registers that are loaded again whenever the head
+moves, so the response port is not fed through a 128-way select. In the bench run
+``+test=latency`` on the RTL the latency is 16 cycles (RTL simulation figure), of which the
+partition takes 9 and the top 7.
 
 Throughput budget
 ~~~~~~~~~~~~~~~~~
@@ -670,7 +686,8 @@ entry spare and 127 entries are usable. Without misses, a port at one request a 
 often this happens depends on the L2 round trip.
 
 The two entries of a port's head window are the port's input register, loaded straight from
-``reqN_data``. Request payloads are registered there and in the spine register only.
+``reqN_data``. Request payloads are registered there, in the spine register and in the capture
+slice above their partition.
 
 Two requests that hit one sample of one pixel always target one partition, and the router sends
 at most one request a cycle to a partition. The partition compare in ``atu_collision`` therefore
@@ -679,9 +696,9 @@ at the next conflict.
 
 The register files hold the 256 bits of old values. The tag and status (24 bits) stay in flops,
 which costs 2 × 128 × 24 = 6,144 flops, about 2,240 um² as SDFHx1 scan flops (0.3645 um²
-each). By count this is 44% of the top's 14,000-cell estimate, so the top's estimate holds only
-if request payloads are registered at most twice at the top, and collision and routing work on
-the address, mask and opcode alone.
+each). By count this is 44% of the top's 14,000-cell estimate. Collision and routing work on the
+address, mask and opcode alone. The capture slices add a third register for each payload (about
+2,300 flops) and the ROB-side response slices about 2,200, which the estimate does not cover.
 
 Tags
 ~~~~
@@ -755,10 +772,11 @@ register, which has a skid register behind it. ``l2_req_ready`` loads only these
 valid flops, so it does not reach the arbiter.
 
 Every fill is registered at the pins in a landing register that never waits. It then passes a
-steering register in the spine, where the epoch compare and the target are decoded a cycle
-ahead of the partitions, and goes either to the partition's ``fill_`` port with its slot or to
-the mask cache. A fill for a partition takes the fill bus ahead of a line that the mask cache
-forwards. The steering register adds one cycle to every fill.
+channel register between partitions 1 and 2, which also takes every fill, and a steering register
+in the spine, where the epoch compare and the target are decoded a cycle ahead of the partitions.
+From there it goes either to the partition's ``fill_`` port with its slot or to the mask cache. A
+fill for a partition takes the fill bus ahead of a line that the mask cache forwards. The channel
+and steering registers add two cycles to every fill.
 
 A partition's ``wb_`` output register goes through a 4:1 select into a writeback register in
 the spine and from there into the ``l2_wb_`` output register in the south band, so
@@ -841,7 +859,8 @@ Credits
 
 The router starts with 64 credits for each partition and spends one for each request sent. A
 partition returns one credit on ``req_credit`` for each op that leaves it (its response
-transfer). A partition therefore never holds more than 64 ops, and its 64-entry pending-op queue
+transfer), and the credit passes a register in the capture slice and one in the router before it
+counts again. A partition therefore never holds more than 64 ops, and its 64-entry pending-op queue
 cannot overflow while ops wait on fills. In the bench run ``+test=misses`` on the RTL, with every
 fill held back, the unit accepted 68 of 180 requests to one partition and then stopped (RTL
 simulation figure).
@@ -880,7 +899,7 @@ partition.
    * - ``cfg_minmax_unsigned``
      - in
      - 1
-     - MODE.MINMAX_UNSIGNED from the core's copy
+     - MODE.MINMAX_UNSIGNED from the core's copy, through two registers
    * - ``req_valid``
      - in
      - 1
@@ -1102,9 +1121,12 @@ core then runs these steps:
 4. It drops ``flush_req`` and acknowledges. ``reqN_ready`` rises again once every ``flush_done``
    is 0 and the APB side has withdrawn its request.
 
-``flush_req`` comes from one flop in the top, and each ``flush_done`` is registered at the top
-before it is used. A MODE change that is pending at the same time applies during the same drain.
-Responses still held in the top do not delay the flush.
+``flush_req`` reaches each partition through two registers, one of them in the capture slice above
+it, and each ``flush_done`` passes three registers before the sequence uses it. The writeback idle
+flag passes two, never more than ``flush_done``, because an idle flag older than ``flush_done``
+could date from before the partition's last writeback reached the top. A MODE change that is
+pending at the same time applies during the same drain. Responses still held in the top do not
+delay the flush.
 
 STATUS.FLUSH_PENDING is the OR of the APB side's request and a synchronized copy of the core's
 flush state, which is 1 from step 1 until the request ports reopen. It therefore reads 1 from the
@@ -1663,11 +1685,13 @@ after the other (``+test=workload,latency``, ``same_pixel,two_ports,buffer_merge
 the partition level.
 
 Mutation testing draws 30 mutants from all of the RTL and 20 from its control logic at each
-level. Over all runs the line coverage of the RTL is 100% at both levels and the branch coverage
-99.8% at the top and 100% in the partition. The figures below come from the RTL of the queue's
-registered free entry, before ``buffer_merge`` was added. That run fails on a copy of the RTL with
-the partition's survivor in the write buffer's merge (below), and passes on the RTL at both
-levels. The mutant check has not been run again with it.
+level. Over all runs the line coverage of the RTL is 99.9% at the top and 100% in the partition,
+and the branch coverage 99.3% at the top and 100% in the partition. The partition's figures come
+from the RTL of the queue's registered free entry, before ``buffer_merge`` was added. That run
+fails on a copy of the RTL with the partition's survivor in the write buffer's merge (below), and
+passes on the RTL at both levels. The top's figures come from the RTL with the capture slices and
+the ROB bypass, with ``buffer_merge`` in the bench, and give the same detected counts and the same
+survivors as before.
 
 .. list-table:: Mutants detected
    :header-rows: 1
@@ -1722,8 +1746,14 @@ this manual leaves free.
      - a free entry's payload is never read, and only an entering op, which opens the gate in the
        RTL too, makes the entry valid
 
-The one branch not covered is the ``test_mode`` branch of the reset synchronizer, which no
-functional run selects.
+Four branches of the top are not covered, in three places:
+
+* the ``test_mode`` branch of the reset synchronizer, which no functional run selects,
+* in the ROB, the head's tag and error taken from the issuing request itself when the head moves
+  onto an entry in the very cycle of its issue, which needs a gap of about 14 cycles between two
+  requests of one port, and no run has one,
+* in the ROB, the head's status taken from a response that arrives for the head while the
+  response port's skid register is full, which no run produces either.
 
 
 Synthesis and placement results
@@ -1767,6 +1797,11 @@ each unit, gates the port outputs from their own reset synchronizers, drives the
 SRAM controls from flops and adds the fill steering and south-band writeback registers (sections
 Read, fill and writeback, Tile miss and Resets). This raised its worst setup slack at synthesis,
 before wires, from +106 ps to +234 ps, and the hit latency stayed at 16 cycles.
+
+The top's figures in the table were taken before the capture slices above the partitions, the
+response slices beside the ROB, the fill channel register and the ROB bypass were added (section
+Latency budget). These add about 5,100 flops to the top, and the top has not been synthesized
+since.
 
 An earlier flat synthesis with Yosys alone, mapped to the RVT cells at TT, gave 70,416 partition
 cells at ``ALU_LANES`` = 8 and 69,593 at 4. ``ALU_LANES`` stays 8, because 4 lanes save about 1% of

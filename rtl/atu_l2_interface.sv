@@ -243,10 +243,38 @@ module atu_l2_interface (
     end
   end
 
+  // fill channel register
+  // It belongs in the channel between partitions 1 and 2, so that the fill crosses the partition
+  // row without logic, and it takes every fill that lands, as the landing register does.
+  logic         channel_valid_q;
+  logic [7:0]   channel_id_q;
+  logic [511:0] channel_data_q;
+  logic         channel_clock;
+
+  atu_clock_gate u_channel_gate (
+    .clk       (clk),
+    .enable    (landing_valid_q),
+    .test_en   (scan_en),
+    .gated_clk (channel_clock)
+  );
+
+  always_ff @(posedge channel_clock) begin
+    channel_id_q <= landing_id_q;
+    channel_data_q <= landing_data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      channel_valid_q <= 1'b0;
+    end else begin
+      channel_valid_q <= landing_valid_q;
+    end
+  end
+
   // fill steering register in the spine
   // the epoch compare and the target are decoded here, a cycle ahead of the partitions, and the
   // mask cache's forwards take the cycles without a fill
-  logic         landing_current;
+  logic         fill_current;
   logic         steer_load;
   logic [3:0]   steer_target;
   logic [3:0]   steer_valid_q;
@@ -255,12 +283,12 @@ module atu_l2_interface (
   logic [511:0] steer_data_q;
   logic         steer_clock;
 
-  assign landing_current = landing_valid_q && landing_id_q[7] == epoch_q;
-  assign steer_load = landing_current || cache_forward_valid;
-  assign cache_forward_taken = cache_forward_valid && !landing_current;
+  assign fill_current = channel_valid_q && channel_id_q[7] == epoch_q;
+  assign steer_load = fill_current || cache_forward_valid;
+  assign cache_forward_taken = cache_forward_valid && !fill_current;
 
   for (genvar part = 0; part < 4; part++) begin : gen_target
-    assign steer_target[part] = landing_current ? !landing_id_q[6] && landing_id_q[4:3] == part
+    assign steer_target[part] = fill_current ? !channel_id_q[6] && channel_id_q[4:3] == part
                                                 : cache_forward_valid && cache_forward_partition == part;
   end
 
@@ -270,7 +298,7 @@ module atu_l2_interface (
       steer_cache_q <= 1'b0;
     end else begin
       steer_valid_q <= steer_target;
-      steer_cache_q <= landing_current && landing_id_q[6];
+      steer_cache_q <= fill_current && channel_id_q[6];
     end
   end
 
@@ -282,8 +310,8 @@ module atu_l2_interface (
   );
 
   always_ff @(posedge steer_clock) begin
-    steer_slot_q <= landing_current ? landing_id_q[2:0] : cache_forward_slot;
-    steer_data_q <= landing_current ? landing_data_q : cache_forward_data;
+    steer_slot_q <= fill_current ? channel_id_q[2:0] : cache_forward_slot;
+    steer_data_q <= fill_current ? channel_data_q : cache_forward_data;
   end
 
   assign fill_valid = steer_valid_q;

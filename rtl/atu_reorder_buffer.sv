@@ -40,7 +40,7 @@ module atu_reorder_buffer #(
   logic [6:0] head_q;
   logic [7:0] count_q;
   logic [7:0] count_now;
-  logic       capture;
+  logic       advance;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
@@ -51,8 +51,8 @@ module atu_reorder_buffer #(
     end else begin
       allocate_q <= allocate;
       tail_q <= tail_q + {6'd0, allocate_q};
-      head_q <= head_q + {6'd0, capture};
-      count_q <= count_q + {7'd0, allocate_q} - {7'd0, capture};
+      head_q <= head_q + {6'd0, advance};
+      count_q <= count_q + {7'd0, allocate_q} - {7'd0, advance};
     end
   end
 
@@ -93,6 +93,23 @@ module atu_reorder_buffer #(
   end
 
   assign response_pop = write_grant;
+
+  // A response for the head entry goes straight to the response port when the port can take
+  // it, which saves the register file's write and read cycles on an uncontended hit.
+  logic       bypass;
+  logic       capture;
+  logic [6:0] head_next;
+  logic [3:0] head_match;
+  logic [3:0] next_match;
+
+  assign head_next = head_q + 7'd1;
+
+  for (genvar part = 0; part < 4; part++) begin : gen_match
+    assign head_match[part] = response_rob[part] == head_q;
+    assign next_match[part] = response_rob[part] == head_next;
+  end
+
+  assign bypass = |(write_grant & head_match) && release_ready;
 
   // entry selects, decoded once and shared by every entry
   function automatic logic [127:0] decode_index (input logic [6:0] index);
@@ -165,7 +182,7 @@ module atu_reorder_buffer #(
     always_ff @(posedge clk) begin
       if (!reset_n_q) begin
         done_q <= 1'b0;
-      end else if (write_hit || (issue_hit && issue_error)) begin
+      end else if ((write_hit && !bypass) || (issue_hit && issue_error)) begin
         done_q <= 1'b1;
       end else if (capture && head_select[entry]) begin
         done_q <= 1'b0;
@@ -195,13 +212,12 @@ module atu_reorder_buffer #(
   // in-order release
   // the head is read again in every cycle until the output register takes it, because
   // the register file output is used only in the cycle after its read
-  logic       read_pending_q;
-  logic [6:0] head_next;
+  logic read_pending_q;
 
-  assign head_next = head_q + 7'd1;
   assign capture = read_pending_q && release_ready;
-  assign read_rob = capture ? head_next : head_q;
-  assign read_enable = capture ? |(done & after_head_select) : |(done & head_select);
+  assign advance = capture || bypass;
+  assign read_rob = advance ? head_next : head_q;
+  assign read_enable = advance ? |(done & after_head_select) : |(done & head_select);
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
@@ -211,25 +227,61 @@ module atu_reorder_buffer #(
     end
   end
 
-  // side bits of the head, selected one-hot
-  logic        head_error;
-  logic [15:0] head_tag;
-  logic [7:0]  head_status;
+  // side bits of the head
+  // They are kept in registers for the current head entry and taken again whenever the head
+  // moves, so that no 128-way select lies between the head pointer and the response port.
+  logic        head_error_q;
+  logic [15:0] head_tag_q;
+  logic [7:0]  head_status_q;
+  logic        next_error;
+  logic [15:0] next_tag;
+  logic [7:0]  next_status;
+  logic        issue_head;
+  logic        issue_next;
+  logic        write_head;
+  logic        write_next;
 
   always_comb begin
-    head_error = 1'b0;
-    head_tag = '0;
-    head_status = '0;
+    next_error = 1'b0;
+    next_tag = '0;
+    next_status = '0;
     for (int entry = 0; entry < 128; entry++) begin
-      head_error = head_error | (entry_error[entry] & head_select[entry]);
-      head_tag = head_tag | (entry_tag[entry] & {16{head_select[entry]}});
-      head_status = head_status | (entry_status[entry] & {8{head_select[entry]}});
+      next_error = next_error | (entry_error[entry] & after_head_select[entry]);
+      next_tag = next_tag | (entry_tag[entry] & {16{after_head_select[entry]}});
+      next_status = next_status | (entry_status[entry] & {8{after_head_select[entry]}});
     end
   end
 
-  assign release_valid = capture;
-  assign release_data[255:0] = read_old & {256{!head_error}};
-  assign release_data[271:256] = head_tag;
-  assign release_data[279:272] = head_status & {8{!head_error}};
+  assign issue_head = issue_valid && issue_rob == head_q;
+  assign issue_next = issue_valid && issue_rob == head_next;
+  assign write_head = |(write_grant & head_match);
+  assign write_next = |(write_grant & next_match);
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      head_error_q <= issue_next ? issue_error : next_error;
+      head_tag_q <= issue_next ? issue_tag : next_tag;
+      head_status_q <= write_next ? write_status : next_status;
+    end else begin
+      if (issue_head) begin
+        head_error_q <= issue_error;
+        head_tag_q <= issue_tag;
+      end
+      if (write_head) begin
+        head_status_q <= write_status;
+      end
+    end
+  end
+
+  logic [279:0] stored_data;
+  logic [279:0] bypass_data;
+
+  assign stored_data[255:0] = read_old & {256{!head_error_q}};
+  assign stored_data[271:256] = head_tag_q;
+  assign stored_data[279:272] = head_status_q & {8{!head_error_q}};
+  assign bypass_data = {write_status, head_tag_q, write_old};
+
+  assign release_valid = advance;
+  assign release_data = bypass ? bypass_data : stored_data;
 
 endmodule

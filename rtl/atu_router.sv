@@ -19,15 +19,14 @@ module atu_router (
   input  logic [1:0][2:0]   issue_opcode,
   input  logic [1:0][7:0]   issue_mask,
 
-  output logic [3:0]        partition_req_valid,
-  output logic [3:0][255:0] partition_req_operand,
-  output logic [3:0][255:0] partition_req_compare,
-  output logic [3:0][47:0]  partition_req_addr,
-  output logic [3:0][1:0]   partition_req_surface,
-  output logic [3:0][2:0]   partition_req_opcode,
-  output logic [3:0][7:0]   partition_req_mask,
-  output logic [3:0][6:0]   partition_req_rob,
-  output logic [3:0]        partition_req_port,
+  output logic [3:0][1:0]   partition_route,
+  output logic [1:0][255:0] spine_operand,
+  output logic [1:0][255:0] spine_compare,
+  output logic [1:0][47:0]  spine_address,
+  output logic [1:0][1:0]   spine_surface,
+  output logic [1:0][2:0]   spine_opcode,
+  output logic [1:0][7:0]   spine_mask,
+  output logic [1:0][6:0]   spine_rob,
   input  logic [3:0]        partition_req_credit
 );
 
@@ -40,12 +39,14 @@ module atu_router (
   // credits
   logic [3:0]      credit_return_q;
   logic [3:0][6:0] credit_count_q;
+  logic [3:0][1:0] hit;
   logic [3:0]      spend;
   logic [3:0]      full;
 
   for (genvar part = 0; part < 4; part++) begin : gen_credit
-    assign spend[part] = (grant_valid[0] && !grant_error[0] && grant_partition[0] == part)
-                      || (grant_valid[1] && !grant_error[1] && grant_partition[1] == part);
+    assign hit[part][0] = grant_valid[0] && !grant_error[0] && grant_partition[0] == part;
+    assign hit[part][1] = grant_valid[1] && !grant_error[1] && grant_partition[1] == part;
+    assign spend[part] = |hit[part];
     assign credit_available[part] = credit_count_q[part] != 7'd0;
     assign full[part] = credit_count_q[part] == 7'd64;
 
@@ -101,38 +102,26 @@ module atu_router (
     end
   end
 
-  // capture select above each partition
-  logic [3:0]      target_valid;
-  logic [3:0][1:0] target_select_q;
+  // The port that each partition's capture slice takes is registered at the grant, a cycle
+  // ahead of the spine registers, so it reaches the slice from a flop before the payload does.
+  logic [3:0][1:0] route_q;
 
-  for (genvar part = 0; part < 4; part++) begin : gen_target
-    logic [1:0] hit;
-
-    assign hit[0] = routed[0] && issue_address[0][2:1] == part;
-    assign hit[1] = routed[1] && issue_address[1][2:1] == part;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n_q) begin
-        target_select_q[part] <= 2'b00;
-      end else begin
-        target_select_q[part] <= hit;
-      end
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      route_q <= '0;
+    end else begin
+      route_q <= hit;
     end
-
-    logic [1:0] select;
-
-    assign select = target_select_q[part];
-    assign target_valid[part] = |select;
-    assign partition_req_valid[part] = target_valid[part];
-    assign partition_req_port[part] = select[1];
-    assign partition_req_operand[part] = (spine_operand_q[0] & {256{select[0]}}) | (spine_operand_q[1] & {256{select[1]}});
-    assign partition_req_compare[part] = (spine_compare_q[0] & {256{select[0]}}) | (spine_compare_q[1] & {256{select[1]}});
-    assign partition_req_addr[part] = (spine_address_q[0] & {48{select[0]}}) | (spine_address_q[1] & {48{select[1]}});
-    assign partition_req_surface[part] = (spine_surface_q[0] & {2{select[0]}}) | (spine_surface_q[1] & {2{select[1]}});
-    assign partition_req_opcode[part] = (spine_opcode_q[0] & {3{select[0]}}) | (spine_opcode_q[1] & {3{select[1]}});
-    assign partition_req_mask[part] = (spine_mask_q[0] & {8{select[0]}}) | (spine_mask_q[1] & {8{select[1]}});
-    assign partition_req_rob[part] = (spine_rob_q[0] & {7{select[0]}}) | (spine_rob_q[1] & {7{select[1]}});
   end
+
+  assign partition_route = route_q;
+  assign spine_operand = spine_operand_q;
+  assign spine_compare = spine_compare_q;
+  assign spine_address = spine_address_q;
+  assign spine_surface = spine_surface_q;
+  assign spine_opcode = spine_opcode_q;
+  assign spine_mask = spine_mask_q;
+  assign spine_rob = spine_rob_q;
 
   assert property (@(posedge clk) disable iff (!reset_n_q)
     !(routed[0] && routed[1] && issue_address[0][2:1] == issue_address[1][2:1]));

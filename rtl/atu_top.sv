@@ -166,6 +166,15 @@ module atu_top (
   // collision and routing
   logic [3:0]          credit_available;
   logic                credits_home;
+  logic [3:0][1:0]     partition_route;
+  logic [1:0][255:0]   spine_operand;
+  logic [1:0][255:0]   spine_compare;
+  logic [1:0][47:0]    spine_address;
+  logic [1:0][1:0]     spine_surface;
+  logic [1:0][2:0]     spine_opcode;
+  logic [1:0][7:0]     spine_mask;
+  logic [1:0][6:0]     spine_rob;
+  logic [3:0]          credit_return;
   logic [3:0]          partition_req_valid;
   logic [3:0][255:0]   partition_req_operand;
   logic [3:0][255:0]   partition_req_compare;
@@ -211,25 +220,30 @@ module atu_top (
     .issue_surface    (issue_surface),
     .issue_opcode     (issue_opcode),
     .issue_mask       (issue_mask),
-    .partition_req_valid   (partition_req_valid),
-    .partition_req_operand (partition_req_operand),
-    .partition_req_compare (partition_req_compare),
-    .partition_req_addr    (partition_req_addr),
-    .partition_req_surface (partition_req_surface),
-    .partition_req_opcode  (partition_req_opcode),
-    .partition_req_mask    (partition_req_mask),
-    .partition_req_rob     (partition_req_rob),
-    .partition_req_port    (partition_req_port),
-    .partition_req_credit  (partition_req_credit)
+    .partition_route       (partition_route),
+    .spine_operand         (spine_operand),
+    .spine_compare         (spine_compare),
+    .spine_address         (spine_address),
+    .spine_surface         (spine_surface),
+    .spine_opcode          (spine_opcode),
+    .spine_mask            (spine_mask),
+    .spine_rob             (spine_rob),
+    .partition_req_credit  (credit_return)
   );
 
-  // response capture above each partition
+  // response capture above each partition and again beside the reorder buffers
   logic [3:0]          partition_rsp_valid;
   logic [3:0]          partition_rsp_ready;
   logic [3:0][255:0]   partition_rsp_old;
   logic [3:0][7:0]     partition_rsp_status;
   logic [3:0][6:0]     partition_rsp_rob;
   logic [3:0]          partition_rsp_port;
+  logic [3:0]          carry_valid;
+  logic [3:0]          carry_ready;
+  logic [3:0][255:0]   carry_old;
+  logic [3:0][7:0]     carry_status;
+  logic [3:0][6:0]     carry_rob;
+  logic [3:0]          carry_port;
   logic [3:0]          slice_valid;
   logic [3:0][255:0]   slice_old;
   logic [3:0][7:0]     slice_status;
@@ -248,6 +262,25 @@ module atu_top (
       .in_status  (partition_rsp_status[part]),
       .in_rob     (partition_rsp_rob[part]),
       .in_port    (partition_rsp_port[part]),
+      .out_valid  (carry_valid[part]),
+      .out_old    (carry_old[part]),
+      .out_status (carry_status[part]),
+      .out_rob    (carry_rob[part]),
+      .out_port   (carry_port[part]),
+      .out_pop    (carry_ready[part])
+    );
+
+    // the wire from the partition's slice to the reorder buffers has a cycle of its own
+    atu_response_slice u_spine_slice (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .scan_en    (scan_en),
+      .in_valid   (carry_valid[part]),
+      .in_ready   (carry_ready[part]),
+      .in_old     (carry_old[part]),
+      .in_status  (carry_status[part]),
+      .in_rob     (carry_rob[part]),
+      .in_port    (carry_port[part]),
       .out_valid  (slice_valid[part]),
       .out_old    (slice_old[part]),
       .out_status (slice_status[part]),
@@ -428,18 +461,37 @@ module atu_top (
 
   // mode and error registers
   logic [3:0] partition_err_mask_format;
+  logic [3:0] slice_err_mask_format;
+  logic [3:0] err_mask_format_q;
   logic       mask_format_q;
   logic [3:0] error_event;
   logic       minmax_unsigned;
+  logic       minmax_unsigned_q;
   logic       core_idle;
   logic       flush_req;
+  logic       flush_req_q;
   logic [3:0] partition_flush_done;
+  logic [3:0] slice_flush_done;
+  logic [3:0] flush_done_q;
+  logic       writeback_idle_q;
 
+  // The APB block sits at the west end and partition 3 about 1 mm east of it, so these levels
+  // take a register on the way as well as the one beside each partition.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      err_mask_format_q <= 4'd0;
       mask_format_q <= 1'b0;
+      minmax_unsigned_q <= 1'b0;
+      flush_req_q <= 1'b0;
+      flush_done_q <= 4'd0;
+      writeback_idle_q <= 1'b0;
     end else begin
-      mask_format_q <= |partition_err_mask_format;
+      err_mask_format_q <= slice_err_mask_format;
+      mask_format_q <= |err_mask_format_q;
+      minmax_unsigned_q <= minmax_unsigned;
+      flush_req_q <= flush_req;
+      flush_done_q <= slice_flush_done;
+      writeback_idle_q <= writeback_idle;
     end
   end
 
@@ -466,8 +518,8 @@ module atu_top (
     .core_idle       (core_idle),
     .accept_open     (accept_open),
     .minmax_unsigned (minmax_unsigned),
-    .flush_done      (partition_flush_done),
-    .writeback_idle  (writeback_idle),
+    .flush_done      (flush_done_q),
+    .writeback_idle  (writeback_idle_q),
     .flush_req       (flush_req),
     .cache_clear     (cache_clear)
   );
@@ -485,6 +537,45 @@ module atu_top (
   // chains are stitched after synthesis
   assign scan_out = 17'd0;
 
+  // capture slice above each partition
+  logic [3:0] partition_flush_req;
+  logic [3:0] partition_minmax_unsigned;
+
+  for (genvar part = 0; part < 4; part++) begin : gen_capture
+    atu_partition_slice u_partition_slice (
+      .clk                 (clk),
+      .rst_n               (core_rst_n),
+      .scan_en             (scan_en),
+      .route               (partition_route[part]),
+      .spine_operand       (spine_operand),
+      .spine_compare       (spine_compare),
+      .spine_address       (spine_address),
+      .spine_surface       (spine_surface),
+      .spine_opcode        (spine_opcode),
+      .spine_mask          (spine_mask),
+      .spine_rob           (spine_rob),
+      .credit_return       (credit_return[part]),
+      .flush_req_in        (flush_req_q),
+      .minmax_unsigned_in  (minmax_unsigned_q),
+      .flush_done_out      (slice_flush_done[part]),
+      .err_mask_format_out (slice_err_mask_format[part]),
+      .req_valid           (partition_req_valid[part]),
+      .req_operand         (partition_req_operand[part]),
+      .req_compare         (partition_req_compare[part]),
+      .req_addr            (partition_req_addr[part]),
+      .req_surface         (partition_req_surface[part]),
+      .req_opcode          (partition_req_opcode[part]),
+      .req_mask            (partition_req_mask[part]),
+      .req_rob             (partition_req_rob[part]),
+      .req_port            (partition_req_port[part]),
+      .req_credit          (partition_req_credit[part]),
+      .flush_req           (partition_flush_req[part]),
+      .cfg_minmax_unsigned (partition_minmax_unsigned[part]),
+      .flush_done          (partition_flush_done[part]),
+      .err_mask_format     (partition_err_mask_format[part])
+    );
+  end
+
   atu_partition u_partition0 (
     .clk                 (clk),
     .rst_n               (partition_rst_n_q),
@@ -493,7 +584,7 @@ module atu_top (
     .scan_in             (partition_scan_in[0]),
     .scan_out            (partition_scan_out[0]),
     .cfg_index           (2'd0),
-    .cfg_minmax_unsigned (minmax_unsigned),
+    .cfg_minmax_unsigned (partition_minmax_unsigned[0]),
     .req_valid           (partition_req_valid[0]),
     .req_operand         (partition_req_operand[0]),
     .req_compare         (partition_req_compare[0]),
@@ -521,7 +612,7 @@ module atu_top (
     .wb_ready            (partition_wb_ready[0]),
     .wb_addr             (partition_wb_addr[0]),
     .wb_data             (partition_wb_data[0]),
-    .flush_req           (flush_req),
+    .flush_req           (partition_flush_req[0]),
     .flush_done          (partition_flush_done[0]),
     .err_mask_format     (partition_err_mask_format[0])
   );
@@ -534,7 +625,7 @@ module atu_top (
     .scan_in             (partition_scan_in[1]),
     .scan_out            (partition_scan_out[1]),
     .cfg_index           (2'd1),
-    .cfg_minmax_unsigned (minmax_unsigned),
+    .cfg_minmax_unsigned (partition_minmax_unsigned[1]),
     .req_valid           (partition_req_valid[1]),
     .req_operand         (partition_req_operand[1]),
     .req_compare         (partition_req_compare[1]),
@@ -562,7 +653,7 @@ module atu_top (
     .wb_ready            (partition_wb_ready[1]),
     .wb_addr             (partition_wb_addr[1]),
     .wb_data             (partition_wb_data[1]),
-    .flush_req           (flush_req),
+    .flush_req           (partition_flush_req[1]),
     .flush_done          (partition_flush_done[1]),
     .err_mask_format     (partition_err_mask_format[1])
   );
@@ -575,7 +666,7 @@ module atu_top (
     .scan_in             (partition_scan_in[2]),
     .scan_out            (partition_scan_out[2]),
     .cfg_index           (2'd2),
-    .cfg_minmax_unsigned (minmax_unsigned),
+    .cfg_minmax_unsigned (partition_minmax_unsigned[2]),
     .req_valid           (partition_req_valid[2]),
     .req_operand         (partition_req_operand[2]),
     .req_compare         (partition_req_compare[2]),
@@ -603,7 +694,7 @@ module atu_top (
     .wb_ready            (partition_wb_ready[2]),
     .wb_addr             (partition_wb_addr[2]),
     .wb_data             (partition_wb_data[2]),
-    .flush_req           (flush_req),
+    .flush_req           (partition_flush_req[2]),
     .flush_done          (partition_flush_done[2]),
     .err_mask_format     (partition_err_mask_format[2])
   );
@@ -616,7 +707,7 @@ module atu_top (
     .scan_in             (partition_scan_in[3]),
     .scan_out            (partition_scan_out[3]),
     .cfg_index           (2'd3),
-    .cfg_minmax_unsigned (minmax_unsigned),
+    .cfg_minmax_unsigned (partition_minmax_unsigned[3]),
     .req_valid           (partition_req_valid[3]),
     .req_operand         (partition_req_operand[3]),
     .req_compare         (partition_req_compare[3]),
@@ -644,7 +735,7 @@ module atu_top (
     .wb_ready            (partition_wb_ready[3]),
     .wb_addr             (partition_wb_addr[3]),
     .wb_data             (partition_wb_data[3]),
-    .flush_req           (flush_req),
+    .flush_req           (partition_flush_req[3]),
     .flush_done          (partition_flush_done[3]),
     .err_mask_format     (partition_err_mask_format[3])
   );
