@@ -174,3 +174,54 @@ above it, where both banks of each pair face their pins, and the cells that now 
 half crowd those pin edges. The route was stopped there. Density alone does not route the
 partition; the tile banks' shared pin column (and the compare SRAM's pin edge under the north
 pins) must be widened or turned, and the placement kept at 0.58 until then.
+
+Wider pin columns, partition 12
+-------------------------------
+
+The column between the banks of each pair was widened from 18 to 36 um, and the band between the
+north pins and the payload SRAMs and mask stores from 1.08 to 8 um. The pairs stayed centred, so
+each outer bank moved 18 um towards the edge. Placement at 0.58 gave 127,792 cells at 54.9%
+utilization with 11.0% SLVT. The placed repair started from 444 failing endpoints (-177.6 ps) and
+ended at -1.4 ps on two endpoints, with -11.1 ps of ideal-clock hold.
+
+.. image:: atu_partition_placed_column36.png
+
+Routed globally as placed, it overflowed more than partition 10. The report of the fifth extra
+iteration held 6,282 edges and a total overflow of 9,315, 8,713 of it horizontal. The columns
+were now nearly clear, and the overflow lay over the banks themselves, spread evenly across the
+two inner banks (116 to 151 um) and the east outer bank (186 to 204 um). Over a bank only M6
+runs east to west, and a third of it is reserved. The nets there were the banks' own pin nets
+and the tile store's fill, writeback and drain lines, which reach all four banks. Logic for one
+bank had been placed beyond another bank or beside the east pair, and its wires crossed the
+banks::
+
+   over the inner banks: bank 0 and bank 1 pin nets 1,752 edge entries, other tile store nets 16,416
+   over the east outer bank: bank 1 and bank 3 pin nets 1,819, other tile store nets 9,716
+
+The route and the tree started on this placement were stopped. Partition 13 puts the outer banks
+at the core's edges and keeps the inner ones back to back at the middle, so that no logic can
+stand behind a bank and each column is 100 um wide.
+
+Clock tree options, tried on partition 10's placement
+----------------------------------------------------
+
+Three ways of building the tree were compared on partition 10's placed database, each without
+repair, by the hold misses at FF before repair (placement parasitics, both corners loaded):
+
+===============================================  ===========  ==========  ===========
+tree                                             failing      hold WNS    hold TNS
+===============================================  ===========  ==========  ===========
+as in the flow                                   7,454        -100.9 ps   -152.3 ns
+``-balance_levels``                              7,454        -100.9 ps   -152.3 ns
+``-no_insertion_delay``                          11,198       -240.9 ps   -864.7 ns
+as in the flow, late gates moved up the tree     7,295        -100.9 ps   -139.4 ns
+===============================================  ===========  ==========  ===========
+
+``-balance_levels`` wrote the same database as the flow's tree. The last row is
+flow/clock_gate_advance.tcl, which moves the clock pin of each gate whose flops arrive more than
+15 ps after the ungated flops' mean to the buffer output of its own branch whose arrival lies
+nearest to what the gate needs. It moved 30 of the 112 gates and brought the latest branch from
+43.8 to 40.1 ps after the mean; the 16 input slot gates gained little, since their branch has no
+buffer output at the arrival they need. It cut the hold TNS by 8% and is part of the
+partition's flow from partition 13. The worst miss (-100.9 ps) lies elsewhere, between flops
+whose arrivals differ within the ungated tree.

@@ -28,5 +28,6 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/placed_repair.tcl
 # Clock nets above the leaves run on M5 and M6, so the tree is estimated with M5's resistance.
 export MIN_CLK_ROUTING_LAYER = M5
 export CLOCK_WIRE_LAYER = M5
+export CTS_BALANCE_TCL = $(PROJECT)/flow/clock_gate_advance.tcl
 
 include $(PROJECT)/flow/stage_hooks.mk
