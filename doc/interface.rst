@@ -205,7 +205,7 @@ high with stable data until the transfer, except when a reset of the sender's do
 it. The unit keeps this rule on its outputs and requires it of the shader and the L2 on its
 inputs. A ready may rise or fall in any cycle, with or without a transfer.
 The ready inputs (``rsp0_ready``, ``rsp1_ready``, ``l2_req_ready``, ``l2_wb_ready``) reach only
-the valid and skid flops of their port inside the unit.
+the valid, skid and credit flops of their port inside the unit.
 
 
 Requests and responses
@@ -272,8 +272,9 @@ ends at the assertion of the next reset and not at its release.
 What the L2 sees
 ~~~~~~~~~~~~~~~~
 
-At most one read is outstanding for each id, and at most 17 reads are outstanding in all. A
-tile's mask lines are read before its data lines,
+At most one read is outstanding for each id, and at most 17 reads are outstanding in all.
+``l2_req_valid`` and ``l2_wb_valid`` are 0 for at least one cycle after each transfer. A tile's
+mask lines are read before its data lines,
 except that a mask line found in the unit's mask cache is not read at all. Every mask-line
 writeback goes to the L2, whether or not the cache holds the line. A partition's writebacks for a
 victim tile are all accepted before its reads for the new tile are issued, and the unit issues no

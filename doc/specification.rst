@@ -46,7 +46,7 @@ to them.
    * - top
      - ``atu_partition_slice`` (4)
      - capture register of each partition's requests above it, with the partition's flush, mode,
-       credit and error levels
+       credit and error levels, and hold registers for its ``miss_`` and ``wb_`` transfers
    * - top
      - ``atu_response_slice`` (8)
      - two-entry capture of each partition's responses above it, which drives ``rsp_ready``, and
@@ -766,10 +766,24 @@ only flop inputs, and ``fill_valid`` and ``fill_slot`` reach only the landing-st
 partition loads its ``miss_`` output register only while it is empty, because ``miss_ready``
 reaches only ``miss_valid``, so it sends at most one read every two cycles.
 
-Each partition's ``miss_`` request is captured in a register of its own at the top. A
-round-robin arbiter over the four captures and the mask cache loads the ``l2_req_`` output
-register, which has a skid register behind it. ``l2_req_ready`` loads only these two registers'
-valid flops, so it does not reach the arbiter.
+The capture slice above each partition holds one ``miss_`` request and one ``wb_`` line in
+registers of its own. ``miss_ready`` and ``wb_ready`` come from flops that are 1 while the
+register is empty. The spine has a capture register for each partition's reads and a landing
+register for its writebacks. Each registers the slice's valid, loads the slice's payload in the
+next cycle and sends back a take pulse, which the slice registers before it frees its register.
+Every wire between a slice and the spine therefore starts and ends at a flop, with no logic
+between. The spine sees the old valid for three cycles after a take, so it passes over that
+partition for those cycles. A request or line is in the spine two cycles after its transfer on
+``miss_`` or ``wb_``, and each channel passes at most one transfer every five cycles.
+
+A round-robin arbiter over the four captures and the mask cache loads a read register in the
+spine, which holds each read for one cycle. The south band takes it into a skid register, which
+passes it to the ``l2_req_`` output register once that is empty. The spine issues a read only
+while it holds one of two credits for these two places. A credit comes back when L2 accepts a
+read, through one register in the south band and one in the spine. ``l2_req_ready`` therefore
+reaches only the output register's valid flop and the south band's credit flop, and the port
+sends at most one read every two cycles. A read reaches ``l2_req_valid`` three cycles after the
+arbiter issues it.
 
 Every fill is registered at the pins in a landing register that never waits. It then passes a
 channel register between partitions 1 and 2, which also takes every fill, and a steering register
@@ -778,11 +792,12 @@ From there it goes either to the partition's ``fill_`` port with its slot or to 
 fill for a partition takes the fill bus ahead of a line that the mask cache forwards. The channel
 and steering registers add two cycles to every fill.
 
-A partition's ``wb_`` output register goes through a 4:1 select into a writeback register in
-the spine and from there into the ``l2_wb_`` output register in the south band, so
-``l2_wb_data`` does not cross from the spine to the pins in one cycle. The south-band register
-adds one cycle to every writeback. ``wb_ready`` comes from a flop and is offered round-robin to
-one partition for one cycle at a time.
+A round-robin arbiter over the four landing registers loads the writeback register in the
+spine, which holds each line for one cycle. In that cycle the mask cache takes its update and the
+south band's skid register takes the line, which moves on to the ``l2_wb_`` output register once
+that is empty. Credits work as for reads, and ``l2_wb_ready`` reaches only the output register's
+valid flop and the south band's credit flop. A line reaches ``l2_wb_valid`` five cycles after its
+transfer on ``wb_``.
 
 Read epoch
 ~~~~~~~~~~
@@ -822,9 +837,10 @@ The mask cache does one operation at a time, and a waiting read and a waiting up
 Its states are one-hot and the enable, write enable and address of its SRAMs come from flops, so
 every access takes place in the cycle after the step that asks for it. This adds two cycles to a
 read hit.
-A mask-line writeback is accepted from a partition only when the cache can apply its update at
-once. Because every read waits while a writeback is inside the top, a writeback held for a cache
-that is busy with a read would deadlock against that read. With one operation at a time, a
+A mask line leaves its landing register only when the cache can apply its update at once. The
+slice and the landing register take it without asking the cache, so a read of the cache must not
+wait for it, or the two would deadlock. The cache's L2 reads therefore wait only for writebacks
+that have left the landing registers (section Ordering rule). With one operation at a time, a
 mask-line miss never replaces an entry that is still filling, which the L2 protocol model showed
 to be necessary.
 
@@ -845,10 +861,21 @@ Ordering rule
 
 A line that is written back and then read again must return the written data. The unit keeps
 its half of this rule. A partition issues a tile's miss reads only after all of its earlier
-writebacks have been accepted on ``wb_``, and the top issues no read while any writeback is inside
-the top. A writeback granted to a partition but not yet loaded into the output register counts as
-inside, because it can load on the same edge as a read issues. L2 provides the other half, stated
-in the *Dowitcher-ATU interface* manual, section L2 requirements.
+writebacks have been accepted on ``wb_``, and the spine issues no partition read while any
+writeback is inside the top. A writeback counts as inside from the cycle after it enters its
+slice's hold register until its credit is back in the spine, which is two cycles after L2 accepts
+it. The partition's next read reaches its capture register at least five cycles after that
+writeback's transfer on ``wb_``, so the spine's view one cycle late is enough. In the south band a
+read moves to the output register only while no line waits there, so L2 is never shown a new
+read while ``l2_wb_valid`` is 1. L2 provides the other half, stated in the *Dowitcher-ATU
+interface* manual, section L2 requirements.
+
+A read of the mask cache waits only for writebacks that have left the landing registers. It is a
+mask line of the tile that its partition is fetching, while a writeback in a slice or landing
+register belongs to a tile that the partition has evicted. That tile can be fetched again only
+after the fetch in progress has sent all of its 18 reads, which needs fills for its data reads,
+and those reads wait for the writeback. The cache can therefore neither read the line from L2 nor
+hit on an older copy of it before the writeback has been applied.
 
 The partition's half alone is not enough. The L2 protocol model found the case: a victim's
 writeback waits in the top for ``l2_wb_ready``, a second tile that needs no writeback is fetched
@@ -1087,8 +1114,9 @@ figure). Inputs of a domain in reset are ignored. Inside the unit, the valid out
 partition are 0 from the third rising edge of ``clk`` after ``rst_n`` falls, because of the two
 registers on the partition's reset.
 
-The ready inputs ``rsp0_ready``, ``rsp1_ready``, ``l2_req_ready`` and ``l2_wb_ready`` load only the
-skid and valid flops of their ports, so none of them reaches deeper logic in the cycle it arrives.
+The ready inputs ``rsp0_ready`` and ``rsp1_ready`` load only the skid and valid flops of their
+ports, and ``l2_req_ready`` and ``l2_wb_ready`` only the valid flop of their output register and a
+credit flop in the south band, so none of them reaches deeper logic in the cycle it arrives.
 
 Mode crossing
 ~~~~~~~~~~~~~
@@ -1124,9 +1152,11 @@ core then runs these steps:
 ``flush_req`` reaches each partition through two registers, one of them in the capture slice above
 it, and each ``flush_done`` passes three registers before the sequence uses it. The writeback idle
 flag passes two, never more than ``flush_done``, because an idle flag older than ``flush_done``
-could date from before the partition's last writeback reached the top. A MODE change that is
-pending at the same time applies during the same drain. Responses still held in the top do not
-delay the flush.
+could date from before the partition's last writeback reached the top. The flag counts a writeback
+from the cycle after its transfer on ``wb_``, and ``flush_done`` rises two cycles after that
+transfer at the earliest, so the order still holds with the slice's hold register in the path. A
+MODE change that is pending at the same time applies during the same drain. Responses still held
+in the top do not delay the flush.
 
 STATUS.FLUSH_PENDING is the OR of the APB side's request and a synchronized copy of the core's
 flush state, which is 1 from step 1 until the request ports reopen. It therefore reads 1 from the
@@ -1684,14 +1714,15 @@ after the other (``+test=workload,latency``, ``same_pixel,two_ports,buffer_merge
 ``errors,mode_write`` and ``core_reset,apb_reset``). All twelve runs together take about 39 s at
 the partition level.
 
-Mutation testing draws 30 mutants from all of the RTL and 20 from its control logic at each
-level. Over all runs the line coverage of the RTL is 99.9% at the top and 100% in the partition,
-and the branch coverage 99.3% at the top and 100% in the partition. The partition's figures come
-from the RTL of the queue's registered free entry, before ``buffer_merge`` was added. That run
-fails on a copy of the RTL with the partition's survivor in the write buffer's merge (below), and
-passes on the RTL at both levels. The top's figures come from the RTL with the capture slices and
-the ROB bypass, with ``buffer_merge`` in the bench, and give the same detected counts and the same
-survivors as before.
+Mutation testing draws 30 mutants from all of the RTL and 20 from its control logic at each level.
+Over all runs the line coverage of the RTL is 99.9% at the top and 100% in the partition, and the
+branch coverage 99.3% at the top and 100% in the partition. The partition's figures come from the
+RTL of the queue's registered free entry, before ``buffer_merge`` was added. That run fails on a
+copy of the RTL with the partition's survivor in the write buffer's merge (below), and passes on
+the RTL at both levels. The top's figures come from the RTL with the hold registers in the capture
+slices and the south band's credit stages, with ``buffer_merge`` in the bench. The control mutant
+in the spine's writeback register that survived before is gone with that logic, and its replacement
+is caught.
 
 .. list-table:: Mutants detected
    :header-rows: 1
@@ -1702,7 +1733,7 @@ survivors as before.
      - Control logic
    * - ``atu_top``
      - 29 of 30
-     - 17 of 20
+     - 18 of 20
    * - ``atu_partition``
      - 28 of 30
      - 19 of 20
@@ -1729,10 +1760,6 @@ this manual leaves free.
        under way
      - the second drain writes the same word, or the newer word of a merge, to the same row, and
        costs one mask-bank cycle, and the order of mask drains is free
-   * - ``atu_top``
-     - the spine writeback register taken as full
-     - a writeback is granted only when the port register is empty, so lines leave more slowly
-       while the L2 refuses them, and no writeback rate is specified
    * - ``atu_partition``
      - bit 2 of the slot-resolution pointer inverted
      - only the order in which waiting ops find their tile changes, and that order is free
@@ -1800,8 +1827,10 @@ before wires, from +106 ps to +234 ps, and the hit latency stayed at 16 cycles.
 
 The top's figures in the table were taken before the capture slices above the partitions, the
 response slices beside the ROB, the fill channel register and the ROB bypass were added (section
-Latency budget). These add about 5,100 flops to the top, and the top has not been synthesized
-since.
+Latency budget). These add about 5,100 flops to the top. The hold registers in the slices, the
+writeback landing registers in the spine and the skid registers in the south band (section Read,
+fill and writeback) add about 5,400 more, of which 4,500 hold writeback lines. The top has not
+been synthesized since.
 
 An earlier flat synthesis with Yosys alone, mapped to the RVT cells at TT, gave 70,416 partition
 cells at ``ALU_LANES`` = 8 and 69,593 at 4. ``ALU_LANES`` stays 8, because 4 lanes save about 1% of

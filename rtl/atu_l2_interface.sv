@@ -16,16 +16,16 @@ module atu_l2_interface (
   output logic [511:0]      l2_wb_data,
 
   input  logic [3:0]        miss_valid,
-  output logic [3:0]        miss_ready,
   input  logic [3:0][49:0]  miss_addr,
-  input  logic [3:0][2:0]   miss_slot,
+  input  logic [3:0][1:0]   miss_slot,
+  output logic [3:0]        miss_taken,
   output logic [3:0]        fill_valid,
   output logic [2:0]        fill_slot,
   output logic [511:0]      fill_data,
   input  logic [3:0]        wb_valid,
-  output logic [3:0]        wb_ready,
   input  logic [3:0][49:0]  wb_addr,
   input  logic [3:0][511:0] wb_data,
+  output logic [3:0]        wb_taken,
 
   output logic [3:0]        mask_read_valid,
   output logic [3:0][49:0]  mask_read_addr,
@@ -67,17 +67,20 @@ module atu_l2_interface (
   end
 
   // miss capture, one per partition
+  // The capture samples the hold register in the partition's slice, whose valid is seen here a
+  // cycle late. After a take the old valid is still seen for three cycles (take register, slice
+  // register, hold register), so the partition's next capture waits them out.
+  logic [3:0]       miss_seen_q;
+  logic [3:0]       miss_taken_q;
+  logic [1:0][3:0]  miss_blind_q;
   logic [3:0]       capture_valid_q;
   wire  [3:0][49:0] capture_addr;
   wire  [3:0][2:0]  capture_slot;
-  logic [3:0]       miss_ready_q;
   logic [3:0]       capture_load;
   logic [3:0]       capture_take;
-  logic [3:0]       capture_valid_next;
   logic [3:0]       data_read_valid;
 
-  assign capture_load = miss_valid & miss_ready_q;
-  assign capture_valid_next = (capture_valid_q & ~capture_take) | capture_load;
+  assign capture_load = miss_seen_q & ~miss_taken_q & ~miss_blind_q[0] & ~miss_blind_q[1] & ~capture_valid_q;
   assign data_read_valid[0] = capture_valid_q[0] && !capture_addr[0][49];
   assign data_read_valid[1] = capture_valid_q[1] && !capture_addr[1][49];
   assign data_read_valid[2] = capture_valid_q[2] && !capture_addr[2][49];
@@ -85,7 +88,7 @@ module atu_l2_interface (
   assign mask_read_valid = capture_valid_q & ~data_read_valid;
   assign mask_read_addr = capture_addr;
   assign mask_read_slot = capture_slot;
-  assign miss_ready = miss_ready_q;
+  assign miss_taken = miss_taken_q;
 
   for (genvar part = 0; part < 4; part++) begin : gen_capture
     logic capture_clock;
@@ -100,12 +103,10 @@ module atu_l2_interface (
     logic [49:0] addr_q;
     logic [1:0]  slot_q;
 
-    // A partition has four landing buffers, so bit 2 of its slot is always 0. It is not
-    // registered, because the partition drives it from a tie cell and the capture register would
-    // then have no timed path.
+    // a partition has four landing buffers, so bit 2 of its slot is always 0
     always_ff @(posedge capture_clock) begin
       addr_q <= miss_addr[part];
-      slot_q <= miss_slot[part][1:0];
+      slot_q <= miss_slot[part];
     end
 
     assign capture_addr[part] = addr_q;
@@ -114,30 +115,37 @@ module atu_l2_interface (
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
+      miss_seen_q <= '0;
+      miss_taken_q <= '0;
+      miss_blind_q <= '0;
       capture_valid_q <= '0;
-      miss_ready_q <= '0;
     end else begin
-      capture_valid_q <= capture_valid_next;
-      miss_ready_q <= ~capture_valid_next;
+      miss_seen_q <= miss_valid;
+      miss_taken_q <= capture_load;
+      miss_blind_q <= {miss_blind_q[0], miss_taken_q};
+      capture_valid_q <= (capture_valid_q & ~capture_take) | capture_load;
     end
   end
 
   // read requests from the partitions and the mask cache
+  // A partition read waits while any writeback is inside the top, from the slice onwards. A
+  // mask-cache read waits only for writebacks that have left the landing registers, because a
+  // mask line in a landing register waits for the cache to finish its read.
   logic        writeback_waiting;
-  logic        read_open;
+  logic        writeback_leaving;
+  logic        read_credit;
+  logic        data_open;
+  logic        cache_open;
   logic [4:0]  read_request;
   logic [4:0]  read_grant;
   logic        read_issue;
   logic [49:0] issue_addr;
   logic [7:0]  issue_id;
-  logic        request_valid_q;
-  logic        skid_valid_q;
 
-  // a read never passes a writeback that is still inside the top
-  // l2_req_ready does not reach the arbiter, which waits only on the skid register
-  assign read_open = !writeback_waiting && !skid_valid_q;
-  assign read_request = {cache_read_valid, data_read_valid};
-  assign read_issue = read_open && |read_request;
+  assign data_open = !writeback_waiting && read_credit;
+  assign cache_open = !writeback_leaving && read_credit;
+  assign read_request = {cache_read_valid && cache_open, data_read_valid & {4{data_open}}};
+  assign read_issue = |read_request;
 
   atu_round_robin #(
     .WIDTH (5)
@@ -145,7 +153,7 @@ module atu_l2_interface (
     .clk     (clk),
     .rst_n   (reset_n_q),
     .request (read_request),
-    .advance (read_open),
+    .advance (1'b1),
     .grant   (read_grant)
   );
 
@@ -166,56 +174,42 @@ module atu_l2_interface (
     end
   end
 
-  assign capture_take = (read_open ? read_grant[3:0] : 4'b0000) | mask_read_take;
-  assign cache_read_taken = read_open && cache_grant;
+  assign capture_take = read_grant[3:0] | mask_read_take;
+  assign cache_read_taken = cache_grant;
 
-  logic        request_open;
-  logic        skid_move;
-  logic        request_load;
-  logic [49:0] request_addr_q;
-  logic [7:0]  request_id_q;
-  logic [49:0] skid_addr_q;
-  logic [7:0]  skid_id_q;
+  // read register in the spine
+  // It holds each read for one cycle, in which the south band takes it. The south band has two
+  // places for reads, and a read is issued only while the spine holds a credit for one of them.
+  logic        read_valid_q;
+  logic [49:0] read_addr_q;
+  logic [7:0]  read_id_q;
+  logic [1:0]  read_used_q;
+  logic        read_return_q;
+  logic        read_clock;
 
-  // a read held in the skid register stays there while a writeback waits
-  assign request_open = !request_valid_q || l2_req_ready;
-  assign skid_move = skid_valid_q && !writeback_waiting;
-  assign request_load = request_open && (skid_move || read_issue);
+  assign read_credit = read_used_q != 2'd2 || read_return_q;
+
+  atu_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_issue),
+    .test_en   (scan_en),
+    .gated_clk (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_addr_q <= issue_addr;
+    read_id_q <= issue_id;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      request_valid_q <= 1'b0;
-      skid_valid_q <= 1'b0;
+      read_valid_q <= 1'b0;
+      read_used_q <= 2'd0;
     end else begin
-      request_valid_q <= skid_move || read_issue || !request_open;
-      skid_valid_q <= (skid_valid_q && !(request_open && skid_move)) || (read_issue && !request_open);
+      read_valid_q <= read_issue;
+      read_used_q <= read_used_q + {1'b0, read_issue} - {1'b0, read_return_q};
     end
   end
-
-  always_ff @(posedge clk) begin
-    if (read_issue) begin
-      skid_addr_q <= issue_addr;
-      skid_id_q <= issue_id;
-    end
-  end
-
-  logic request_clock;
-
-  atu_clock_gate u_request_gate (
-    .clk       (clk),
-    .enable    (request_load),
-    .test_en   (scan_en),
-    .gated_clk (request_clock)
-  );
-
-  always_ff @(posedge request_clock) begin
-    request_addr_q <= skid_valid_q ? skid_addr_q : issue_addr;
-    request_id_q <= skid_valid_q ? skid_id_q : issue_id;
-  end
-
-  assign l2_req_valid = request_valid_q;
-  assign l2_req_addr = request_addr_q;
-  assign l2_req_id = request_id_q;
 
   // fill landing register at the pins, which never waits
   logic         landing_valid_q;
@@ -320,29 +314,80 @@ module atu_l2_interface (
   assign cache_fill_valid = steer_cache_q;
   assign cache_fill_data = steer_data_q;
 
+  // writeback landing, one per partition
+  // It samples the hold register in the partition's slice as the miss capture does, with the
+  // same three blind cycles after a take.
+  logic [3:0]        wb_seen_q;
+  logic [3:0]        wb_taken_q;
+  logic [1:0][3:0]   wb_blind_q;
+  logic [3:0]        wb_land_valid_q;
+  logic [3:0]        wb_land_load;
+  logic [3:0]        wb_land_take;
+  wire  [3:0][49:0]  wb_land_addr;
+  wire  [3:0][511:0] wb_land_data;
+  logic [3:0]        wb_land_mask;
+
+  assign wb_land_load = wb_seen_q & ~wb_taken_q & ~wb_blind_q[0] & ~wb_blind_q[1] & ~wb_land_valid_q;
+  assign wb_taken = wb_taken_q;
+
+  for (genvar part = 0; part < 4; part++) begin : gen_wb_land
+    logic         land_clock;
+    logic [49:0]  addr_q;
+    logic [511:0] data_q;
+
+    atu_clock_gate u_land_gate (
+      .clk       (clk),
+      .enable    (wb_land_load[part]),
+      .test_en   (scan_en),
+      .gated_clk (land_clock)
+    );
+
+    always_ff @(posedge land_clock) begin
+      addr_q <= wb_addr[part];
+      data_q <= wb_data[part];
+    end
+
+    assign wb_land_addr[part] = addr_q;
+    assign wb_land_data[part] = data_q;
+    assign wb_land_mask[part] = addr_q[49];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      wb_seen_q <= '0;
+      wb_taken_q <= '0;
+      wb_blind_q <= '0;
+      wb_land_valid_q <= '0;
+    end else begin
+      wb_seen_q <= wb_valid;
+      wb_taken_q <= wb_land_load;
+      wb_blind_q <= {wb_blind_q[0], wb_taken_q};
+      wb_land_valid_q <= (wb_land_valid_q & ~wb_land_take) | wb_land_load;
+    end
+  end
+
   // writeback arbitration
-  // ready is registered and offered to one partition at a time
+  // The spine register holds each line for one cycle, in which the mask cache takes an update
+  // and the south band takes the line. It loads only while the spine holds a credit for one of
+  // the south band's two places.
   logic         out_wb_valid_q;
-  logic         out_wb_new_q;
   logic [49:0]  out_wb_addr_q;
   logic [511:0] out_wb_data_q;
-  logic         port_wb_valid_q;
-  logic [3:0]   wb_ready_q;
+  logic [1:0]   wb_used_q;
+  logic         wb_return_q;
+  logic         wb_open;
   logic [3:0]   wb_request;
   logic [3:0]   wb_grant;
   logic         wb_load;
-  logic         wb_open;
   logic [49:0]  wb_select_addr;
   logic [511:0] wb_select_data;
 
-  // the spine register is free for the next grant when it is empty or sure to move south
-  assign wb_load = |(wb_valid & wb_ready_q);
-  assign wb_open = !wb_load && (!out_wb_valid_q || !port_wb_valid_q);
+  assign wb_open = wb_used_q != 2'd2 || wb_return_q;
 
   // a mask line goes only when the cache can take its update at once
-  for (genvar part = 0; part < 4; part++) begin : gen_wb_request
-    assign wb_request[part] = wb_valid[part] && (!wb_addr[part][49] || cache_update_ok);
-  end
+  assign wb_request = wb_land_valid_q & (~wb_land_mask | {4{cache_update_ok}});
+  assign wb_load = wb_open && |wb_request;
+  assign wb_land_take = wb_open ? wb_grant : 4'b0000;
 
   atu_round_robin #(
     .WIDTH (4)
@@ -354,36 +399,15 @@ module atu_l2_interface (
     .grant   (wb_grant)
   );
 
-  assign cache_update_pending = |(wb_valid & {wb_addr[3][49], wb_addr[2][49], wb_addr[1][49], wb_addr[0][49]});
-  assign cache_update_reserve = wb_open && |(wb_grant & {wb_addr[3][49], wb_addr[2][49], wb_addr[1][49], wb_addr[0][49]});
+  assign cache_update_pending = |(wb_land_valid_q & wb_land_mask);
+  assign cache_update_reserve = wb_open && |(wb_grant & wb_land_mask);
 
   always_comb begin
     wb_select_addr = '0;
     wb_select_data = '0;
     for (int part = 0; part < 4; part++) begin
-      wb_select_addr = wb_select_addr | (wb_addr[part] & {50{wb_ready_q[part]}});
-      wb_select_data = wb_select_data | (wb_data[part] & {512{wb_ready_q[part]}});
-    end
-  end
-
-  // handshake between the spine register and the port register
-  logic port_open;
-  logic port_load;
-
-  assign port_open = !port_wb_valid_q || l2_wb_ready;
-  assign port_load = port_open && out_wb_valid_q;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n_q) begin
-      wb_ready_q <= '0;
-      out_wb_valid_q <= 1'b0;
-      out_wb_new_q <= 1'b0;
-      port_wb_valid_q <= 1'b0;
-    end else begin
-      wb_ready_q <= wb_open ? wb_grant : 4'b0000;
-      out_wb_valid_q <= (out_wb_valid_q && !port_open) || wb_load;
-      out_wb_new_q <= wb_load;
-      port_wb_valid_q <= out_wb_valid_q || !port_open;
+      wb_select_addr = wb_select_addr | (wb_land_addr[part] & {50{wb_grant[part]}});
+      wb_select_data = wb_select_data | (wb_land_data[part] & {512{wb_grant[part]}});
     end
   end
 
@@ -401,32 +425,154 @@ module atu_l2_interface (
     out_wb_data_q <= wb_select_data;
   end
 
-  // port register in the south band
-  logic [49:0]  port_wb_addr_q;
-  logic [511:0] port_wb_data_q;
-  logic         port_wb_clock;
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      out_wb_valid_q <= 1'b0;
+      wb_used_q <= 2'd0;
+    end else begin
+      out_wb_valid_q <= wb_load;
+      wb_used_q <= wb_used_q + {1'b0, wb_load} - {1'b0, wb_return_q};
+    end
+  end
+
+  // writebacks inside the top
+  assign writeback_leaving = out_wb_valid_q || wb_used_q != 2'd0;
+  assign writeback_waiting = writeback_leaving || |wb_seen_q || |wb_land_valid_q;
+  assign writeback_idle = !writeback_waiting;
+  assign cache_update_valid = out_wb_valid_q && out_wb_addr_q[49];
+  assign cache_update_addr = out_wb_addr_q;
+  assign cache_update_data = out_wb_data_q;
+
+  // south band
+  // Every L2 ready and every south-band register is used only here. A line or read arrives in a
+  // skid register from a spine flop, moves to the port register once that is empty, and its
+  // transfer returns a credit to the spine through one register at each end.
+  logic         l2_wb_arrived_q;
+  logic         l2_wb_held_q;
+  logic [49:0]  l2_wb_skid_addr_q;
+  logic [511:0] l2_wb_skid_data_q;
+  logic         l2_wb_valid_q;
+  logic [49:0]  l2_wb_addr_q;
+  logic [511:0] l2_wb_data_q;
+  logic         l2_wb_return_q;
+  logic         l2_req_arrived_q;
+  logic         l2_req_held_q;
+  logic [49:0]  l2_req_skid_addr_q;
+  logic [7:0]   l2_req_skid_id_q;
+  logic         l2_req_valid_q;
+  logic [49:0]  l2_req_addr_q;
+  logic [7:0]   l2_req_id_q;
+  logic         l2_req_return_q;
+  logic         l2_wb_skid_valid;
+  logic         l2_wb_port_load;
+  logic         l2_req_skid_valid;
+  logic         l2_req_port_load;
+  logic         l2_wb_skid_clock;
+  logic         l2_wb_port_clock;
+  logic         l2_req_skid_clock;
+  logic         l2_req_port_clock;
+
+  // A read waits in the skid register while a line is in the band, so no read is presented
+  // after a writeback that reached the band first.
+  assign l2_wb_skid_valid = l2_wb_arrived_q || l2_wb_held_q;
+  assign l2_wb_port_load = !l2_wb_valid_q && l2_wb_skid_valid;
+  assign l2_req_skid_valid = l2_req_arrived_q || l2_req_held_q;
+  assign l2_req_port_load = !l2_req_valid_q && l2_req_skid_valid && !l2_wb_skid_valid && !l2_wb_valid_q;
+
+  // the band takes the reset through a register of its own
+  logic band_reset_n_q;
+
+  always_ff @(posedge clk) begin
+    band_reset_n_q <= reset_n_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!band_reset_n_q) begin
+      l2_wb_arrived_q <= 1'b0;
+      l2_wb_held_q <= 1'b0;
+      l2_wb_valid_q <= 1'b0;
+      l2_wb_return_q <= 1'b0;
+      l2_req_arrived_q <= 1'b0;
+      l2_req_held_q <= 1'b0;
+      l2_req_valid_q <= 1'b0;
+      l2_req_return_q <= 1'b0;
+    end else begin
+      l2_wb_arrived_q <= out_wb_valid_q;
+      l2_wb_held_q <= l2_wb_skid_valid && !l2_wb_port_load;
+      l2_wb_valid_q <= (l2_wb_valid_q && !l2_wb_ready) || l2_wb_port_load;
+      l2_wb_return_q <= l2_wb_valid_q && l2_wb_ready;
+      l2_req_arrived_q <= read_valid_q;
+      l2_req_held_q <= l2_req_skid_valid && !l2_req_port_load;
+      l2_req_valid_q <= (l2_req_valid_q && !l2_req_ready) || l2_req_port_load;
+      l2_req_return_q <= l2_req_valid_q && l2_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      wb_return_q <= 1'b0;
+      read_return_q <= 1'b0;
+    end else begin
+      wb_return_q <= l2_wb_return_q;
+      read_return_q <= l2_req_return_q;
+    end
+  end
+
+  // These gates are named like the band's registers, because the floorplan fences the band's
+  // cells by name.
+  atu_clock_gate l2_wb_skid_gate (
+    .clk       (clk),
+    .enable    (out_wb_valid_q),
+    .test_en   (scan_en),
+    .gated_clk (l2_wb_skid_clock)
+  );
+
+  always_ff @(posedge l2_wb_skid_clock) begin
+    l2_wb_skid_addr_q <= out_wb_addr_q;
+    l2_wb_skid_data_q <= out_wb_data_q;
+  end
 
   atu_clock_gate u_port_wb_gate (
     .clk       (clk),
-    .enable    (port_load),
+    .enable    (l2_wb_port_load),
     .test_en   (scan_en),
-    .gated_clk (port_wb_clock)
+    .gated_clk (l2_wb_port_clock)
   );
 
-  always_ff @(posedge port_wb_clock) begin
-    port_wb_addr_q <= out_wb_addr_q;
-    port_wb_data_q <= out_wb_data_q;
+  always_ff @(posedge l2_wb_port_clock) begin
+    l2_wb_addr_q <= l2_wb_skid_addr_q;
+    l2_wb_data_q <= l2_wb_skid_data_q;
   end
 
-  // a granted writeback counts as waiting, since it may land in the same edge as a read
-  assign writeback_waiting = port_wb_valid_q || out_wb_valid_q || |wb_ready_q;
-  assign writeback_idle = !writeback_waiting;
-  assign wb_ready = wb_ready_q;
-  assign cache_update_valid = out_wb_new_q && out_wb_addr_q[49];
-  assign cache_update_addr = out_wb_addr_q;
-  assign cache_update_data = out_wb_data_q;
-  assign l2_wb_valid = port_wb_valid_q;
-  assign l2_wb_addr = port_wb_addr_q;
-  assign l2_wb_data = port_wb_data_q;
+  atu_clock_gate l2_req_skid_gate (
+    .clk       (clk),
+    .enable    (read_valid_q),
+    .test_en   (scan_en),
+    .gated_clk (l2_req_skid_clock)
+  );
+
+  always_ff @(posedge l2_req_skid_clock) begin
+    l2_req_skid_addr_q <= read_addr_q;
+    l2_req_skid_id_q <= read_id_q;
+  end
+
+  atu_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (l2_req_port_load),
+    .test_en   (scan_en),
+    .gated_clk (l2_req_port_clock)
+  );
+
+  always_ff @(posedge l2_req_port_clock) begin
+    l2_req_addr_q <= l2_req_skid_addr_q;
+    l2_req_id_q <= l2_req_skid_id_q;
+  end
+
+  assign l2_req_valid = l2_req_valid_q;
+  assign l2_req_addr = l2_req_addr_q;
+  assign l2_req_id = l2_req_id_q;
+  assign l2_wb_valid = l2_wb_valid_q;
+  assign l2_wb_addr = l2_wb_addr_q;
+  assign l2_wb_data = l2_wb_data_q;
 
 endmodule

@@ -32,7 +32,25 @@ module atu_partition_slice (
   output logic              flush_req,
   output logic              cfg_minmax_unsigned,
   input  logic              flush_done,
-  input  logic              err_mask_format
+  input  logic              err_mask_format,
+
+  input  logic              miss_valid,
+  output logic              miss_ready,
+  input  logic [49:0]       miss_addr,
+  input  logic [1:0]        miss_slot,
+  output logic              spine_miss_valid,
+  output logic [49:0]       spine_miss_addr,
+  output logic [1:0]        spine_miss_slot,
+  input  logic              spine_miss_taken,
+
+  input  logic              wb_valid,
+  output logic              wb_ready,
+  input  logic [49:0]       wb_addr,
+  input  logic [511:0]      wb_data,
+  output logic              spine_wb_valid,
+  output logic [49:0]       spine_wb_addr,
+  output logic [511:0]      spine_wb_data,
+  input  logic              spine_wb_taken
 );
 
   logic reset_n_q;
@@ -123,5 +141,81 @@ module atu_partition_slice (
   assign cfg_minmax_unsigned = minmax_unsigned_q;
   assign flush_done_out = flush_done_q;
   assign err_mask_format_out = err_mask_format_q;
+
+  // miss and writeback hold registers
+  // Each holds one transfer from the partition until the spine reports it taken. The spine's
+  // take is registered here before it frees the register, so the wires to the spine start and
+  // end at flops. While a register is empty it samples the partition's payload on every edge,
+  // which keeps the partition's late valid out of the clock gate enable.
+  logic miss_held_q;
+  logic miss_ready_q;
+  logic miss_taken_q;
+  logic miss_held_next;
+  logic wb_held_q;
+  logic wb_ready_q;
+  logic wb_taken_q;
+  logic wb_held_next;
+
+  assign miss_held_next = (miss_held_q && !miss_taken_q) || (miss_valid && miss_ready_q);
+  assign wb_held_next = (wb_held_q && !wb_taken_q) || (wb_valid && wb_ready_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      miss_held_q <= 1'b0;
+      miss_ready_q <= 1'b0;
+      miss_taken_q <= 1'b0;
+      wb_held_q <= 1'b0;
+      wb_ready_q <= 1'b0;
+      wb_taken_q <= 1'b0;
+    end else begin
+      miss_held_q <= miss_held_next;
+      miss_ready_q <= !miss_held_next;
+      miss_taken_q <= spine_miss_taken;
+      wb_held_q <= wb_held_next;
+      wb_ready_q <= !wb_held_next;
+      wb_taken_q <= spine_wb_taken;
+    end
+  end
+
+  logic        miss_clock;
+  logic [49:0] miss_addr_q;
+  logic [1:0]  miss_slot_q;
+
+  atu_clock_gate u_miss_gate (
+    .clk       (clk),
+    .enable    (miss_ready_q),
+    .test_en   (scan_en),
+    .gated_clk (miss_clock)
+  );
+
+  always_ff @(posedge miss_clock) begin
+    miss_addr_q <= miss_addr;
+    miss_slot_q <= miss_slot;
+  end
+
+  logic         wb_clock;
+  logic [49:0]  wb_addr_q;
+  logic [511:0] wb_data_q;
+
+  atu_clock_gate u_wb_gate (
+    .clk       (clk),
+    .enable    (wb_ready_q),
+    .test_en   (scan_en),
+    .gated_clk (wb_clock)
+  );
+
+  always_ff @(posedge wb_clock) begin
+    wb_addr_q <= wb_addr;
+    wb_data_q <= wb_data;
+  end
+
+  assign miss_ready = miss_ready_q;
+  assign spine_miss_valid = miss_held_q;
+  assign spine_miss_addr = miss_addr_q;
+  assign spine_miss_slot = miss_slot_q;
+  assign wb_ready = wb_ready_q;
+  assign spine_wb_valid = wb_held_q;
+  assign spine_wb_addr = wb_addr_q;
+  assign spine_wb_data = wb_data_q;
 
 endmodule

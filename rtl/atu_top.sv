@@ -356,6 +356,14 @@ module atu_top (
   logic [3:0]          partition_wb_ready;
   logic [3:0][49:0]    partition_wb_addr;
   logic [3:0][511:0]   partition_wb_data;
+  logic [3:0]          spine_miss_valid;
+  logic [3:0][49:0]    spine_miss_addr;
+  logic [3:0][1:0]     spine_miss_slot;
+  logic [3:0]          spine_miss_taken;
+  logic [3:0]          spine_wb_valid;
+  logic [3:0][49:0]    spine_wb_addr;
+  logic [3:0][511:0]   spine_wb_data;
+  logic [3:0]          spine_wb_taken;
   logic [3:0]          mask_read_valid;
   logic [3:0][49:0]    mask_read_addr;
   logic [3:0][2:0]     mask_read_slot;
@@ -394,17 +402,17 @@ module atu_top (
     .l2_wb_ready             (l2_wb_ready),
     .l2_wb_addr              (l2_wb_addr),
     .l2_wb_data              (l2_wb_data),
-    .miss_valid              (partition_miss_valid),
-    .miss_ready              (partition_miss_ready),
-    .miss_addr               (partition_miss_addr),
-    .miss_slot               (partition_miss_slot),
+    .miss_valid              (spine_miss_valid),
+    .miss_addr               (spine_miss_addr),
+    .miss_slot               (spine_miss_slot),
+    .miss_taken              (spine_miss_taken),
     .fill_valid              (partition_fill_valid),
     .fill_slot               (partition_fill_slot),
     .fill_data               (partition_fill_data),
-    .wb_valid                (partition_wb_valid),
-    .wb_ready                (partition_wb_ready),
-    .wb_addr                 (partition_wb_addr),
-    .wb_data                 (partition_wb_data),
+    .wb_valid                (spine_wb_valid),
+    .wb_addr                 (spine_wb_addr),
+    .wb_data                 (spine_wb_data),
+    .wb_taken                (spine_wb_taken),
     .mask_read_valid         (mask_read_valid),
     .mask_read_addr          (mask_read_addr),
     .mask_read_slot          (mask_read_slot),
@@ -572,7 +580,23 @@ module atu_top (
       .flush_req           (partition_flush_req[part]),
       .cfg_minmax_unsigned (partition_minmax_unsigned[part]),
       .flush_done          (partition_flush_done[part]),
-      .err_mask_format     (partition_err_mask_format[part])
+      .err_mask_format     (partition_err_mask_format[part]),
+      .miss_valid          (partition_miss_valid[part]),
+      .miss_ready          (partition_miss_ready[part]),
+      .miss_addr           (partition_miss_addr[part]),
+      .miss_slot           (partition_miss_slot[part][1:0]),
+      .spine_miss_valid    (spine_miss_valid[part]),
+      .spine_miss_addr     (spine_miss_addr[part]),
+      .spine_miss_slot     (spine_miss_slot[part]),
+      .spine_miss_taken    (spine_miss_taken[part]),
+      .wb_valid            (partition_wb_valid[part]),
+      .wb_ready            (partition_wb_ready[part]),
+      .wb_addr             (partition_wb_addr[part]),
+      .wb_data             (partition_wb_data[part]),
+      .spine_wb_valid      (spine_wb_valid[part]),
+      .spine_wb_addr       (spine_wb_addr[part]),
+      .spine_wb_data       (spine_wb_data[part]),
+      .spine_wb_taken      (spine_wb_taken[part])
     );
   end
 
