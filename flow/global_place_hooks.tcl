@@ -16,3 +16,8 @@ foreach region [$block getRegions] {
     puts "fence [$region getName] lifted"
     odb::dbRegion_destroy $region
 }
+
+# a level's own moves after global placement
+if {[info exists ::env(LEVEL_GLOBAL_PLACE_TCL)]} {
+    source $::env(LEVEL_GLOBAL_PLACE_TCL)
+}

@@ -282,18 +282,41 @@ foreach {clock source sink} $chains {
         incr position
     }
 
-    # The RTL ties scan_out low. The tie cell goes, and the port moves onto the last flop's output.
+    # The RTL ties scan_out low, through buffers that synthesis may add. The port moves onto the
+    # last flop's output, and the tie and its buffers go where nothing else uses them.
     set old [$sink getNet]
     if {$old ne "NULL"} {
-        foreach iterm [$old getITerms] {
-            set tie [$iterm getInst]
-            if {![string match TIE* [[$tie getMaster] getName]]} {
-                utl::error FLW 605 "[$sink getName] is driven by [$tie getName], not by a tie cell"
+        set chain {}
+        set tied_net $old
+        while {1} {
+            set driver ""
+            foreach iterm [$tied_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
             }
-            odb::dbInst_destroy $tie
+            if {$driver eq ""} {
+                utl::error FLW 605 "[$sink getName] has no driver, where a tie cell was expected"
+            }
+            lappend chain [list $driver $tied_net]
+            set master [[$driver getMaster] getName]
+            if {[string match TIE* $master]} {
+                break
+            }
+            if {![string match BUF* $master]} {
+                utl::error FLW 605 "[$sink getName] is driven by [$driver getName], not by a tie cell"
+            }
+            set tied_net [[$driver findITerm A] getNet]
         }
         $sink disconnect
-        odb::dbNet_destroy $old
+        foreach link $chain {
+            lassign $link cell cell_net
+            if {[llength [$cell_net getITerms]] > 1 || [llength [$cell_net getBTerms]] > 0} {
+                break
+            }
+            odb::dbInst_destroy $cell
+            odb::dbNet_destroy $cell_net
+        }
     }
     $sink connect $net
     puts $chain_file "$index out [$sink getName] 1"

@@ -111,6 +111,22 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - global route of the placed database: 12,943 after 5 iterations
      - not run
      - 18,782
+   * - partition 12 (Partition route), 36 um bank columns
+     - detailed placement; global route of the placed database
+     - -1.4
+     - -2
+     - -11.1 (ideal)
+     - global route of the placed database: 9,315 after 5 iterations, over the banks
+     - not run
+     - 18,596
+   * - partition 13 (Partition route), outer banks at the core's edges
+     - detailed placement; global route of the placed database
+     - -11.7
+     - -49
+     - -11.4 (ideal)
+     - global route of the placed database: 9,298 after 5 iterations, over the inner banks
+     - not run
+     - 18,893
    * - top 1 (Top placement)
      - detailed placement
      - -682.0

@@ -225,3 +225,25 @@ nearest to what the gate needs. It moved 30 of the 112 gates and brought the lat
 buffer output at the arrival they need. It cut the hold TNS by 8% and is part of the
 partition's flow from partition 13. The worst miss (-100.9 ps) lies elsewhere, between flops
 whose arrivals differ within the ungated tree.
+
+Outer banks at the edges, partition 13
+--------------------------------------
+
+Partition 13 put the outer banks at the core's west and east edges, facing in, and kept the inner
+banks back to back at the middle, so that each column is 100 um wide and nothing can stand behind
+a bank. Placement gave 130,696 cells at 55.5% utilization with 10.7% SLVT, and the placed repair
+ended at -11.7 ps on ten endpoints (-48.5 ps TNS), with -11.4 ps of ideal-clock hold.
+
+.. image:: atu_partition_placed_edge_banks.png
+
+Routed globally as placed, the report of the fifth extra iteration held 6,944 edges and a total
+overflow of 9,298, and all of it but 37 was horizontal and lay over the two inner banks, over
+their whole height and evenly spread. Everything else, the columns, the pin edges of every SRAM
+and the north pins included, was clear. What remains is the traffic between the two columns, the
+fill, writeback and drain lines that reach all four banks, and over the inner banks it has only
+the two thirds of M6 that the reserve leaves. At five extra iterations that is about a quarter
+more demand than capacity.
+
+The tree was started on this placement and stopped. Partition 14 raises the inner banks by
+14 um and keeps the strip under them free of cells, so that the lines between the columns can
+cross on M2 and M4 there.

@@ -24,27 +24,43 @@ set right [ord::dbu_to_microns [$core xMax]]
 set top [ord::dbu_to_microns [$core yMax]]
 set middle [expr {($left + $right) / 2.0}]
 
-# tile banks: two facing pairs along the south edge, back to back at the middle
+# tile banks: two facing pairs along the south edge
 # Each pair registers its read data in the column between its banks, and the ALU lanes sit north
-# of the banks at the middle, between the two columns.
+# of the banks at the middle, between the two columns. Both banks of a pair face their pins into
+# the column. The outer banks stand at the core's edges and the inner ones back to back at the
+# middle, so that no logic can be placed behind a bank. Fill, writeback and drain lines reach
+# all four banks, and over a bank only M6 runs east to west, with a third of it reserved. The
+# inner banks therefore stand on a routing corridor that placement keeps free of cells, which
+# carries the lines between the columns on M2 and M4 (runs/partition_route.rst, partitions 10
+# to 14).
 set banks [macros_of fakeram_256x128]
 lassign [size_of fakeram_256x128] bank_width bank_height
-set column 18.0
-set pair_width [expr {2 * $bank_width + $column}]
-set west_pair [expr {$middle - $pair_width}]
-place_macro -macro_name [lindex $banks 0] -location [list $west_pair $bottom] -orientation MY
-place_macro -macro_name [lindex $banks 1] -location [list [expr {$middle - $bank_width}] $bottom] -orientation R0
-place_macro -macro_name [lindex $banks 2] -location [list $middle $bottom] -orientation MY
-place_macro -macro_name [lindex $banks 3] -location [list [expr {$middle + $pair_width - $bank_width}] $bottom] -orientation R0
+set corridor 14.04
+set inner_y [expr {$bottom + $corridor}]
+place_macro -macro_name [lindex $banks 0] -location [list $left $bottom] -orientation MY
+place_macro -macro_name [lindex $banks 1] -location [list [expr {$middle - $bank_width}] $inner_y] -orientation R0
+place_macro -macro_name [lindex $banks 2] -location [list $middle $inner_y] -orientation MY
+place_macro -macro_name [lindex $banks 3] -location [list [expr {$right - $bank_width}] $bottom] -orientation R0
 
-# payload SRAMs at the north edge over the outer banks, pins towards the middle
-# The band above them keeps the M3 port pins clear of their obstructions.
-set port_band 1.08
+# The corridor's blockage is soft: a hard one covered the well taps in its rows, and the legalizer
+# then failed its row check (DPL-0033).
+set halo 2.0
+set corridor_blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu [expr {$middle - $bank_width - $halo}]] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu [expr {$middle + $bank_width + $halo}]] [ord::microns_to_dbu $inner_y]]
+$corridor_blockage setSoft
+
+# payload SRAMs at the north edge over the columns, pins towards the middle
+# The band above them lets the port pins over a macro, half of them on M3, which the macros
+# obstruct, escape sideways on M2 and M4. A 1.08 um band overflowed at global route over the west
+# payload SRAM's north edge.
+set port_band 8.0
 set payloads [macros_of fakeram7_64x256]
 lassign [size_of fakeram7_64x256] payload_width payload_height
 set payload_y [expr {$top - $port_band - $payload_height}]
-place_macro -macro_name [lindex $payloads 0] -location [list [expr {$west_pair + $bank_width - $payload_width}] $payload_y] -orientation MY
-place_macro -macro_name [lindex $payloads 1] -location [list [expr {$middle + $pair_width - $bank_width}] $payload_y] -orientation R0
+set payload_inset 48.0
+place_macro -macro_name [lindex $payloads 0] -location [list [expr {$left + $payload_inset}] $payload_y] -orientation MY
+place_macro -macro_name [lindex $payloads 1] -location [list [expr {$right - $payload_inset - $payload_width}] $payload_y] -orientation R0
 
 # mask stores in the north corners, pins towards the middle
 set masks [macros_of fakeram7_256x34]
@@ -53,7 +69,7 @@ set mask_y [expr {$top - $port_band - $mask_height}]
 place_macro -macro_name [lindex $masks 0] -location [list $left $mask_y] -orientation MY
 place_macro -macro_name [lindex $masks 1] -location [list [expr {$right - $mask_width}] $mask_y] -orientation R0
 
-set clearance [expr {$payload_y - $bottom - $bank_height}]
+set clearance [expr {$payload_y - $inner_y - $bank_height}]
 if {$clearance < 2.0} {
     utl::error FLW 401 "the payload SRAMs stand [format %.2f $clearance] um above the tile banks; the outline is too short"
 }

@@ -34,6 +34,7 @@ export MAX_ROUTING_LAYER = M7
 # time. Routing is judged by the global router instead.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+export LEVEL_GLOBAL_PLACE_TCL = $(PROJECT)/flow/atu_top/l2_port_pins.tcl
 
 # clock tree
 # Clock nets above the leaves run on M6 and M7, from the west clock pin to the spine's middle.
@@ -51,4 +52,5 @@ export CTS_SETUP_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/atu_top/final_layer_rc.tcl
 
 include $(PROJECT)/flow/stage_hooks.mk
-$(stage_results)/2_2_floorplan_macro.odb: $(PROJECT)/flow/atu_top/south_band.tcl
+$(stage_results)/2_2_floorplan_macro.odb: $(PROJECT)/flow/atu_top/south_band.tcl $(PROJECT)/flow/atu_top/partition_slices.tcl
+$(stage_results)/3_3_place_gp.odb: $(LEVEL_GLOBAL_PLACE_TCL)

@@ -19,7 +19,7 @@ set members 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^u_l2_port_reset_sync/} $name] ||
-        [regexp {^u_l2_interface/(l2_wb_|l2_req_|landing_|u_(port_wb|landing|request)_gate/)} $name]} {
+        [regexp {^u_l2_interface/(l2_wb_|l2_req_|landing_|band_reset_n_q|u_(port_wb|landing|request)_gate/)} $name]} {
         $group addInst $inst
         incr members
     }
