@@ -175,3 +175,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not estimated (routability passes off)
      - not run
      - 28,192 placed
+   * - top 7 (Top pipeline), pipeline stages across the die, timing-driven passes off
+     - detailed placement
+     - -2,978.0
+     - -4,519,140
+     - -15.0 (ideal)
+     - not estimated (routability passes off)
+     - not run
+     - 32,048 placed

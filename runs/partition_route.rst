@@ -247,3 +247,20 @@ more demand than capacity.
 The tree was started on this placement and stopped. Partition 14 raises the inner banks by
 14 um and keeps the strip under them free of cells, so that the lines between the columns can
 cross on M2 and M4 there.
+
+Inner banks on a corridor, partition 14
+---------------------------------------
+
+Partition 14 raises the two inner banks by 14.04 um and keeps the strip under them, 37 um wide
+with the halos, free of cells, so that the lines between the columns can cross on M2 and M4
+below the banks as well as on M6 over them. The first attempt made the strip a hard placement
+blockage. It covered the well taps that the tap step had put in the strip's rows, and the
+legalizer's check stopped the placement::
+
+   [WARNING DPL-0004] Placed in rows check failed (46).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The strip is now a soft blockage, which global placement keeps free and the legalizer ignores,
+so the taps stay. The placed repair on the hard-blockage attempt had started from 1,230 failing
+endpoints at -210.6 ps, against 444 at -177.6 ps for partition 12: raising the inner banks
+lengthens the paths from their pins to the lanes.

@@ -34,6 +34,13 @@ export MAX_ROUTING_LAYER = M7
 # time. Routing is judged by the global router instead.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# The timing-driven passes stop with RSZ-2008 (wire step options empty) while they buffer a
+# partition slice's capture select, which fans out to 600 flops inside the slice's fence. They
+# stopped so with fences of either kind and with the slices' wide nets set dont-touch, so
+# placement is driven by wirelength, and buffers come in the resize step, once the fences are
+# lifted.
+export GPL_TIMING_DRIVEN = 0
 export LEVEL_GLOBAL_PLACE_TCL = $(PROJECT)/flow/atu_top/l2_port_pins.tcl
 
 # clock tree

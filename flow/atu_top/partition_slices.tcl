@@ -9,7 +9,7 @@ set index 0
 foreach name $partitions {
     set box [[$block findInst $name] getBBox]
     set region [odb::dbRegion_create $block partition_slice$index]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType INCLUSIVE
     odb::dbBox_create $region [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $slice_height}]
     set group [odb::dbGroup_create $region partition_slice$index]
 

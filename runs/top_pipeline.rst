@@ -1,0 +1,71 @@
+Top with pipeline stages across the die
+=======================================
+
+Top 6's placement showed that every wire across the die needs a cycle of its own: a repeated
+wire costs about 1.5 to 2 ps a micron at SS with the aging derate, and the spine's registers,
+the APB block at the west end and the L2 port registers in the south band sit up to 1 mm from
+the partitions they serve. Two rounds of RTL changes (commits 8b50ad0 and 148db74) added those
+cycles. The partition's RTL did not change.
+
+RTL
+---
+
+=========================================  ==================================================  ===========================
+stage                                      paths it takes over (slack at top 6's placement)    latency
+=========================================  ==================================================  ===========================
+request capture above each partition       spine request buses to partitions 0 and 3           one cycle more on a request
+                                           (-997 ps, -733 ps)
+response slice from flops, second slice    slice select fanout into the reorder buffer          one cycle more on a response
+beside the reorder buffer                  (-674 ps)
+head response past the register file       reorder buffer head to the response port (-252 ps)  two cycles less
+fill channel register                      L2 fill data to the steering register (-805 ps)      one cycle more on a fill
+flush, mode and error registers beside     APB block to and from partition 3 (-577, -690 ps)    a cycle each way
+each partition
+miss and writeback slices beside each      partition valid into the spine's arbiters and the    four cycles more to the L2
+partition, writeback landing registers,    mask cache (-789 ps), l2_wb_ready into the spine     pins
+skid and output registers in the south     (-543 ps)
+band
+=========================================  ==================================================  ===========================
+
+On that RTL the bench passed 12 of 12 runs with a hit latency of 16 cycles, a rate of 2.000 and
+1.743 on random addresses, top coverage was 99.9% of lines and 99.3% of branches, and the top's
+mutants 29 of 30 and 18 of 20. Each partition now passes at most one miss or writeback every five
+cycles. Not done: the L2 port gates' reset comes from the core reset synchronizer at the west end
+(recovery -110 ps at top 6), and the shader inputs feed the request ports' logic directly
+(-316 ps); the bench's reset checks leave no cycle to add there without a constraint change.
+
+Synthesis
+---------
+
+The top grew from 47,620 to 77,994 cells and from 17,432 to 27,946 flops, most of them the
+writeback lines held in the slices, the spine landing registers and the south band. The size item
+stands in signoff/pending with this figure.
+
+Placement, top 7
+----------------
+
+The flow got three changes for this RTL: each partition's slices are fenced in a 14 um band over
+the partition's pin edge for global placement (flow/atu_top/partition_slices.tcl), every register
+on an L2 pin is moved to its pin's x in the south band once the fences are lifted
+(flow/atu_top/l2_port_pins.tcl, 1,138 registers), and the scan stitch follows the buffers that
+synthesis now puts between scan_out and its tie cell. Timing-driven global placement stopped on
+the slices, with fences that let other cells in and, in top 8, with fences that keep them out::
+
+   [CRITICAL RSZ-2008] buffering pin gen_capture\[3\].u_partition_slice/select_q\[1\]$_SDFF_PN0_/QN: wire step options empty
+
+The capture select of each slice fans out to the 600 capture flops inside the fence. Top 9 set
+the slices' nets of more than 64 pins dont-touch for global placement and stopped at the same
+pin, so the timing-driven passes are off in the flow, as in top 7.
+
+With the timing-driven passes off, placement finished with 261,301 cells at 68.2% utilization,
+but 45.2% of them SLVT, and setup failed by up to 3.0 ns::
+
+   slow setup: WNS -2978.0 ps, TNS -4519140.4 ps, 6888 failing endpoints
+   gen_request[1].u_request_port/granted_q[0]$_SDFF_PN0_/D  -2978.03
+
+The worst paths are the one-cycle grant loop from a request port's pending entries through the
+collision unit and back, whose cells the wirelength-driven placement spread over more than a
+millimetre of spine (1.9 ns of wire from the port to the collision unit alone). The spine's
+logic now spreads along its whole length, pulled by the slices at both ends:
+
+.. image:: atu_top_placed_pipelined.png
