@@ -1717,9 +1717,9 @@ the partition level.
 Mutation testing draws 30 mutants from all of the RTL and 20 from its control logic at each level.
 Over all runs the line coverage of the RTL is 99.9% at the top and 100% in the partition, and the
 branch coverage 99.3% at the top and 100% in the partition. The partition's figures come from the
-RTL of the queue's registered free entry, before ``buffer_merge`` was added. That run fails on a
-copy of the RTL with the partition's survivor in the write buffer's merge (below), and passes on
-the RTL at both levels. The top's figures come from the RTL with the hold registers in the capture
+RTL of the queue's registered free entry with ``buffer_merge`` in the bench. That run fails on a
+copy of the RTL with the write buffer's merge broken (below), and passes on the RTL at both
+levels. The top's figures come from the RTL with the hold registers in the capture
 slices and the south band's credit stages, with ``buffer_merge`` in the bench. The control mutant
 in the spine's writeback register that survived before is gone with that logic, and its replacement
 is caught.
@@ -1735,11 +1735,13 @@ is caught.
      - 29 of 30
      - 18 of 20
    * - ``atu_partition``
-     - 28 of 30
+     - 29 of 30
      - 19 of 20
 
 The mutants that survive change no response, writeback or register, or change only timing that
-this manual leaves free.
+this manual leaves free. Write-buffer entry 0 never merging a second write to its pixel survived
+until ``buffer_merge`` was added, which catches it: the lost entry refuses an op that the room
+check must admit (49 cycles instead of 17).
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1763,10 +1765,6 @@ this manual leaves free.
    * - ``atu_partition``
      - bit 2 of the slot-resolution pointer inverted
      - only the order in which waiting ops find their tile changes, and that order is free
-   * - ``atu_partition``
-     - write-buffer entry 0 never merges a second write to its pixel
-     - caught by ``buffer_merge``, added after this draw: the lost entry refuses an op that the
-       room check must admit (49 cycles instead of 17)
    * - ``atu_partition``
      - the clock gate of queue entry 52's payload opened whenever the entry is free, without an
        op in the lookup stage

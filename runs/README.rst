@@ -127,6 +127,14 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - global route of the placed database: 9,298 after 5 iterations, over the inner banks
      - not run
      - 18,893
+   * - partition 14 (Partition route), inner banks on a routing corridor
+     - detailed placement; global route of the placed database
+     - -29.1
+     - -245
+     - -11.6 (ideal)
+     - global route of the placed database: 601 after 5 iterations
+     - not run
+     - 18,855
    * - top 1 (Top placement)
      - detailed placement
      - -682.0

@@ -264,3 +264,17 @@ The strip is now a soft blockage, which global placement keeps free and the lega
 so the taps stay. The placed repair on the hard-blockage attempt had started from 1,230 failing
 endpoints at -210.6 ps, against 444 at -177.6 ps for partition 12: raising the inner banks
 lengthens the paths from their pins to the lanes.
+
+With the soft blockage, placement gave 129,785 cells at 55.4% utilization with 11.3% SLVT, and
+the placed repair ended at -29.1 ps on 43 endpoints (-244.9 ps TNS), with -11.6 ps of
+ideal-clock hold. The floorplan check passed all 31 of its checks. This placement is the one
+that `make ci` makes from commit 685ce99 in a clean clone, and the figures are from that run.
+
+.. image:: atu_partition_placed_corridor.png
+
+Routed globally as placed, partition 14 nearly routes. The report of the fifth extra iteration
+held 501 edges and a total overflow of 601, against 9,298 for partition 13, and the strip over
+and under the inner banks is clear but for a few edges in the corridor. What remains lies mostly
+at the pin edge of the compare SRAM (the west payload SRAM) and above it under the north pins,
+between 45 and 85 um from the west edge. This placement is the first that the floorplan lets
+the tree and its repair be built on.

@@ -69,3 +69,17 @@ millimetre of spine (1.9 ns of wire from the port to the collision unit alone). 
 logic now spreads along its whole length, pulled by the slices at both ends:
 
 .. image:: atu_top_placed_pipelined.png
+
+Clock tree, top 7
+-----------------
+
+The tree was built on top 7's placement without repair. It reached the top's flops at a mean of
+1,989 ps at SS, as on top 6, and the pads ahead of the partitions' clock pins brought the middle
+of each partition's register arrivals to within 35 ps of that::
+
+   clock pad: top flops' mean arrival 1989.3 ps at SS, partition registers' middle 200.7 ps after the pin
+   clock pad: u_partition0 registers' middle 1693.3 ps before, 2000.7 ps after 11 buffers
+   clock pad: u_partition3 registers' middle 1630.0 ps before, 1965.4 ps after 12 buffers
+
+An insertion delay of nearly two periods remains the top's clock problem, beside the grant loop's
+setup. Global routing, detailed routing and sign-off were not run at the top.

@@ -7,24 +7,30 @@ from two shader ports, and keeps the tiles it works on in SRAM backed by the GPU
 on ASAP7 for 900 MHz at SS, 0.63 V, 100 C with a 15-year aging grade, as a top level (`atu_top`)
 and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros.
 
-![atu_partition after placement](runs/atu_partition_placed.png)
+![atu_partition after placement, partition 14](runs/atu_partition_placed_corridor.png)
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
-command added. Neither level has been routed: global routing overflows in the partition and stops
-with an error at the top (runs/partition_route.rst, runs/top_route.rst). GDS, the partition's
-routed views and the whole sign-off run have therefore not been made, and RTL freeze has not been
-declared, because the top's placement calls for two more pipeline stages in its RTL.
+command added. Neither level has been routed. The partition's floorplan was reworked until its
+placed database nearly routes globally (a total overflow of 601 after five extra iterations),
+and the top's RTL now carries every wire across the die flop to flop, but the top's placement
+misses setup by 3 ns on its one-cycle grant loop (runs/partition_route.rst, runs/top_pipeline.rst). GDS, the
+partition's routed views and the whole sign-off run have therefore not been made, and RTL freeze
+has not been declared.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from the RTL and bench of commit 9b6c5e2 at both levels
-(the mutant figures before the `buffer_merge` run was added in commit 2f14f94). Layout figures
+Bench, coverage and mutant figures come from `make ci` in a clean clone of commit 685ce99, whose
+RTL is that of commit 148db74 and whose partition RTL is that of commit 9b6c5e2. Layout figures
 come from the flow of commit 9b6c5e2 (partition 8, with an earlier form of the SRAM clock
 script, and top 6's placement), 2f14f94 (partition 9) and 32d6748 (top 6's tree and route,
 partition 10, and partition 11 with the placement density set to 0.48 on the command line), all
-on that RTL, in the runs that the last column names (runs/README.rst). They rest on the typical-only SRAM views and on placement
-parasitics, so they are estimates.
+on that RTL. Partitions 12 and 13 ran the intermediate floorplans that runs/partition_route.rst
+describes, which were not committed on their own, with the placement flow of commit 15ac426
+(unchanged in 7b9e59c). Partition 14 is the placement that `make ci` made in a clean clone of
+commit 685ce99. Top 7 ran the RTL of
+commit 148db74 with the flow of commit 3cc9912. The runs are those that the last column names (runs/README.rst). Figures rest on the
+typical-only SRAM views and on placement parasitics, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -32,26 +38,29 @@ parasitics, so they are estimates.
 | request-to-response latency, hit | at most 18 cycles | 16 | bench `+test=latency` on the RTL |
 | random addresses (reported only) | none | 1.743 a cycle | bench `+test=random` on the RTL |
 | bench runs | all pass | 12 of 12 (17 tests, some in one simulation) | `make bench` |
-| coverage of the RTL | 90% of lines and branches | top 100% / 99.8%, partition 100% / 100% | `make mutants` (coverage check) |
-| mutants, all draw / control draw | 85% / 70% | top 29 of 30 / 17 of 20, partition 28 of 30 / 19 of 20 | `make mutants` |
+| coverage of the RTL | 90% of lines and branches | top 99.9% / 99.3%, partition 100% / 100% | `make mutants` (coverage check) |
+| mutants, all draw / control draw | 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 19 of 20 (commit 685ce99, `make ci` in a clean clone) | `make mutants` |
 | partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 93,841 | partition synthesis, run partition 8 |
-| top cells at synthesis | at most 42,000 (1.5 x 28,000) | 47,620 | top synthesis, run top 6 |
-| partition setup WNS after placement, SS | not negative | 0.0 ps | run partition 8 |
+| top cells at synthesis | at most 42,000 (1.5 x 28,000) | 77,994 (27,946 flops) | top synthesis, run top 7 |
+| partition setup WNS after placement, SS | not negative | 0.0 ps (partition 8), -29.1 ps on 43 endpoints with the inner banks on a corridor | runs partition 8 and partition 14 |
 | partition setup WNS after the clock tree, SS | not negative | -137.1 ps (TNS -1.6 ns), after repair and a wide legalization | run partition 9 |
 | partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers | run partition 9 |
 | partition global route | no overflow | overflow after the first pass (390,457 in the report of iteration 5); stopped | run partition 9 |
 | partition global route of the placed database, density 0.58 | no overflow | total overflow 5,521 after 5 extra iterations, 1,878 after 15, 3,087 after 20; stopped | run partition 10 |
 | partition global route of the placed database, density 0.48 | no overflow | total overflow 12,943 after 5 extra iterations; stopped | run partition 11 |
+| partition global route of the placed database, 36 um bank columns | no overflow | total overflow 9,315 after 5 extra iterations, over the banks; stopped | run partition 12 |
+| partition global route of the placed database, outer banks at the edges | no overflow | total overflow 9,298 after 5 extra iterations, all over the two inner banks; stopped | run partition 13 |
+| partition global route of the placed database, inner banks on a corridor | no overflow | total overflow 601 after 5 extra iterations, at the compare SRAM's pin edge | run partition 14 |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
-| top setup WNS after placement, SS | not negative | -804.7 ps (die crossings without a register) | run top 6 |
+| top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); -2,978.0 ps on commit 148db74 with the timing-driven placement passes off (the grant loop spread over the spine) | runs top 6 and top 7 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns | run top 6 |
 | top global route | no overflow | stopped with GRT-0228 | run top 6 |
-| partition utilization after placement | 54% | 54.5% | run partition 8, `make check-partition` |
+| partition utilization after placement | 54% | 54.5% (partition 8), 55.4% (partition 14) | runs partition 8 and 14, `make check-partition` |
 | partition outline | near 1:1.4 | 268.70 x 192.24 um (1.40) | `make check-partition` |
 | top channels between partitions | at most 12 um | 11.95 um | `make check-top` |
-| SLVT share | at most 25% of cells | partition 10.7%, top 17.0%, placed | runs partition 8 and top 6 |
+| SLVT share | at most 25% of cells | partition 11.3% (partition 14), top 17.0% (top 6) and 45.2% (top 7), placed | runs partition 14, top 6 and top 7 |
 | M6 reserve in the partition | a third of the tracks | 34.0% of the core height in 35 bands | `make check-partition` |
-| scan | every flop but the reset synchronizers | 20,369 partition flops in 16 chains; top 17,432 flops in 17 chains | scan stitch log, runs partition 8 and top 6 |
+| scan | every flop but the reset synchronizers | 20,369 partition flops in 16 chains; top 27,938 flops in 17 chains | scan stitch log, runs partition 14 and top 7 |
 | L2 protocol and pipeline models | no error | no error | `make model` |
 | sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run; `--early` passes at the partition | `make early-partition` |
 
@@ -60,39 +69,54 @@ parasitics, so they are estimates.
 Each of these stands in `signoff/pending` with its figure, or is not run yet.
 
 - **Cell counts.** Both levels are over the sign-off size limit: the partition at 93,841 cells
-  (20,369 flops) against 72,000, the top at 47,620 against 42,000. The plan's queue, tile table,
-  buffers and reorder-buffer side bits alone need these flops, and every ASAP7 flop comes with an
-  output inverter. Meeting the limit needs a reviewed change of the plan (for example a shallower
-  queue or reorder buffer), not a synthesis setting.
-- **Partition clock tree and hold.** The queue entries' gate enables no longer fail setup, and
-  setup after repair ends at -12.5 ps. Hold fails at 9,605 endpoints before repair, led by flops
-  of the lookup stage whose launch and capture sit on different gated branches, and repair needs
-  15,612 buffers, which the legalizer places only with a reach of 49 um (runs/partition_route.rst).
-  Padding the early gated branches to the ungated flops' mean, tried on the built tree, made hold
-  worse and is not in the flow.
-- **Partition routing.** Global routing of partition 9 overflowed in the first pass, under the
-  pin edge where the placer had packed the cells at a density of 0.62 and left the corners beside
-  the tile banks empty. At 0.58 (partition 10) the placed database, routed globally without its
-  tree, fell from 5,521 of total overflow after five extra iterations to 1,878 after fifteen and
-  rose to 3,087 after twenty, at the compare SRAM's pin edge and between the tile banks, so it
-  still does not route. At 0.48 (partition 11) the cells fill the corners but crowd the 18 um
-  column that the two pairs of tile banks share for their pins, and the overflow after five extra
-  iterations was 12,943. The next steps are a wider or turned tile-bank pin column and more room
-  at the compare SRAM's pin edge, and fewer hold buffers.
-- **Top timing and routing.** Two die crossings have no register: the L2 fill data from the
-  south band to the mask cache (-805 ps at placement) and `flush_req` to partition 3 (-788 ps).
-  Each needs a pipeline stage in the RTL. The top's tree from the new trunk reaches its flops at
-  about 2 ns, and global routing stopped with GRT-0228 (runs/top_route.rst).
+  (20,369 flops) against 72,000, the top at 77,994 (27,946 flops) against 42,000. The plan's
+  queue, tile table, buffers and reorder-buffer side bits need most of these flops, the top's
+  pipeline stages across the die another 10,500, most of them writeback lines held in the
+  partition slices, the spine's landing registers and the south band, and every ASAP7 flop
+  comes with an output inverter. Meeting the limit needs a reviewed change of the plan (for
+  example a shallower queue or reorder buffer, or one writeback line for all four partitions),
+  not a synthesis setting.
+- **Partition clock tree and hold.** Setup after the tree was met on partition 10 (+1.2 ps after
+  repair). Hold fails at about 7,500 endpoints before repair, and repair needed 15,612 buffers on
+  partition 9. Late clock gates now move up their own branch after the tree
+  (flow/clock_gate_advance.tcl), which cut the hold TNS before repair by 8% on partition 10's
+  placement; the worst misses lie between ungated flops whose arrivals differ by up to 130 ps.
+  `-balance_levels` changed nothing and `-no_insertion_delay` made hold worse
+  (runs/partition_route.rst). No tree has been repaired on the current floorplan.
+- **Partition routing.** Each placement was routed globally as placed, without its tree, to
+  judge the floorplan. The overflow moved from under the pin edge (0.62, partition 9) into the
+  18 um column that each pair of tile banks shares (partitions 10 and 11), then, with 36 um
+  columns, over the banks, where logic placed beyond a bank sent its wires across it on M6
+  alone (partition 12, 9,315 after five extra iterations). With the outer banks at the core's
+  edges all that was left lay over the two inner banks (partition 13, 9,298), the traffic
+  between the columns. Partition 14 raises the inner banks over a 14 um corridor kept free of
+  cells. Routed globally as placed, it left a total overflow of 601 after five extra
+  iterations (9,298 for partition 13), mostly at the compare SRAM's pin edge under the north
+  pins. The tree, its repair and the route after it have not been run on this floorplan.
+- **Top timing and routing.** The RTL now registers every wire that crosses the die (commits
+  8b50ad0 and 148db74, runs/top_pipeline.rst). Timing-driven global placement stops with
+  RSZ-2008 while buffering a slice's 600-flop capture select inside its fence; with those passes
+  off (top 7) the placement missed setup by 2,978 ps on the one-cycle grant loop between the
+  request ports, the collision unit and the router, whose cells spread along the spine, and the
+  repair made 45.2% of the cells SLVT. Tops 8 and 9 (fences of the other kind, and the slices'
+  wide nets dont-touch) stopped the same way, so the flow keeps those passes off. The tree built
+  on top 7 reached the top's flops at a mean of 1,989 ps at SS. Not yet changed: the L2 port gates take their
+  reset from the core reset synchronizer at the west end (recovery -110 ps at top 6), the shader
+  inputs feed the request ports' logic directly (-316 ps), and the specification's cut count at
+  the spine's centre predates the separate writeback line of each partition (about 560 wires
+  more). Global routing was last tried on top 6 and stopped with GRT-0228 (runs/top_route.rst).
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
   refused op in the lookup stage keeping drains off its bank pair, which the manual's section
-  Issue and replay does not state. The mutant check has not been run again with this run.
+  Issue and replay does not state. With it in the bench the partition's mutants came to 29 of
+  30 (commit 685ce99); the survivors are listed in the specification's Verification section.
 - **APB budget in shift (tool).** In shift the sign-off command requires half of the 10 ns
   period as the outside delay of every port and does not take the APB's 4 ns budget, which the
   constraints keep in both modes because a register read is combinational from `apb_paddr` to
   `apb_prdata`. The `sdc` items `input_delay/shift` and `output_delay/shift` stand in
   `signoff/pending` with a `tool:` reason, and `make flat-timing` times the APB ports in shift
-  against 4 ns instead. They were not tried again in a whole run, since none was made.
+  against 4 ns instead. They were tried again in the top's early run of `make ci` on commit
+  685ce99 and fail the same way; no whole run was made.
 - **Top IR drop.** The top's `power.sources` now stand in `signoff/atu_top.power.toml`, written
   by `scripts/bump_sources.tcl` from the top's grid for a 100 um bump array per rail with 16 um
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
@@ -125,10 +149,11 @@ tool. `make model` also needs Debian's `rumur` package.
 | `make model` | the Murphi models of the L2 protocol and the partition pipeline |
 | `make ci` | the continuous-integration sequence, run by `.ci/run` |
 
-The test command is `make ci`. In a clean clone of commit 475211a, with an empty `HOME`, it
-passed in 53 minutes on 15 cores that other runs shared for its first half, most of it the
+The test command is `make ci`. In a clean clone of commit 685ce99, with an empty `HOME`, it
+passed in 80 minutes (4,773 s) on 15 cores that other runs shared throughout, most of it the
 partition's synthesis and timing-driven placement and the mutants. The commits after it change
-only documents and run records. `signoff/pending` lists
+documents, run records and the top's placement settings, which `make ci` does not reach.
+`signoff/pending` lists
 every check that is known to fail, with its figure and cause.
 
 ## Documents
