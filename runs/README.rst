@@ -132,7 +132,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - -29.1
      - -245
      - -11.6 (ideal)
-     - global route of the placed database: 601 after 5 iterations
+     - global route of the placed database: 601 after 5 iterations, 3 after 30 (GRT-0116)
      - not run
      - 18,855
    * - top 1 (Top placement)

@@ -278,3 +278,14 @@ and under the inner banks is clear but for a few edges in the corridor. What rem
 at the pin edge of the compare SRAM (the west payload SRAM) and above it under the north pins,
 between 45 and 85 um from the west edge. This placement is the first that the floorplan lets
 the tree and its repair be built on.
+
+The route ran all 30 extra iterations, and the overflow fell steadily to three edges::
+
+   congestion reports, total overflow: 601 (5), 131 (10), 48 (15), 32 (20), 10 (25), 3 (30)
+   M2  52.77%   M3  56.18%   M4  42.33%   M5  26.52%   M6  27.37%   total 43.25%, overflow 3
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 17%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The last three overflowed edges are on a queue entry's gated clock, a mask read word and a miss
+address bit, with no hot spot left. The router's own hint, a smaller layer adjustment than the
+platform's 25%, is the next step, together with the tree and its repair on this placement.

@@ -12,7 +12,7 @@ and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
 command added. Neither level has been routed. The partition's floorplan was reworked until its
-placed database nearly routes globally (a total overflow of 601 after five extra iterations),
+placed database nearly routes globally (a total overflow of 3 after 30 extra iterations),
 and the top's RTL now carries every wire across the die flop to flop, but the top's placement
 misses setup by 3 ns on its one-cycle grant loop (runs/partition_route.rst, runs/top_pipeline.rst). GDS, the
 partition's routed views and the whole sign-off run have therefore not been made, and RTL freeze
@@ -50,7 +50,7 @@ typical-only SRAM views and on placement parasitics, so they are estimates.
 | partition global route of the placed database, density 0.48 | no overflow | total overflow 12,943 after 5 extra iterations; stopped | run partition 11 |
 | partition global route of the placed database, 36 um bank columns | no overflow | total overflow 9,315 after 5 extra iterations, over the banks; stopped | run partition 12 |
 | partition global route of the placed database, outer banks at the edges | no overflow | total overflow 9,298 after 5 extra iterations, all over the two inner banks; stopped | run partition 13 |
-| partition global route of the placed database, inner banks on a corridor | no overflow | total overflow 601 after 5 extra iterations, at the compare SRAM's pin edge | run partition 14 |
+| partition global route of the placed database, inner banks on a corridor | no overflow | total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion) | run partition 14 |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
 | top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); -2,978.0 ps on commit 148db74 with the timing-driven placement passes off (the grant loop spread over the spine) | runs top 6 and top 7 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns | run top 6 |
@@ -90,9 +90,10 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   alone (partition 12, 9,315 after five extra iterations). With the outer banks at the core's
   edges all that was left lay over the two inner banks (partition 13, 9,298), the traffic
   between the columns. Partition 14 raises the inner banks over a 14 um corridor kept free of
-  cells. Routed globally as placed, it left a total overflow of 601 after five extra
-  iterations (9,298 for partition 13), mostly at the compare SRAM's pin edge under the north
-  pins. The tree, its repair and the route after it have not been run on this floorplan.
+  cells. Routed globally as placed, its overflow fell from 601 after five extra iterations
+  (9,298 for partition 13) to 3 after 30, and the router stopped with GRT-0116 and the hint to
+  lower the layer adjustment from 25% to 17%. The tree, its repair and the route after it have
+  not been run on this floorplan.
 - **Top timing and routing.** The RTL now registers every wire that crosses the die (commits
   8b50ad0 and 148db74, runs/top_pipeline.rst). Timing-driven global placement stops with
   RSZ-2008 while buffering a slice's 600-flop capture select inside its fence; with those passes
