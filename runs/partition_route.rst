@@ -289,3 +289,15 @@ The route ran all 30 extra iterations, and the overflow fell steadily to three e
 The last three overflowed edges are on a queue entry's gated clock, a mask read word and a miss
 address bit, with no hot spot left. The router's own hint, a smaller layer adjustment than the
 platform's 25%, is the next step, together with the tree and its repair on this placement.
+
+With 20% of each layer held back instead of the platform's 25% (``GRT_LAYER_ADJUSTMENT`` through
+``flow/global_route_layers.tcl``, set before the route), the same placed database routed
+globally without overflow: 185 overflowed edges in the report of the fifth extra iteration,
+30 after ten, 9 after fifteen, and none after nineteen::
+
+   M2  52.11%   M3  53.93%   M4  39.62%   M5  23.49%   M6  22.80%   total 40.80%, overflow 0
+   [INFO GRT-0018] Total wirelength: 1527458 um
+   [INFO GRT-0303] Global routing runtime = 00:13:25
+
+This run, like the ones before it, routed the placed database without its tree, to judge the
+floorplan; its timing report is not meaningful, since the clock net is then routed as a signal.

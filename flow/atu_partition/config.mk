@@ -30,4 +30,11 @@ export MIN_CLK_ROUTING_LAYER = M5
 export CLOCK_WIRE_LAYER = M5
 export CTS_BALANCE_TCL = $(PROJECT)/flow/clock_gate_advance.tcl
 
+# routing
+# With 25% of each layer held back, partition 14's placement kept 3 overflowed tiles after 30
+# extra iterations, at the compare SRAM's pin edge, with 43% of the derated resources in use;
+# the router's own hint was 17%.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_layers.tcl
+export GRT_LAYER_ADJUSTMENT = 0.20
+
 include $(PROJECT)/flow/stage_hooks.mk
