@@ -47,6 +47,7 @@ export PRE_CTS_TCL ?= $(PROJECT)/flow/sram_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
+export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL
 export TNS_END_PERCENT = 20
 
 # routing and finishing

@@ -31,7 +31,15 @@ if {[info exists ::env(CTS_REPAIR)] && !$::env(CTS_REPAIR)} {
 if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 200 -verbose
 }
+# Hold repair may use the kit's hold buffers, which the platform's dont-use list bars with the
+# other fractional-drive cells. On partition 14's tree, repair with them had brought hold TNS from
+# -169 to -43 ns after 2,900 iterations, where repair with plain buffers stood at -90 ns after
+# 2,640 (the plain run had repaired setup first).
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+    unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Hold buffers gather at the SRAMs' pin edges, where the legalizer may find no room within its
 # default reach. A second pass may move them further, and a failed one leaves a database to read.

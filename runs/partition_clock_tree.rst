@@ -83,3 +83,44 @@ this record was written, so no congestion figure was read and detailed routing w
 The 25,518 hold buffers and the longer chains add to the load on M2 to M5. Not run here: detailed
 routing, GDS, the hand-off views from the routed database and sign-off. The top was balanced against views written from a
 second build of the same tree without its repair, since the repair adds no clock buffers.
+
+Partition 14: tree and repair on the corridor floorplan
+-------------------------------------------------------
+
+Partition 14's placement (the one that ``make ci`` makes from commit 685ce99) was taken through
+the tree and its repair with the flow of commit 95931dc, in two runs from the same tree.
+
+The tree took 71 seconds. The late clock gates were then moved up their own branches
+(``flow/clock_gate_advance.tcl``: 6,123 ungated flops at a mean of 405.6 ps at SS, 115 gated
+branches, 36 gates moved, which had been 15 to 43 ps late), and the chains were reordered on the built tree::
+
+   scan restitch: 20369 flops in 16 chains, 17277 scan inputs moved
+   scan restitch: 14824 leaf changes along the chains before, 3264 after
+   scan restitch: 34455 um of chain wire before, 79520 um after
+
+Before repair the tree spread the registers' arrivals at SS from 258.5 ps (an SRAM) to 475.5 ps
+(a queue entry's flop behind its gate), 217 ps of skew, with -143.7 ps of hold skew at FF. At FF
+7,650 endpoints missed hold before repair (4,478 functional inputs, 2,563 scan inputs and 609
+SRAM inputs), worst -98.7 ps, TNS -151.0 ns.
+
+Setup repair (capped at 200 iterations on the worst fifth) took setup from -157.7 ps on 1,270
+endpoints, all on the clock gates' enables and the allocation logic of the operand queue, to
+-21.5 ps on 114 endpoints (TNS -0.83 ns).
+
+Hold repair with plain buffers, as the flow had it, was stopped after 75 minutes and 8,880
+iterations: it had inserted 12,056 buffers and brought the hold TNS (10 ps margin) from -169.0
+to -45.5 ns, and was slowing. A second repair on a copy of the unrepaired tree was allowed the
+kit's hold buffers (HB1xp67 to HB4xp67), which the platform's dont-use list bars with the other
+fractional-drive cells. It ran 59 minutes and ended at -4.9 ns with 8,472 of them (7,094 HB4),
+and with 454 endpoints it could not mend::
+
+   [INFO RSZ-0046] Found 10111 endpoints with hold violations.
+       final |    1849 |    1280 |            0 |    +2.9% | -65.573 | -4885.091 | u_ingress/q_opcode[72]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Of those 454, 155 are SRAM data inputs (118 from the fill and writeback unit into the tile
+banks) and most of the rest scan inputs. The worst SRAM input, ``u_tile_store/g_bank[3]``,
+is clocked at 319.9 ps at FF from a register leaf whose driver stands far from the macro's pin
+edge (43.9 ps of wire, 100 ps of slew at the pin), against 210.8 ps at the flop behind a queue
+gate that launches into it, and the SRAM asks for 50 ps of hold. The flow now frees the hold
+buffers for the hold repair alone (``HOLD_DELAY_CELLS`` in ``flow/common.mk``).
