@@ -83,3 +83,43 @@ of each partition's register arrivals to within 35 ps of that::
 
 An insertion delay of nearly two periods remains the top's clock problem, beside the grant loop's
 setup. Global routing, detailed routing and sign-off were not run at the top.
+
+Tops 10 and 11: a fence for the grant loop
+------------------------------------------
+
+Top 7 left each request port beside its own reorder buffer (port 0 at a mean x of 340 um,
+port 1 at 856 um) and the collision unit between them, so the one-cycle grant loop crossed
+500 um of spine. These runs start from top 7's netlist (RTL of commit 148db74) and fence the
+loop's units at the spine's middle after macro placement (``flow/atu_top/spine_fences.tcl``);
+the fences are lifted after global placement, as the slices' are.
+
+Top 10 fenced the request ports, collision unit, router, spine slices and response ports in a
+190 um box at the middle (15,652 cells), and each reorder buffer in a 170 um box beside it. The
+repair after global placement inserted 153,631 buffers, and legalization failed on 340 cells
+(DPL-0036), mask-cache line registers, fill registers and buffers around the mask cache SRAMs.
+The density picture showed the fenced cells piled against the fences' common edges and the
+reorder buffers in a thin row along the north edge. A second legalization with a reach of
+2,000 x 400 um had not ended after 45 minutes and was stopped.
+
+Top 11 fences the request ports, the collision unit and the router alone (6,870 cells). It
+legalized, and the grant loop went from the worst path to -263.9 ps (``older_q`` to the
+router's credit counters). The rest grew worse, since the units left free spread further::
+
+   slow setup: WNS -3696.4 ps, TNS -11011509.8 ps, 9671 failing endpoints
+   fast hold: WNS -16.2 ps, TNS -80.7 ps, 107 failing endpoints
+   cells 295239, SLVT 44.9%, cell area 34931 um2, macro area 210274 um2, utilization 69.0%
+
+The repair inserted 211,578 buffers. The worst paths now start at registers that the plan puts
+in the spine's middle but that wirelength pulls towards the partitions, whose wide data they
+take: the writeback landing register of partition 0 stands at x = 2 um, and its mask bit goes to
+the writeback arbiter at x = 303 um and on through x = 807, 454 and 416 um to the cache update
+register (-3,696 ps); the spine slices settle over their partitions (slice 0 at a mean x of
+158 um, slice 3 at 1,016 um), and with them a reorder buffer's logic (port 0 from x = 1 to
+891 um), so the slices' port select reaches the 2,048 status registers at -2,428 ps and the
+request ports' grants reach the reorder buffers' tag registers at -936 ps (3,404 endpoints).
+
+Wirelength-driven placement does not know which hop of a registered path may be long, so every
+register stage that the plan puts at the middle needs a fence there, sized so that the fenced
+cells do not pile at its edges, or the placer needs its timing-driven passes. Those stop with
+RSZ-2008 while buffering a capture slice's select; with the repair kept virtual
+(``GPL_KEEP_OVERFLOW = 0``, top 12) it stopped the same way.

@@ -59,5 +59,5 @@ export CTS_SETUP_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/atu_top/final_layer_rc.tcl
 
 include $(PROJECT)/flow/stage_hooks.mk
-$(stage_results)/2_2_floorplan_macro.odb: $(PROJECT)/flow/atu_top/south_band.tcl $(PROJECT)/flow/atu_top/partition_slices.tcl
+$(stage_results)/2_2_floorplan_macro.odb: $(PROJECT)/flow/atu_top/south_band.tcl $(PROJECT)/flow/atu_top/partition_slices.tcl $(PROJECT)/flow/atu_top/spine_fences.tcl
 $(stage_results)/3_3_place_gp.odb: $(LEVEL_GLOBAL_PLACE_TCL)
