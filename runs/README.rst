@@ -135,6 +135,30 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - global route of the placed database: 601 after 5 iterations, 3 after 30 (GRT-0116)
      - not run
      - 18,855
+   * - partition 14, global route with 20% of each layer held back (Partition route)
+     - global route of the placed database
+     - n/a
+     - n/a
+     - n/a
+     - global route of the placed database: none after 19 iterations
+     - not run
+     - 18,855
+   * - partition 14, tree and repair with plain hold buffers (Partition clock tree)
+     - clock tree; hold repair stopped after 75 minutes
+     - -21.5 after setup repair
+     - -831 after setup repair
+     - -81.9 (hold TNS -45.5 ns against a 10 ps margin when stopped)
+     - n/a
+     - not run
+     - n/a
+   * - partition 14, tree and repair with the kit's hold buffers (Partition clock tree)
+     - clock tree with setup and hold repair
+     - -34.1
+     - -1,414
+     - -81.9 (hold TNS -6.0 ns against a 10 ps margin)
+     - n/a
+     - not run
+     - +3.1% over placed
    * - top 1 (Top placement)
      - detailed placement
      - -682.0
@@ -191,3 +215,43 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not estimated (routability passes off)
      - not run
      - 32,048 placed
+   * - top 10 (Top pipeline), fences for the grant loop, spine slices and reorder buffers
+     - detailed placement failed (DPL-0036 on 340 cells)
+     - n/a
+     - n/a
+     - n/a
+     - not estimated (routability passes off)
+     - not run
+     - n/a
+   * - top 11 (Top pipeline), a fence for the grant loop alone
+     - detailed placement
+     - -3,696.4
+     - -11,011,510
+     - -16.2 (ideal)
+     - not estimated (routability passes off)
+     - not run
+     - 34,931 placed
+   * - top 12 (Top pipeline), top 11 with timing-driven passes, repair kept virtual
+     - global placement, stopped with RSZ-2008
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - top 13 (Top pipeline), top 11 with timing-driven passes, no slice fences
+     - detailed placement
+     - -1,411.9
+     - -3,394,194
+     - -1.5 (ideal)
+     - not estimated (routability passes off)
+     - not run
+     - 36,725 placed
+   * - top 14 (Top pipeline), timing-driven passes, fences for the spine's middle and the reorder buffers
+     - detailed placement
+     - -438.5
+     - -151,909
+     - -16.0 (ideal)
+     - not estimated (routability passes off)
+     - not run
+     - 27,121 placed

@@ -45,7 +45,7 @@ Placement, top 7
 ----------------
 
 The flow got three changes for this RTL: each partition's slices are fenced in a 14 um band over
-the partition's pin edge for global placement (flow/atu_top/partition_slices.tcl), every register
+the partition's pin edge for global placement (flow/atu_top/partition_slices.tcl, removed since, see tops 13 and 14), every register
 on an L2 pin is moved to its pin's x in the south band once the fences are lifted
 (flow/atu_top/l2_port_pins.tcl, 1,138 registers), and the scan stitch follows the buffers that
 synthesis now puts between scan_out and its tie cell. Timing-driven global placement stopped on
@@ -123,3 +123,57 @@ register stage that the plan puts at the middle needs a fence there, sized so th
 cells do not pile at its edges, or the placer needs its timing-driven passes. Those stop with
 RSZ-2008 while buffering a capture slice's select; with the repair kept virtual
 (``GPL_KEEP_OVERFLOW = 0``, top 12) it stopped the same way.
+
+Top 13 keeps the grant fence, turns the timing-driven passes back on and leaves out the
+partition slices' fences, the trigger of RSZ-2008. Global placement then ran both timing-driven
+passes and the run legalized::
+
+   slow setup: WNS -1411.9 ps, TNS -3394193.7 ps, 7946 failing endpoints
+   fast hold: WNS -1.5 ps, TNS -20.1 ps, 79 failing endpoints
+   cells 286859, SLVT 16.9%, cell area 36725 um2, macro area 210274 um2, utilization 69.5%
+
+The SLVT share is within the 25% limit for the first time on the pipelined RTL. The grant loop
+stands at -282 ps. What fails now is the reorder buffers' write: a spine slice's valid goes
+through the 4:1 write arbiter of each reorder buffer to the write enables of its 128 entries
+(2,048 status registers at -1,412 ps). The slices and the reorder buffers' logic still spread
+with their partitions (slice 0 at a mean x of 215 um, slice 3 at 792 um; each reorder buffer's
+logic over 750 um), so that the worst such path runs from slice 3 at x = 753 um to the arbiter
+of port 0 at x = 365 um and on to the entry at x = 281 um; about two thirds of its delay is
+wire. The writeback landing registers reach the cache update at -651 ps, and the reorder buffer
+head's tag read at -1,329 ps. The capture slices, unfenced, spread over up to 990 um.
+
+Top 14 runs the timing-driven passes with three fences (``flow/atu_top/spine_fences.tcl``):
+the request ports, collision unit, router and the four spine slices in a 240 um box at the
+middle, from above the mask cache SRAMs to the north edge (12,698 cells), and each reorder
+buffer with its response port in a 170 um box beside it (11,898 and 11,767 cells); the capture
+slices stay unfenced. It legalized and came out far ahead of every earlier top::
+
+   slow setup: WNS -438.5 ps, TNS -151908.9 ps, 1636 failing endpoints
+   fast hold: WNS -16.0 ps, TNS -217.0 ps, 165 failing endpoints
+   cells 196021, SLVT 6.2%, cell area 27121 um2, macro area 210274 um2, utilization 66.8%
+
+The spine slices now stand at mean x of 480, 489, 632 and 659 um, the reorder buffers' logic at
+421 and 711 um, and the placement needed 90,838 fewer cells than top 13. What is left:
+
+==================================================================  =========  =========
+paths (start -> end)                                                endpoints  worst (ps)
+==================================================================  =========  =========
+partition 0 -> request port entry registers (the scan chain's       6          -438.5
+entry into the top's segment)
+L2 port reset synchronizer -> ``l2_wb_valid``                        1          -422.4
+spine slices' port select -> reorder buffer register files          157        -250.2
+spine slices' port select -> response port data registers           95 + 92    -249.3
+miss capture valid -> cache update data (512 bits)                  512        -224.5
+partition 0 -> router credit counter                                 1          -207.7
+shader port reset synchronizer -> ``req1_ready``                     1          -168.6
+==================================================================  =========  =========
+
+The capture slices, unfenced, moved towards the middle (slice 0 at a mean x of 301 um over
+partition 0, whose centre is at about 140 um); the partition's port budgets are timed against
+its placed timing model here, and only the few paths above from the partitions fail.
+
+.. image:: atu_top_placed_spine_fences.png
+
+This placement is the one that the flow of the commit that records it makes. Its tree, built
+with the flow's own trunk and partition clock pads, had not finished when this record was
+written.

@@ -35,12 +35,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# The timing-driven passes stop with RSZ-2008 (wire step options empty) while they buffer a
-# partition slice's capture select, which fans out to 600 flops inside the slice's fence. They
-# stopped so with fences of either kind and with the slices' wide nets set dont-touch, so
-# placement is driven by wirelength, and buffers come in the resize step, once the fences are
-# lifted.
-export GPL_TIMING_DRIVEN = 0
+# The timing-driven passes run. They stopped with RSZ-2008 (wire step options empty) while they
+# buffered a partition slice's capture select, which fans out to 600 flops, whenever the slices
+# were fenced over their partitions (tops 8, 9 and 12), so the slices are not fenced.
+export GPL_TIMING_DRIVEN = 1
 export LEVEL_GLOBAL_PLACE_TCL = $(PROJECT)/flow/atu_top/l2_port_pins.tcl
 
 # clock tree
@@ -59,5 +57,5 @@ export CTS_SETUP_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/atu_top/final_layer_rc.tcl
 
 include $(PROJECT)/flow/stage_hooks.mk
-$(stage_results)/2_2_floorplan_macro.odb: $(PROJECT)/flow/atu_top/south_band.tcl $(PROJECT)/flow/atu_top/partition_slices.tcl $(PROJECT)/flow/atu_top/spine_fences.tcl
+$(stage_results)/2_2_floorplan_macro.odb: $(PROJECT)/flow/atu_top/south_band.tcl $(PROJECT)/flow/atu_top/spine_fences.tcl
 $(stage_results)/3_3_place_gp.odb: $(LEVEL_GLOBAL_PLACE_TCL)

@@ -73,5 +73,4 @@ foreach name [concat $partitions $register_files $caches] {
 }
 
 source [file join [file dirname [info script]] south_band.tcl]
-source [file join [file dirname [info script]] partition_slices.tcl]
 source [file join [file dirname [info script]] spine_fences.tcl]

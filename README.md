@@ -43,22 +43,22 @@ typical-only SRAM views and on placement parasitics, so they are estimates.
 | partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 93,841 | partition synthesis, run partition 8 |
 | top cells at synthesis | at most 42,000 (1.5 x 28,000) | 77,994 (27,946 flops) | top synthesis, run top 7 |
 | partition setup WNS after placement, SS | not negative | 0.0 ps (partition 8), -29.1 ps on 43 endpoints with the inner banks on a corridor | runs partition 8 and partition 14 |
-| partition setup WNS after the clock tree, SS | not negative | -137.1 ps (TNS -1.6 ns), after repair and a wide legalization | run partition 9 |
-| partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers | run partition 9 |
+| partition setup WNS after the clock tree, SS | not negative | -137.1 ps (TNS -1.6 ns) on partition 9; -34.1 ps (TNS -1.4 ns) after repair and legalization on partition 14 | runs partition 9 and partition 14 |
+| partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers (partition 9); -81.9 ps after repair with the kit's hold buffers, TNS -6.0 ns against the repair's 10 ps margin, on partition 14 | runs partition 9 and partition 14 |
 | partition global route | no overflow | overflow after the first pass (390,457 in the report of iteration 5); stopped | run partition 9 |
 | partition global route of the placed database, density 0.58 | no overflow | total overflow 5,521 after 5 extra iterations, 1,878 after 15, 3,087 after 20; stopped | run partition 10 |
 | partition global route of the placed database, density 0.48 | no overflow | total overflow 12,943 after 5 extra iterations; stopped | run partition 11 |
 | partition global route of the placed database, 36 um bank columns | no overflow | total overflow 9,315 after 5 extra iterations, over the banks; stopped | run partition 12 |
 | partition global route of the placed database, outer banks at the edges | no overflow | total overflow 9,298 after 5 extra iterations, all over the two inner banks; stopped | run partition 13 |
-| partition global route of the placed database, inner banks on a corridor | no overflow | total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion) | run partition 14 |
+| partition global route of the placed database, inner banks on a corridor | no overflow | with 25% of each layer held back: total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion); with 20%: no overflow after 19 | run partition 14 |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
-| top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); -2,978.0 ps on commit 148db74 with the timing-driven placement passes off (the grant loop spread over the spine) | runs top 6 and top 7 |
+| top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced | runs top 6, top 7 and top 14 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns | run top 6 |
 | top global route | no overflow | stopped with GRT-0228 | run top 6 |
 | partition utilization after placement | 54% | 54.5% (partition 8), 55.4% (partition 14) | runs partition 8 and 14, `make check-partition` |
 | partition outline | near 1:1.4 | 268.70 x 192.24 um (1.40) | `make check-partition` |
 | top channels between partitions | at most 12 um | 11.95 um | `make check-top` |
-| SLVT share | at most 25% of cells | partition 11.3% (partition 14), top 17.0% (top 6) and 45.2% (top 7), placed | runs partition 14, top 6 and top 7 |
+| SLVT share | at most 25% of cells | partition 11.3% (partition 14), top 17.0% (top 6), 45.2% (top 7) and 6.2% (top 14), placed | runs partition 14, top 6, top 7 and top 14 |
 | M6 reserve in the partition | a third of the tracks | 34.0% of the core height in 35 bands | `make check-partition` |
 | scan | every flop but the reset synchronizers | 20,369 partition flops in 16 chains; top 27,938 flops in 17 chains | scan stitch log, runs partition 14 and top 7 |
 | L2 protocol and pipeline models | no error | no error | `make model` |
