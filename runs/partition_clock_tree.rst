@@ -124,3 +124,18 @@ is clocked at 319.9 ps at FF from a register leaf whose driver stands far from t
 edge (43.9 ps of wire, 100 ps of slew at the pin), against 210.8 ps at the flop behind a queue
 gate that launches into it, and the SRAM asks for 50 ps of hold. The flow now frees the hold
 buffers for the hold repair alone (``HOLD_DELAY_CELLS`` in ``flow/common.mk``).
+
+The flow of commit 59a255a then built the same tree again and repaired it with the hold buffers
+freed, setup first as before. It ended, after legalization, at -34.1 ps of setup (TNS -1.41 ns)
+and -81.9 ps of hold at FF, with a hold TNS of -6.0 ns against the 10 ps margin, for 3.1% more
+cell area; its repair step took 102 minutes on a machine shared with other runs::
+
+       final |    2051 |     386 |            0 |    +3.1% | -81.905 | -6036.040 | u_ingress/q_opcode[72]$_DFF_P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   worst slack max -34.09
+   worst slack min -81.91
+   tns max -1413.86
+
+Its database is the one routed next. The hold misses left by the repair are to be mended by an
+ECO on the routed database, where the SRAM inputs need their clock pins fed from a nearer point
+of the tree as well.
