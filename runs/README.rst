@@ -159,6 +159,22 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - n/a
      - not run
      - +3.1% over placed
+   * - partition 14 with its tree, clock above the leaves on M5 and M6 (Partition route)
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 10,740 edges (summed 685,741) after 5 iterations
+     - not run
+     - n/a
+   * - partition 14 with its tree, clock above the leaves on M4 to M6 (Partition route)
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 3,339 edges after 5 iterations, 1,799 after 10, 1,953 after 15
+     - not run
+     - n/a
    * - top 1 (Top placement)
      - detailed placement
      - -682.0
@@ -248,10 +264,10 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not run
      - 36,725 placed
    * - top 14 (Top pipeline), timing-driven passes, fences for the spine's middle and the reorder buffers
-     - detailed placement
-     - -438.5
-     - -151,909
-     - -16.0 (ideal)
+     - detailed placement; clock tree, its hold repair stopped
+     - -438.5 placed
+     - -151,909 placed
+     - -16.0 placed (ideal); -4,314.5 after the tree (insertion 3,990 ps)
      - not estimated (routability passes off)
      - not run
      - 27,121 placed

@@ -301,3 +301,40 @@ globally without overflow: 185 overflowed edges in the report of the fifth extra
 
 This run, like the ones before it, routed the placed database without its tree, to judge the
 floorplan; its timing report is not meaningful, since the clock net is then routed as a signal.
+
+Partition 14 with its tree: the clock layers
+--------------------------------------------
+
+The database with the tree and its repair (runs/partition_clock_tree.rst, flow of commit
+59a255a) was routed globally with the flow's settings: 20% of each layer held back, and the
+2,336 clock nets above the leaves on M5 and M6 only. The report of the fifth extra iteration
+held 10,740 overflowed edges with a summed overflow of 685,741, nearly all of it horizontal,
+over the whole operand queue and the tile banks' columns. The nets named most often there are
+the upper levels of the queue entries' gated trees (``clknet_0_u_ingress/g_entry[*].gated_clk``
+and the levels below it): each of the 64 entries' gates has a small tree of its own, and every
+horizontal stretch of those trees has only M6, a third of whose tracks are kept free in bands.
+The placed database without the tree (above) had shown none of this. The run was stopped.
+
+The same database was routed again twice from a copy, with the clock nets above the leaves
+allowed on M4 to M6 and on M2 to M6 (``GRT_CLOCK_LAYERS``, read by
+``flow/global_route_layers.tcl``)::
+
+   clock layers    overflowed edges after 5 extra iterations   summed overflow
+   M5-M6           10,740                                        685,741
+   M4-M6            3,339                                          6,672
+   M2-M6            3,094                                          6,320
+
+What is left with M4 lies in two spots under the north pin edge: the operand and compare input
+registers of the queue (``u_ingress/lk_operand``, ``in_operand``, ``lk_compare``) with the queue
+entries' clock nets around x = 160 to 210 um, y = 150 to 190 um, and a smaller one at x = 40 to
+90 um. The requirement that the clock above the leaves use M5 and M6 alone cannot be met by
+this tree on this floorplan: the gated trees need fewer upper levels (an entry's 73 flops can
+hang on one or two leaf buffers under its gate), or M6 more room.
+
+Why the gated trees take so much track: each queue entry's 73 flops are spread by placement over
+a region of about 105 x 53 um (``u_ingress/g_entry[5]``: x 75 to 181 um, y 81 to 134 um),
+because an entry's fields sit beside the logic that reads them. The tree builder gives each
+entry's gate an H-tree of its own over that region, three levels deep until no sub-region holds
+more than 15 sinks (CTS-0032), and the 64 entries' trees overlap over the queue. The next
+partition tree is to keep the gated trees flat (one level of leaf buffers under each gate, so
+that the long wires are leaf nets on M2 to M6) or to place each entry's flops together.

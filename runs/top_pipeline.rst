@@ -174,6 +174,18 @@ its placed timing model here, and only the few paths above from the partitions f
 
 .. image:: atu_top_placed_spine_fences.png
 
-This placement is the one that the flow of the commit that records it makes. Its tree, built
-with the flow's own trunk and partition clock pads, had not finished when this record was
-written.
+This placement is the one that the flow of commit 6c7bd88 makes. Its tree was then built with
+the flow's own trunk (a buffer at the spine's centre taking the clock pin's 1,474 loads) and
+partition clock pads, against the partition's placed timing views::
+
+   clock pad: top flops' mean arrival 3989.6 ps at SS, partition registers' middle 784.3 ps after the pin
+   clock pad: u_partition0 registers' middle 3109.7 ps before, 6880.7 ps after 1 buffers
+   [INFO RSZ-0046] Found 34065 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -4314.527 | -25210388.000 | u_partition1/req_operand[239]
+
+The tree reached the top's flops at a mean of 3,990 ps (top 7's: 1,989 ps), and the single pad
+buffer in front of each partition's clock pin put its registers another 3.8 ns later, so the
+hold repair started from 34,065 failing endpoints at -4,315 ps. It was stopped. The top's tree
+needs to be built as the plan has it: a trunk from the west pin to the spine's centre on M6 and
+M7, and a balanced tree from there to the top's registers and the four partition pins, with the
+pad measured rather than left to a buffer whose load the tree builder does not see.

@@ -11,26 +11,33 @@ and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
-command added. Neither level has been routed. The partition's floorplan was reworked until its
-placed database nearly routes globally (a total overflow of 3 after 30 extra iterations),
-and the top's RTL now carries every wire across the die flop to flop, but the top's placement
-misses setup by 3 ns on its one-cycle grant loop (runs/partition_route.rst, runs/top_pipeline.rst). GDS, the
-partition's routed views and the whole sign-off run have therefore not been made, and RTL freeze
-has not been declared.
+command added. Neither level has been routed in detail, so there is no GDS, no routed partition
+view and no whole sign-off run, and RTL freeze has not been declared. The partition's tree is
+built and repaired (setup -34.1 ps, hold -81.9 ps on 454 endpoints that repair could not mend),
+but with its clock above the leaves on M5 and M6 alone, as required, it does not route globally:
+the gated trees of the operand queue's 64 entries need more horizontal clock track than M6 has
+(runs/partition_clock_tree.rst, runs/partition_route.rst). The top's placement, with
+timing-driven passes and fences for the spine's middle, misses setup by 438.5 ps (it missed by
+2,978 ps before), and its clock tree has about 4 ns of insertion (runs/top_pipeline.rst).
 
 ## Targets and results
 
 Bench, coverage and mutant figures come from `make ci` in a clean clone of commit 685ce99, whose
-RTL is that of commit 148db74 and whose partition RTL is that of commit 9b6c5e2. Layout figures
+RTL is that of commit 148db74 and whose partition RTL is that of commit 9b6c5e2; `make ci` passed
+again in a clean clone of commit 832515d (67 minutes), with the same RTL. Layout figures
 come from the flow of commit 9b6c5e2 (partition 8, with an earlier form of the SRAM clock
 script, and top 6's placement), 2f14f94 (partition 9) and 32d6748 (top 6's tree and route,
 partition 10, and partition 11 with the placement density set to 0.48 on the command line), all
 on that RTL. Partitions 12 and 13 ran the intermediate floorplans that runs/partition_route.rst
 describes, which were not committed on their own, with the placement flow of commit 15ac426
 (unchanged in 7b9e59c). Partition 14 is the placement that `make ci` made in a clean clone of
-commit 685ce99. Top 7 ran the RTL of
-commit 148db74 with the flow of commit 3cc9912. The runs are those that the last column names (runs/README.rst). Figures rest on the
-typical-only SRAM views and on placement parasitics, so they are estimates.
+commit 685ce99; its tree and repair ran the flow of commit 59a255a, its global route without the tree the flow
+of commit 1224372, and its global routes with the tree the flow of the commit that records them
+(with the clock layers set on the command line where the record says so).
+Top 7 ran the RTL of commit 148db74 with the flow of commit 3cc9912, tops 10 to 13 variants of
+the fences that runs/top_pipeline.rst describes, and top 14 the flow of commit 6c7bd88. The runs
+are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
+views and on placement or global-route parasitics, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -76,36 +83,40 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   comes with an output inverter. Meeting the limit needs a reviewed change of the plan (for
   example a shallower queue or reorder buffer, or one writeback line for all four partitions),
   not a synthesis setting.
-- **Partition clock tree and hold.** Setup after the tree was met on partition 10 (+1.2 ps after
-  repair). Hold fails at about 7,500 endpoints before repair, and repair needed 15,612 buffers on
-  partition 9. Late clock gates now move up their own branch after the tree
-  (flow/clock_gate_advance.tcl), which cut the hold TNS before repair by 8% on partition 10's
-  placement; the worst misses lie between ungated flops whose arrivals differ by up to 130 ps.
-  `-balance_levels` changed nothing and `-no_insertion_delay` made hold worse
-  (runs/partition_route.rst). No tree has been repaired on the current floorplan.
-- **Partition routing.** Each placement was routed globally as placed, without its tree, to
-  judge the floorplan. The overflow moved from under the pin edge (0.62, partition 9) into the
-  18 um column that each pair of tile banks shares (partitions 10 and 11), then, with 36 um
-  columns, over the banks, where logic placed beyond a bank sent its wires across it on M6
-  alone (partition 12, 9,315 after five extra iterations). With the outer banks at the core's
-  edges all that was left lay over the two inner banks (partition 13, 9,298), the traffic
-  between the columns. Partition 14 raises the inner banks over a 14 um corridor kept free of
-  cells. Routed globally as placed, its overflow fell from 601 after five extra iterations
-  (9,298 for partition 13) to 3 after 30, and the router stopped with GRT-0116 and the hint to
-  lower the layer adjustment from 25% to 17%. The tree, its repair and the route after it have
-  not been run on this floorplan.
-- **Top timing and routing.** The RTL now registers every wire that crosses the die (commits
-  8b50ad0 and 148db74, runs/top_pipeline.rst). Timing-driven global placement stops with
-  RSZ-2008 while buffering a slice's 600-flop capture select inside its fence; with those passes
-  off (top 7) the placement missed setup by 2,978 ps on the one-cycle grant loop between the
-  request ports, the collision unit and the router, whose cells spread along the spine, and the
-  repair made 45.2% of the cells SLVT. Tops 8 and 9 (fences of the other kind, and the slices'
-  wide nets dont-touch) stopped the same way, so the flow keeps those passes off. The tree built
-  on top 7 reached the top's flops at a mean of 1,989 ps at SS. Not yet changed: the L2 port gates take their
-  reset from the core reset synchronizer at the west end (recovery -110 ps at top 6), the shader
-  inputs feed the request ports' logic directly (-316 ps), and the specification's cut count at
-  the spine's centre predates the separate writeback line of each partition (about 560 wires
-  more). Global routing was last tried on top 6 and stopped with GRT-0228 (runs/top_route.rst).
+- **Partition clock tree and hold.** On partition 14 the tree spread the registers' arrivals
+  over 217 ps at SS before repair (the queue entries' gated flops late, the SRAMs early), and
+  7,650 endpoints missed hold at FF. Setup repair reached -21.5 ps, and -34.1 ps after the hold
+  repair and legalization. Hold repair now may use the kit's hold buffers (HB1xp67 to HB4xp67):
+  it reached a hold TNS of -6.0 ns against its 10 ps margin with 3.1% more cell area, where
+  plain buffers stood at -45.5 ns when stopped after 75 minutes. 454 endpoints stay unmended
+  (worst -81.9 ps): 155 SRAM data inputs, fed by flops behind the queue gates, on SRAMs whose
+  clock pin hangs 44 ps of wire from its leaf buffer, and scan inputs. They need an ECO on the
+  routed database and the SRAM clock pins fed from a nearer point of the tree.
+- **Partition routing.** Partition 14's placed database routes globally without overflow once
+  20% rather than 25% of each layer is held back. With the tree, and its clock above the leaves
+  on M5 and M6 as the requirements ask, global routing overflowed everywhere (685,741 summed
+  overflow after five extra iterations): the upper levels of the 64 queue entries' gated trees
+  need horizontal track that only M6 gives, a third of it kept free. With M4 allowed as well the
+  overflow after five iterations fell to 6,672, in two spots under the north pin edge; whether it
+  converges was not known when this was written. The requirement on the clock layers cannot be
+  met by this tree: the gated trees need fewer upper levels. Detailed routing has not started.
+- **Top timing and routing.** The RTL registers every wire that crosses the die (commits
+  8b50ad0 and 148db74, runs/top_pipeline.rst). Placement by wirelength left each register stage
+  that the plan puts at the spine's middle pulled towards the partitions, and the one-cycle
+  grant loop spread over 500 um (-2,978 ps, top 7). Timing-driven placement stopped with
+  RSZ-2008 while the partition slices were fenced; without those fences, and with fences for
+  the request ports, collision unit, router and spine slices at the middle and for each reorder
+  buffer beside it, top 14 placed at -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with 6.2% SLVT
+  and 196,021 cells. The worst paths left are the scan chain's entry from partition 0 into the
+  top's segment, the L2 port reset synchronizer's output (-422 ps), the spine slices' port
+  select into the reorder buffers (-250 ps) and the miss capture into the cache update
+  (-225 ps); the shader inputs' path into the request ports (-316 ps at top 6) no longer fails. The flow's tree on top 14 reached the top's flops at a mean of 3,990 ps at SS,
+  and its partition clock pads put the partitions' registers 3.8 ns later again, so 34,065
+  endpoints missed hold (worst -4,315 ps); its repair was stopped. The top needs its own
+  clock trunk and H-tree. Not yet changed: the L2 port and shader port reset synchronizers'
+  outputs, and the specification's cut count at the spine's centre predates the separate
+  writeback line of each partition (about 560 wires more). Global routing was last tried on
+  top 6 and stopped with GRT-0228 (runs/top_route.rst).
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
   refused op in the lookup stage keeping drains off its bank pair, which the manual's section
@@ -116,8 +127,8 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   constraints keep in both modes because a register read is combinational from `apb_paddr` to
   `apb_prdata`. The `sdc` items `input_delay/shift` and `output_delay/shift` stand in
   `signoff/pending` with a `tool:` reason, and `make flat-timing` times the APB ports in shift
-  against 4 ns instead. They were tried again in the top's early run of `make ci` on commit
-  685ce99 and fail the same way; no whole run was made.
+  against 4 ns instead. They were tried again in the top's early run of `make ci` on commits
+  685ce99 and 832515d and fail the same way; no whole run was made.
 - **Top IR drop.** The top's `power.sources` now stand in `signoff/atu_top.power.toml`, written
   by `scripts/bump_sources.tcl` from the top's grid for a 100 um bump array per rail with 16 um
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
