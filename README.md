@@ -58,6 +58,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition global route of the placed database, 36 um bank columns | no overflow | total overflow 9,315 after 5 extra iterations, over the banks; stopped | run partition 12 |
 | partition global route of the placed database, outer banks at the edges | no overflow | total overflow 9,298 after 5 extra iterations, all over the two inner banks; stopped | run partition 13 |
 | partition global route of the placed database, inner banks on a corridor | no overflow | with 25% of each layer held back: total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion); with 20%: no overflow after 19 | run partition 14 |
+| partition global route after the tree | no overflow | clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15 | run partition 14 |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
 | top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced | runs top 6, top 7 and top 14 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns | run top 6 |
