@@ -136,6 +136,8 @@ cell area; its repair step took 102 minutes on a machine shared with other runs:
    worst slack min -81.91
    tns max -1413.86
 
+Read again from that database, 471 endpoints miss hold at FF (166 of them SRAM data inputs, 111
+of those from the fill and writeback unit into the tile banks; most of the rest scan inputs).
 Its database is the one routed next. The hold misses left by the repair are to be mended by an
 ECO on the routed database, where the SRAM inputs need their clock pins fed from a nearer point
 of the tree as well.

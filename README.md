@@ -13,7 +13,7 @@ This design is **not signed off**. The RTL, testbench, models, constraints and t
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
 command added. Neither level has been routed in detail, so there is no GDS, no routed partition
 view and no whole sign-off run, and RTL freeze has not been declared. The partition's tree is
-built and repaired (setup -34.1 ps, hold -81.9 ps on 454 endpoints that repair could not mend),
+built and repaired (setup -34.1 ps, hold -81.9 ps on 471 endpoints that repair could not mend),
 but with its clock above the leaves on M5 and M6 alone, as required, it does not route globally:
 the gated trees of the operand queue's 64 entries need more horizontal clock track than M6 has
 (runs/partition_clock_tree.rst, runs/partition_route.rst). The top's placement, with
@@ -89,9 +89,10 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   7,650 endpoints missed hold at FF. Setup repair reached -21.5 ps, and -34.1 ps after the hold
   repair and legalization. Hold repair now may use the kit's hold buffers (HB1xp67 to HB4xp67):
   it reached a hold TNS of -6.0 ns against its 10 ps margin with 3.1% more cell area, where
-  plain buffers stood at -45.5 ns when stopped after 75 minutes. 454 endpoints stay unmended
-  (worst -81.9 ps): 155 SRAM data inputs, fed by flops behind the queue gates, on SRAMs whose
-  clock pin hangs 44 ps of wire from its leaf buffer, and scan inputs. They need an ECO on the
+  plain buffers stood at -45.5 ns when stopped after 75 minutes. 471 endpoints stay unmended
+  (worst -81.9 ps): 166 SRAM data inputs fed by flops behind the queue gates (the worst
+  examined on an SRAM whose clock pin hangs 44 ps of wire from its leaf buffer), and mostly scan
+  inputs. They need an ECO on the
   routed database and the SRAM clock pins fed from a nearer point of the tree.
 - **Partition routing.** Partition 14's placed database routes globally without overflow once
   20% rather than 25% of each layer is held back. With the tree, and its clock above the leaves
