@@ -9,6 +9,8 @@ and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros
 
 ![atu_partition after placement, partition 14](runs/atu_partition_placed_corridor.png)
 
+![atu_top after placement, top 14](runs/atu_top_placed_spine_fences.png)
+
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
 command added. Neither level has been routed in detail, so there is no GDS, no routed partition
@@ -31,9 +33,9 @@ partition 10, and partition 11 with the placement density set to 0.48 on the com
 on that RTL. Partitions 12 and 13 ran the intermediate floorplans that runs/partition_route.rst
 describes, which were not committed on their own, with the placement flow of commit 15ac426
 (unchanged in 7b9e59c). Partition 14 is the placement that `make ci` made in a clean clone of
-commit 685ce99; its tree and repair ran the flow of commit 59a255a, its global route without the tree the flow
-of commit 1224372, and its global routes with the tree the flow of the commit that records them
-(with the clock layers set on the command line where the record says so).
+commit 685ce99; its tree and repair ran the flow of commit 59a255a, its global route without the tree and its
+first with the tree the flow of commit 1224372, and its global routes with the clock layers set
+on the command line the flow of commit 9e7b6e0.
 Top 7 ran the RTL of commit 148db74 with the flow of commit 3cc9912, tops 10 to 13 variants of
 the fences that runs/top_pipeline.rst describes, and top 14 the flow of commit 6c7bd88. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
