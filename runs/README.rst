@@ -168,11 +168,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not run
      - n/a
    * - partition 14 with its tree, clock above the leaves on M4 to M6 (Partition route)
-     - global route
+     - global route, stopped after 25 extra iterations
      - n/a
      - n/a
      - n/a
-     - 3,339 edges after 5 iterations, 1,799 after 10, 1,953 after 15
+     - 3,339 edges after 5 iterations, 1,799 after 10, 1,953 after 15, 1,945 after 20, 1,969 after 25; stopped
      - not run
      - n/a
    * - top 1 (Top placement)

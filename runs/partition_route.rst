@@ -324,7 +324,9 @@ allowed on M4 to M6 and on M2 to M6 (``GRT_CLOCK_LAYERS``, read by
    M4-M6            3,339                                          6,672
    M2-M6            3,094                                          6,320
 
-What is left with M4 lies in two spots under the north pin edge: the operand and compare input
+With M4 the overflowed edges then stalled: 1,799 after ten iterations, 1,953 after fifteen,
+1,945 after twenty and 1,969 after twenty-five, when the run was stopped (with M2 to M6, 1,788
+after twenty). What is left with M4 lies in two spots under the north pin edge: the operand and compare input
 registers of the queue (``u_ingress/lk_operand``, ``in_operand``, ``lk_compare``) with the queue
 entries' clock nets around x = 160 to 210 um, y = 150 to 190 um, and a smaller one at x = 40 to
 90 um. The requirement that the clock above the leaves use M5 and M6 alone cannot be met by

@@ -60,7 +60,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition global route of the placed database, 36 um bank columns | no overflow | total overflow 9,315 after 5 extra iterations, over the banks; stopped | run partition 12 |
 | partition global route of the placed database, outer banks at the edges | no overflow | total overflow 9,298 after 5 extra iterations, all over the two inner banks; stopped | run partition 13 |
 | partition global route of the placed database, inner banks on a corridor | no overflow | with 25% of each layer held back: total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion); with 20%: no overflow after 19 | run partition 14 |
-| partition global route after the tree | no overflow | clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15 | run partition 14 |
+| partition global route after the tree | no overflow | clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15, 1,969 after 25 (stalled, stopped) | run partition 14 |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
 | top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced | runs top 6, top 7 and top 14 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns | run top 6 |
@@ -101,8 +101,8 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   on M5 and M6 as the requirements ask, global routing overflowed everywhere (685,741 summed
   overflow after five extra iterations): the upper levels of the 64 queue entries' gated trees
   need horizontal track that only M6 gives, a third of it kept free. With M4 allowed as well the
-  overflow after five iterations fell to 6,672, in two spots under the north pin edge; whether it
-  converges was not known when this was written. The requirement on the clock layers cannot be
+  summed overflow after five iterations fell to 6,672, in two spots under the north pin edge,
+  but the overflowed edges stalled near 1,950 (1,969 after 25 iterations) and the run was stopped. The requirement on the clock layers cannot be
   met by this tree: the gated trees need fewer upper levels. Detailed routing has not started.
 - **Top timing and routing.** The RTL registers every wire that crosses the die (commits
   8b50ad0 and 148db74, runs/top_pipeline.rst). Placement by wirelength left each register stage
