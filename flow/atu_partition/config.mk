@@ -48,6 +48,22 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 # extra iterations, at the compare SRAM's pin edge, with 43% of the derated resources in use;
 # the router's own hint was 17%.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_layers.tcl
-export GRT_LAYER_ADJUSTMENT = 0.20
+# Partition 16 with 20% held back kept 525 to 585 overflowed edges from the tenth extra iteration
+# on, and 68 to 95 with 15%. M6 is the top layer, with no cell pins and no via above it, and its
+# reserved third is a routing obstruction already outside the router's resources: with M6 not
+# held back and M5 at 10%, the same tree came down to 4 edges after 30 iterations.
+export GRT_LAYER_ADJUSTMENT = 0.15
+export GRT_LAYER_ADJUSTMENTS = M5 0.10 M6 0.0
+# The 4 edges stay (at the north pin edge, x = 190 to 195 um), and the layer assignment leaves
+# about 3,300 units of overflow on M6: detailed routing goes ahead on that database, and its
+# violations are counted (runs/partition_route.rst).
+export GRT_ALLOW_CONGESTION = 1
+# The platform has no antenna diode (GRT-0246), so antenna repair can insert nothing. At global
+# route, with overflow kept, the parasitics estimate after it found no routes (EST-0005); after
+# detailed routing the stage reruns the detailed router after each repair, up to five times, while
+# violations remain. Antenna violations are counted after detailed routing (drt_antennas.log) and
+# by sign-off.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 include $(PROJECT)/flow/stage_hooks.mk
