@@ -207,12 +207,36 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - n/a
      - not run
      - +4.0% over placed
-   * - partition 16, clock above the leaves on M5 and M6 (Partition route)
-     - global route, still running when recorded
+   * - partition 16 A, clock above the leaves on M5 and M6, 20% held back (Partition route)
+     - global route, ended with its session, restarted, stopped
      - n/a
      - n/a
      - n/a
-     - 1,024 edges (summed 1,552) after 5 extra iterations, 585 (977) after 10
+     - 1,024 edges (summed 1,552) after 5 extra iterations, 585 (977) after 10, 562 (801) after 20
+     - not run
+     - n/a
+   * - partition 16 C, 15% held back (Partition route)
+     - global route, stopped after 45 extra iterations
+     - n/a
+     - n/a
+     - n/a
+     - 469 edges after 5, 42 after 15, 68 to 95 from 20 to 45
+     - not run
+     - n/a
+   * - partition 16 F, 15% held back, M5 10%, M6 none (Partition route)
+     - global route, 30 extra iterations, GRT-0116
+     - n/a
+     - n/a
+     - n/a
+     - 160 edges after 5, 4 after 30; after layer assignment 3,460 (M6 3,333, M5 127)
+     - not run
+     - n/a
+   * - partition 16 J, as F with the congested route kept (Partition route)
+     - global route with overflow; detailed routing stopped at its start
+     - -324.6 at global route
+     - -80,824 at global route
+     - -192.5 at global route
+     - 4 edges; 3,460 after layer assignment
      - not run
      - n/a
    * - top 1 (Top placement)
@@ -335,3 +359,27 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not estimated (routability passes off)
      - not run
      - 28,338 placed
+   * - top 23 (Top clock tree), gates not split, flow of commit 366f5e6, partition 16's tree views
+     - detailed placement; clock tree; setup repair stopped
+     - -487.6 placed; -1,251.3 after the tree
+     - -232,430 placed
+     - -8.3 placed (ideal)
+     - not estimated (routability passes off)
+     - not run
+     - 28,219 placed
+   * - top 24a (Top clock tree), top 23's placement, gates moved to their flops' centroid
+     - clock tree only
+     - -1,078.2 after the tree
+     - -1,862,888 after the tree
+     - -488.3 after the tree
+     - n/a
+     - not run
+     - n/a
+   * - top 24b (Top clock tree), as 24a with gates wider than 200 um split
+     - clock tree only
+     - -1,676.5 after the tree
+     - -2,003,787 after the tree
+     - -508.7 after the tree
+     - n/a
+     - not run
+     - n/a

@@ -394,3 +394,84 @@ required, the summed overflow after five iterations is 1,552 (977 after ten), ag
 for partition 15 with the rule: the rule, not the layers, had made the clock unroutable there. What is left lies
 at the north pin edge between x = 176 and 208 um and y = 168 and 192 um, over the hold buffers,
 and in a smaller spot at x = 48 to 88 um.
+
+Partition 16: global routes with less held back
+-----------------------------------------------
+
+The two routes above were still running when a session ended and did not finish. Partition
+16's repaired tree was then routed globally again from the same database, the clock above the
+leaves on M5 and M6 alone each time, with less of each layer held back for detailed routing
+(``GRT_LAYER_ADJUSTMENT``, and ``GRT_LAYER_ADJUSTMENTS`` for single layers). Overflowed edges of
+the two-dimensional grid (gcells of 0.57 um), from the router's congestion reports every five
+extra iterations::
+
+   iteration   A: 20%    C: 15%    G: 15%, M6 5%    F: 15%, M5 10%, M6 0%
+   5           1,024       469       330              160
+   10            585       189       145               81
+   15            525        42        27               24
+   20            562        70        19               15
+   25          stopped      95     stopped              6
+   30                       74                          4
+   35                       83
+   40                       78
+   45                       68, stopped
+
+Run A is the first route above, restarted. With 15% (C) the count fell to 42 and then swung
+between 68 and 95 to the 45th iteration. The left-over edges all lay at the north pin edge
+(x = 80 to 96 um and x = 176 to 208 um, y = 168 to 192 um), mostly one track over. M6 is the
+top layer of the partition: no cell pin and no via above it, and the reserved third of its tracks
+is a routing obstruction that the router already leaves out of its resources (the router reports
+739,780 M6 resources with nothing held back, half of M5's). Holding nothing back there and 10% on
+M5 (F) brought the count to 4 after 30 iterations, at x = 190 to 195 um, y = 183 um.
+
+The layer assignment after the last iteration still leaves overflow on the upper layers (F)::
+
+   Layer   Resource    Demand    Usage   Max H / Max V / Total overflow
+   M2      1,187,100   588,263   49.6%   0 / 0 / 0
+   M3      1,590,355   865,896   54.5%   0 / 0 / 0
+   M4      1,246,230   483,173   38.8%   0 / 0 / 0
+   M5      1,336,678   338,889   25.4%   1 / 4 / 127
+   M6        739,780   210,844   28.5%   5 / 0 / 3,333
+
+M6 is the only horizontal layer open to the tree's nets above the leaves, and the one that the
+assignment gives long nets; where it overflows on the grid has not been read yet. Run D (C's
+settings with ``-allow_congestion``) showed the same on M6 (4,545) and then stopped in the stage's
+incremental route, which the flag does not reach (GRT-0116). Run I (F's settings, the flag passed
+to the incremental routes as well) stopped after the antenna repair at the parasitics estimate,
+which found no routes (EST-0005), and did so again with the incremental routes skipped. The
+platform has no antenna diode (GRT-0246), so the repair can insert nothing; the flow now skips it
+at both routing stages, and skips the incremental routes when nothing is repaired between them
+(``GRT_ALLOW_CONGESTION``, flow/global_route_layers.tcl). Run J is run I with these settings.
+
+Run E spread the cells of every 8 um bin over 85% density (3,351 cells, given one site of
+padding on each side for a legalization) before the route, since the hold buffers at the north
+pin edge stood at 90 to 99% there. That pushed them east into x = 176 to 216 um, and the count
+after five iterations rose to 2,683 edges (summed 5,687, against 688 for C); stopped, and the
+script was not kept.
+Run J (flow of commit 82d66f4, ``GRT_ALLOW_CONGESTION=1`` and ``SKIP_ANTENNA_REPAIR=1`` on the
+command line, 14 threads, 33 minutes) followed run F's iterations exactly (160, 81, 24, 15, 6 and
+4 edges) and wrote its database. Timing with the global route's parasitics, against setup
+-27.1 ps and hold -73.0 ps after the tree's repair::
+
+   slow setup after global route: WNS -324.6 ps, TNS -80824.3 ps, 1348 failing endpoints
+   fast hold after global route: WNS -192.5 ps, TNS -29176.9 ps, 809 failing endpoints
+
+The worst setup endpoints are the input stage's tag allocation and the lookup stage
+(``u_ingress/alloc_new_tag[30]``, ``lk_match[21]``, ``lk_lines[0]``) and the tile store's bank 0
+write data; the worst hold endpoints are the lookup stage's registers (``lk_mask[4]``,
+``lk_operand[150]``, ``lk_compare[175]``): ``lk_mask[4]`` needs its data at 476.7 ps at FF and
+has it at 284.2 ps. These stages sit at the north pin edge, where the two-dimensional
+overflow is and where the lookup gate's copies and their leaf nets must cross on M5 and M6.
+
+Counting the route's M6 guides on the router's grid (``route.guide``) gives 6,694 of 159,536
+gcells with more than six M6 guides (a gcell holds about nine M6 tracks outside the reserved
+bands and none inside them), up to twelve; they cover the upper half of the partition, from
+x = 24 to 220 um over y = 104 to 192 um, and the corridor between the inner banks, and 2,207 of
+them carry a clock net's guide. The route's guide of ``clknet_0_u_ingress/u_lk_gate/u_icg_split3_gclk``
+is among the 15 largest on M6.
+
+A script chained to the route started detailed routing on this database and was stopped after
+a minute: with overflow left and setup and hold this far off, it is not to be routed. The next
+partition tree has to give the input and lookup stages' registers a clock no later than the
+registers' mean (which the port budgets and sign-off's port register check ask in any case), and
+to keep the upper clock nets' horizontal runs off the crowded M6 at the pin edge.

@@ -158,3 +158,58 @@ splits its gates; the landing registers' placement needs the fix. In top 22's pl
 landing lane's 562 flops sit in the spine above their partition (lane 3: median x = 919 um,
 90% east of 510 um), but a tenth of them stand near the spine's middle beside the logic that
 drives them (lane 3's drivers: tenth percentile x = 535 um), so one gate spans the two.
+
+Tops 23 and 24: the unsplit tree and the gates' places
+------------------------------------------------------
+
+Top 23 is the whole flow of commit 366f5e6 (gates not split) from synthesis, against views that
+``flow/write_views.tcl`` wrote from partition 16's repaired tree (``VIEW_SOURCE=4_cts``, one
+corner a session). Placed: 202,372 cells, 5.9% SLVT, 67.1% utilization with the macros, setup
+-487.6 ps (TNS -232.4 ns, 807 endpoints: 565 in the L2 interface, 189 in the reorder buffers),
+hold -8.3 ps with ideal clocks. The worst path is the miss capture into the cache update: from
+``u_l2_interface/capture_valid_q[0]`` through the mask cache's lookup (``OR4x2``, 79 ps) and the
+writeback arbiter to ``cache_update_data[314]``, 1,539 ps with 27 repeaters on its wires.
+
+Its tree put the top's flops at a mean of 2,763.2 ps at SS. The partitions' registers stayed
+1,030 ps ahead of that after 24 pad buffers each (1,607 to 1,730 ps), and setup repair began at
+-1,251.3 ps on 17,544 endpoints (``gen_wb_land[3].u_land_gate/u_icg/ENA`` worst) and was
+stopped. A script that lists, for each gate, its flops' count, mean, earliest and latest clock
+arrival, the gate's own clock pin arrival and the flops' extent, run on the tree's database
+before repair, shows why: every gate's clock pin sat at 1,548 to 2,730 ps, most
+of them late because the tree builder delayed them to the slowest branch. The slowest were the
+wide gates, each placed beside its enable logic and not among its flops::
+
+   gate                                       flops  clock pin   latest flop   extent (um)
+   u_l2_interface/gen_wb_land[3] land gate      563     962 ps      2,743 ps    728 x 97
+   u_l2_interface/u_read_gate                    57   1,548         2,676       243 x 211
+   u_l2_interface/u_channel_gate                520   1,827         2,800       320 x 224
+   gen_capture[3] wb gate                       563   2,234         2,886       521 x 95
+
+Lane 3's landing gate stood at x = 296 um and its flops between x = 400 and 1,000 um (301 of
+the 512 data flops east of 900 um).
+
+Tops 24a and 24b are tree builds on top 23's placement with scripts that were not committed
+(the tree alone, ``CTS_REPAIR=0``):
+
+- 24a moves every clock gate that stands more than 20 um from the centroid of its flops to that
+  centroid (483 gates) before the tree. The top's flops' mean fell to 2,008.1 ps (-755 ps). The
+  slowest branch is now the channel gate's (clock pin 1,026 ps, flops to 2,048 ps). Setup on the
+  tree, before repair: -1,078.2 ps, on the enables of lane 3's landing gate (-1,078.2) and of
+  the channel gate (-881.0); the cache update capture -794.2 ps; the per-output synchronizers'
+  release -255.0 ps; hold -488.3 ps. The moved gates' enable nets had not been buffered again
+  (the flow repairs after the tree): on lane 3's landing gate the last wire alone took 682.6 ps
+  with a slew of 2,071 ps. What buffering does not remove is the skew between the enable's
+  launching flops and the gate's own clock pin: ``wb_seen_q[3]`` is clocked at 2,059.7 ps and
+  the landing gate at 1,274.4 ps (785 ps apart); ``landing_valid_q`` at 2,100.7 ps and the channel
+  gate at 855.3 ps (1,245 ps apart), against a period of 1,111 ps.
+- 24b adds the split into 100 um stretches of gates wider than 200 um: the mean is 2,038.6 ps,
+  and the copies' enables fail by up to 1,676.5 ps.
+
+A clock gate whose flops spread over hundreds of microns gets its clock early, by the depth of
+the tree below it (785 to 1,245 ps here), while its enable comes from flops clocked at the
+tree's full depth, so the enable loses that depth from its period. Moving the gates helps the
+tree but not the enables. The wide groups (the landing lanes, the channel, steer, read and
+writeback capture registers, 57 to 582 flops over 240 to 730 um) need a tree below the gate as
+shallow as the partition's flattened gates, or the enable registered beside each copy of the
+gate in the RTL; that is for the next top run, with the pipeline stage that the cache update
+capture needs.

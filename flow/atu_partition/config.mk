@@ -55,9 +55,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_layers.tcl
 export GRT_LAYER_ADJUSTMENT = 0.15
 export GRT_LAYER_ADJUSTMENTS = M5 0.10 M6 0.0
 # The 4 edges stay (at the north pin edge, x = 190 to 195 um), and the layer assignment leaves
-# about 3,300 units of overflow on M6: detailed routing goes ahead on that database, and its
-# violations are counted (runs/partition_route.rst).
-export GRT_ALLOW_CONGESTION = 1
+# about 3,300 units of overflow on M6, so the stage still stops there. GRT_ALLOW_CONGESTION = 1
+# on the command line keeps such a route for reading (runs/partition_route.rst, run J).
 # The platform has no antenna diode (GRT-0246), so antenna repair can insert nothing. At global
 # route, with overflow kept, the parasitics estimate after it found no routes (EST-0005); after
 # detailed routing the stage reruns the detailed router after each repair, up to five times, while

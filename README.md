@@ -13,18 +13,18 @@ and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
-command added. Neither level has been routed in detail, so there is no GDS, no routed partition
-view and no whole sign-off run, and RTL freeze has not been declared. The partition's tree now
-drives the flops of every gate of up to 80 flops from one level of leaves (partition 15: setup
--50.1 ps, hold -42.5 ps with a hold TNS of -0.94 ns after repair), but no tree has routed globally
-yet. Partition 15's overflow with the clock above the leaves on M5 and M6 alone, as required,
-grew with each iteration (920,093 summed after five); the tree builder had put a double-spacing
-rule on its upper clock nets. Without that rule (partition 16) the same count is 1,552, and 977
-after ten iterations, left at the north pin edge where the hold buffers crowd; that route was
-still running when this was written (runs/partition_clock_tree.rst, runs/partition_route.rst). The top's tree no longer
-skips the spine's net: its flops are clocked 1,437 ps after the pin at SS instead of 3,990 ps on
-top 14's placement (runs/top_clock_tree.rst), and its placement misses setup by 437.7 ps
-(top 22).
+command added. Neither level has been through detailed routing to a result, so there is no GDS,
+no routed partition view and no whole sign-off run, and RTL freeze has not been declared.
+Partition 16's tree (clock above the leaves on M5 and M6) routes globally to 4 overflowed edges
+of the two-dimensional grid after 30 iterations once M6, whose reserved third is already an
+obstruction, is not held back (runs/partition_route.rst); the layer assignment still leaves
+about 3,300 units of overflow on M6, and with that route's parasitics setup misses by 324.6 ps
+and hold by 192.5 ps (run J), at the input and lookup stages under the pin edge, so detailed
+routing was not started. The top's tree clocked its flops 2,763 ps after the pin at SS (top 23, gates not
+split), because each wide clock gate stood beside its enable logic and not among its flops;
+moving the gates to their flops took that to 2,008 ps, but the wide gates' own clocks then
+come 785 to 1,245 ps ahead of the flops that launch their enables (runs/top_clock_tree.rst). The top's placement misses
+setup by 487.6 ps (top 23) on the miss capture into the cache update.
 
 ## Targets and results
 
@@ -44,12 +44,18 @@ on the command line the flow of commit 9e7b6e0.
 Partition 15 is partition 14's placement taken through the tree and its repair with the flow of
 commit 0e144d0, and its global routes with that commit too; partition 16 is the same placement
 through the tree alone with the flow of commit 6689e04, then through the tree and its repair
-with the flow of commit 2f6bee7.
+with the flow of commit 2f6bee7. Its later global routes (runs A to J in runs/partition_route.rst)
+ran the flow of commit 2f6bee7 with the layer settings on the command line (A, C, D), a
+spreading script that was not kept (E), intermediate forms of the per-layer setting and the
+congestion switch of commit 82d66f4 (F to I), and commit 82d66f4 itself (J).
 Top 7 ran the RTL of commit 148db74 with the flow of commit 3cc9912, tops 10 to 13 variants of
 the fences that runs/top_pipeline.rst describes, and top 14 the flow of commit 6c7bd88. Tops 15
 to 20 are tree builds on top 14's placement with intermediate forms of the tree scripts that
 commit 0e144d0 holds; tops 21 and 22 ran commit 0e144d0 (top 21 on top 14's placement and RTL,
-top 22 from synthesis on the RTL with one port gate synchronizer per output). The runs
+top 22 from synthesis on the RTL with one port gate synchronizer per output). Top 23 ran
+commit 366f5e6 from synthesis against views written from partition 16's repaired tree, and tops
+24a and 24b are tree builds on top 23's placement with gate placement scripts that were not
+committed (runs/top_clock_tree.rst). The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -72,16 +78,16 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition global route of the placed database, 36 um bank columns | no overflow | total overflow 9,315 after 5 extra iterations, over the banks; stopped | run partition 12 |
 | partition global route of the placed database, outer banks at the edges | no overflow | total overflow 9,298 after 5 extra iterations, all over the two inner banks; stopped | run partition 13 |
 | partition global route of the placed database, inner banks on a corridor | no overflow | with 25% of each layer held back: total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion); with 20%: no overflow after 19 | run partition 14 |
-| partition global route after the tree | no overflow | partition 16 (no double-spacing rule), clock above the leaves on M5 and M6: 1,024 overflowed edges, summed 1,552, after 5 extra iterations; 585 (977) after 10 (still running when recorded). Partition 14, clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15, 1,969 after 25 (stalled, stopped). Partition 15 (flattened gates): on M5 and M6 10,983 after 5, 10,896 after 10 (growing, stopped); on M4 to M6 9,612 after 5, 650 after 15, 2,095 after 25, then a second round (stopped) | runs partition 14, 15 and 16 |
+| partition global route after the tree | no overflow | partition 16 (no double-spacing rule), clock above the leaves on M5 and M6: with 20% of each layer held back 1,024 overflowed edges after 5 extra iterations, 562 after 20 (stopped); with 15% 42 after 15, then 68 to 95 to the 45th (stopped); with 15%, M5 10% and M6 0% 4 edges after 30, and 3,460 units of overflow after layer assignment (M6 3,333, M5 127); that route kept gives setup -324.6 ps and hold -192.5 ps (run J). Partition 14, clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15, 1,969 after 25 (stalled, stopped). Partition 15 (flattened gates): on M5 and M6 10,983 after 5, 10,896 after 10 (growing, stopped); on M4 to M6 9,612 after 5, 650 after 15, 2,095 after 25, then a second round (stopped) | runs partition 14, 15 and 16 (A, C, F, J) |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
-| top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced; -437.7 ps (TNS -257.6 ns, 1,498 endpoints) on top 22 | runs top 6, top 7, top 14 and top 22 |
-| top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns (top 6); setup -674.6 ps (top 21) and -1,631.0 ps (top 22, on split gates' enables) | runs top 6, 21 and 22 |
-| top flops' mean clock arrival at SS | none set | 3,990 ps (top 14), 1,437 ps on the same placement with the trunk repaired and partitions on their own chains (top 18), 1,942 ps (top 22) | runs top 14, 18 and 22 |
+| top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced; -437.7 ps (TNS -257.6 ns, 1,498 endpoints) on top 22; -487.6 ps (TNS -232.4 ns, 807 endpoints) on top 23 | runs top 6, top 7, top 14, top 22 and top 23 |
+| top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns (top 6); setup -674.6 ps (top 21), -1,631.0 ps (top 22, on split gates' enables), -1,251.3 ps (top 23, gates not split) and -1,078.2 ps with hold -488.3 ps (top 24a, gates moved to their flops) | runs top 6, 21, 22, 23 and 24a |
+| top flops' mean clock arrival at SS | none set | 3,990 ps (top 14), 1,437 ps on the same placement with the trunk repaired and partitions on their own chains (top 18), 1,942 ps (top 22), 2,763 ps (top 23, gates not split), 2,008 ps (top 24a, gates moved to their flops) | runs top 14, 18, 22, 23 and 24a |
 | top global route | no overflow | stopped with GRT-0228 | run top 6 |
 | partition utilization after placement | 54% | 54.5% (partition 8), 55.4% (partition 14) | runs partition 8 and 14, `make check-partition` |
 | partition outline | near 1:1.4 | 268.70 x 192.24 um (1.40) | `make check-partition` |
 | top channels between partitions | at most 12 um | 11.95 um | `make check-top` |
-| SLVT share | at most 25% of cells | partition 11.3% (partition 14), top 17.0% (top 6), 45.2% (top 7), 6.2% (top 14) and 5.9% (top 22), placed | runs partition 14, top 6, top 7, top 14 and top 22 |
+| SLVT share | at most 25% of cells | partition 11.3% (partition 14), top 17.0% (top 6), 45.2% (top 7), 6.2% (top 14), 5.9% (top 22) and 5.9% (top 23), placed | runs partition 14, top 6, top 7, top 14, top 22 and top 23 |
 | M6 reserve in the partition | a third of the tracks | 34.0% of the core height in 35 bands | `make check-partition` |
 | scan | every flop but the reset synchronizers | 20,369 partition flops in 16 chains; top 27,938 flops in 17 chains | scan stitch log, runs partition 14 and top 7 |
 | L2 protocol and pipeline models | no error | no error | `make model` |
@@ -111,30 +117,35 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   hold (TNS -5.96 ns), with 9,477 hold buffers, 2,046 of them still at the north pin edge. The
   input stage's registers need an earlier clock than the mean, which neither change gives. The
   remaining hold misses are to be mended by an ECO on the routed database.
-- **Partition routing.** No tree has yet routed globally. With the clock above the leaves on M5
-  and M6 alone, as the requirements ask, partition 15's overflow grew with each iteration; with M4
-  allowed it fell to 650 edges after 15 iterations and rose again, at the north pin edge under the
-  hold buffers, and the router then began to drop the double-spacing rules that the tree builder
-  had put on 149 upper clock nets (GRT-0273). The flow now builds the tree without those rules
-  (commit 2f6bee7): partition 16's route with the clock on M5 and M6 alone had 1,024 overflowed
-  edges (summed 1,552) after five iterations and 585 (977) after ten, at the north pin edge, and
-  was still running. The
-  clock layer requirement stays unmet until a tree routes on M5 and M6. Detailed routing has not
-  started.
+- **Partition routing.** Partition 16's tree, with the clock above the leaves on M5 and M6 alone
+  as the requirements ask and without the tree builder's double-spacing rule, routes globally to
+  4 overflowed edges of the two-dimensional grid after 30 iterations, at the north pin edge,
+  once the router holds back 15% of M2 to M4, 10% of M5 and nothing of M6 (run F). The layer
+  assignment then leaves 3,460 units of overflow, 3,333 of them on M6, the only horizontal layer
+  open to the tree's upper nets, over the upper half of the partition and the corridor between
+  the inner banks. Kept for reading (`GRT_ALLOW_CONGESTION=1`, run J), that route's parasitics
+  give setup -324.6 ps and hold -192.5 ps, at the input and lookup stages under the pin edge,
+  against -27.1 and -73.0 ps after the tree's repair. Detailed routing was not started: the
+  next tree has to clock those stages' registers no later than the registers' mean and keep the
+  upper clock nets' horizontal runs off the crowded M6. The clock layer requirement stays unmet
+  until a tree routes on M5 and M6 without overflow. The platform has no antenna diode, so
+  antenna repair is skipped and violations will only be counted.
 - **Top timing and routing.** The RTL registers every wire that crosses the die (commits
-  8b50ad0 and 148db74, runs/top_pipeline.rst). Top 22 (commit 0e144d0) placed at -437.7 ps (TNS
-  -257.6 ns, 1,498 endpoints: the miss capture into the cache update and the spine slices' port
-  select into the reorder buffers lead) with 5.9% SLVT. The top's tree had skipped the spine's
-  net (CTS-0105) and clocked the flops 3,990 ps after the pin; with a netlist trunk, repeaters
-  from the west pin, and the partitions on repeater chains of their own that are padded to the
-  top's mean, top 14's placement gets 1,437 ps. The tree builder still balances every gated branch
-  to the slowest with chains of delay buffers; splitting the widest gates shortened the tree but
-  left their enables to cross the die (-1,631 ps in top 22), so the top no longer splits them.
-  The writeback landing registers spread over up to 740 um need placing together. The port gate
-  reset synchronizers are now one per gated output (the shared L2 gate failed by 674.6 ps in top
-  21); their release from the core synchronizer now crosses the die (-74.3 ps placed). The
-  specification's cut count at the spine's centre predates the separate writeback line of each
-  partition (about 560 wires more). Global routing was last tried on top 6 (runs/top_route.rst).
+  8b50ad0 and 148db74, runs/top_pipeline.rst). Top 23 (commit 366f5e6) placed at -487.6 ps (TNS
+  -232.4 ns, 807 endpoints: the miss capture into the cache update leads, through the mask
+  cache's lookup and the writeback arbiter, and needs a pipeline stage) with 5.9% SLVT. Its tree
+  clocked the flops 2,763 ps after the pin: every wide clock gate stood beside its enable logic,
+  away from its flops (lane 3's landing gate at x = 296 um, its flops from 400 to 1,000 um), and
+  the tree builder delayed every other branch to the slowest. Moving each gate to its flops'
+  centroid took the mean to 2,008 ps (top 24a), but the wide gates' enables, launched at the
+  tree's full depth and captured at the gate's earlier clock, lose 785 to 1,245 ps of skew
+  (-1,078 ps before repair, with the moved gates' enable wires not yet buffered); splitting the
+  gates makes that worse (top 24b, -1,676 ps). The wide groups (the landing lanes, the channel,
+  steer, read and writeback capture registers) need a shallow tree below each gate, or their
+  enables registered beside each gate in the RTL. The per-output synchronizers' release from the core synchronizer crosses
+  the die (-255 ps after the tree in top 24a). The specification's cut count at the spine's
+  centre predates the separate writeback line of each partition (about 560 wires more). Global
+  routing was last tried on top 6 (runs/top_route.rst).
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
   refused op in the lookup stage keeping drains off its bank pair, which the manual's section
