@@ -239,6 +239,14 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 4 edges; 3,460 after layer assignment
      - not run
      - n/a
+   * - partition 16 K, as J with the upper clock nets on M4 to M6 (Partition route)
+     - global route with overflow
+     - -300.1 at global route
+     - -60,806 at global route
+     - -272.8 at global route
+     - 8 edges; 61 after layer assignment (M6 none)
+     - not run
+     - n/a
    * - top 1 (Top placement)
      - detailed placement
      - -682.0

@@ -475,3 +475,25 @@ a minute: with overflow left and setup and hold this far off, it is not to be ro
 partition tree has to give the input and lookup stages' registers a clock no later than the
 registers' mean (which the port budgets and sign-off's port register check ask in any case), and
 to keep the upper clock nets' horizontal runs off the crowded M6 at the pin edge.
+
+Run K is run J with the clock above the leaves allowed on M4 as well (``GRT_CLOCK_LAYERS=M4-M6``;
+flow of commit 82d66f4, 14 threads, 32 minutes): 192, 78, 11, 6, 7 and 8 overflowed edges every
+five iterations, and after the layer assignment::
+
+   Layer   Resource    Demand    Usage   Max H / Max V / Total overflow
+   M4      1,246,230   492,309   39.5%   1 / 0 / 18
+   M5      1,336,678   336,733   25.2%   0 / 3 / 43
+   M6        739,780   201,896   27.3%   0 / 0 / 0
+
+(M2 and M3 without overflow). The 3,333 units on M6 in runs F and J therefore come from holding
+the tree's upper nets to M5 and M6. Timing with K's parasitics is no better::
+
+   slow setup after global route: WNS -300.1 ps, TNS -60805.5 ps, 1301 failing endpoints
+   fast hold after global route: WNS -272.8 ps, TNS -53146.9 ps, 837 failing endpoints
+
+on the same endpoints (``alloc_new_tag``, ``lk_lines``; hold on ``lk_mask[4]``, which now needs
+its data at 561.5 ps and has it at 288.8 ps). So the loss against the tree's repaired figures is
+not the M6 overflow's detours: the routed clock reaches the lookup stage's registers much later
+than the tree's estimate from placement made it, and that is what the next tree must be judged
+against (the tree is built and repaired with the placement estimate, and the global route's
+timing is not repaired, ``SKIP_INCREMENTAL_REPAIR``).
