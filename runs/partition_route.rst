@@ -398,7 +398,7 @@ and in a smaller spot at x = 48 to 88 um.
 Partition 16: global routes with less held back
 -----------------------------------------------
 
-The two routes above were still running when a session ended and did not finish. Partition
+The two routes above ended before their last iteration, with no result. Partition
 16's repaired tree was then routed globally again from the same database, the clock above the
 leaves on M5 and M6 alone each time, with less of each layer held back for detailed routing
 (``GRT_LAYER_ADJUSTMENT``, and ``GRT_LAYER_ADJUSTMENTS`` for single layers). Overflowed edges of
