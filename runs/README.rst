@@ -208,7 +208,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not run
      - +4.0% over placed
    * - partition 16 A, clock above the leaves on M5 and M6, 20% held back (Partition route)
-     - global route, ended with its session, restarted, stopped
+     - global route; the first run ended early, restarted, stopped
      - n/a
      - n/a
      - n/a
