@@ -51,8 +51,9 @@ export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_SL
 export TNS_END_PERCENT = 20
 
 # routing and finishing
-# Timing is repaired after the clock tree only. Repair at global route would add a detailed
-# placement and an incremental route, which take long at this size.
+# The stock repair at global route is off. A level that needs one sets GRT_REPAIR
+# (flow/global_route_repair.tcl), which repairs hold with the kit's hold buffers as the tree's
+# repair does.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_report.tcl
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -17,6 +17,11 @@ if {[info exists ::env(GRT_CLOCK_LAYERS)]} {
     set_routing_layers -clock $::env(GRT_CLOCK_LAYERS)
 }
 
+# GRT_SIGNAL_LAYERS, as MIN-MAX, narrows the layers of every other net
+if {[info exists ::env(GRT_SIGNAL_LAYERS)]} {
+    set_routing_layers -signal $::env(GRT_SIGNAL_LAYERS)
+}
+
 # GRT_ALLOW_CONGESTION = 1 keeps the routes of a run that ends with overflow, so that the database
 # can be written and the overflow read on it. The stock stage passes the flag to its first route
 # only, and its incremental route then stops with GRT-0116 (partition 16). The incremental routes

@@ -1,3 +1,5 @@
+source $::env(PROJECT)/flow/global_route_repair.tcl
+
 # timing with global route parasitics, slow corner setup and fast corner hold, for the run records
 set report [open [file join $::env(REPORTS_DIR) 5_global_route_summary.rpt] w]
 foreach {scene side} {slow max fast min} {

@@ -497,3 +497,59 @@ not the M6 overflow's detours: the routed clock reaches the lookup stage's regis
 than the tree's estimate from placement made it, and that is what the next tree must be judged
 against (the tree is built and repaired with the placement estimate, and the global route's
 timing is not repaired, ``SKIP_INCREMENTAL_REPAIR``).
+
+Partition 16: where the routed clock loses time
+-----------------------------------------------
+
+A script that reads every register's clock arrival at SS on run K's tree database (placement
+estimate) and on its global route database (the route's parasitics) shows that the two agree
+almost everywhere: over 20,711 registers the route adds 15 ps at the median and 25 ps at the
+90th percentile. Only 188 registers come more than 100 ps later, and all of them lie at
+x = 176 to 243 um, y = 137 to 192 um: the lookup stage's registers below one copy of its gate,
+``u_ingress/u_lk_gate/u_icg_split3`` (up to 332 ps later, ``lk_mask[2:4]``). That copy's root net
+drives its eight second-level buffers, all within x = 178 to 209 um and y = 170 to 192 um, but
+its route spans x = 175 to 253 um and y = 134 to 192 um (199 um of M4 guides, 170 of M5 and 63
+of M6). It runs around the two-dimensional overflow at x = 190 to 198 um, y = 183 um, where the
+input stage's gates (``g_entry[17,21,22,23]``, ``u_in_gate``), their root buffers and 57 repair
+buffers stand under the north pin edge. At FF the root net alone then takes 210 ps. The hold and
+setup misses of runs J and K are that detour, not a general gap between the estimate and the
+route.
+
+Partition 16: global routes with less held back on every layer
+--------------------------------------------------------------
+
+Since the detours follow the crowding of the router's grid, the next routes held back less:
+8% of M2 to M4, 5% of M5 and none of M6 (flow of commit 326c4e5 with the settings on the
+command line, from the same tree database). Overflowed edges every five extra iterations::
+
+   iteration   L: clock M4-M6   M: clock M5-M6, signals M2-M5   N: clock M5-M6
+   5           93               144                             87
+   10          28                30                             27
+   15          0 (13th)          21                             0 (14th)
+   20                             1
+
+Runs L and N end without overflow, after the layer assignment as well::
+
+   Layer   Resource    Demand    Usage   (run N)
+   M2      1,272,502   638,870   50.2%
+   M3      1,713,139   890,876   52.0%
+   M4      1,375,001   461,969   33.6%
+   M5      1,446,922   287,516   19.9%
+   M6        739,780   164,429   22.2%
+
+Run M kept the signals off M6 for the clock: its two-dimensional route converged, but the layer
+assignment left 90,504 units of overflow on M2 and M4, so the signals need M6. Run N routes the
+clock above the leaves on M5 and M6 alone, as required, with no overflow. Timing with the
+routes' parasitics::
+
+   run   setup WNS, TNS, endpoints           hold WNS, TNS, endpoints
+   K     -300.1 ps, -60.8 ns, 1,301          -272.8 ps, -53.1 ns, 837
+   L     -198.6 ps, -51.1 ns, 1,143          -81.6 ps, -12.4 ns, 595
+   N     -164.1 ps, -40.9 ns, 1,126          -91.3 ps, -13.3 ns, 657
+
+Hold is back at the tree's repaired figure (-73.0 ps). Setup is not: the worst endpoints are
+the input stage's tag allocation (``alloc_new_tag``), the lookup match (``lk_match[21]``) and the
+tile store's bank 0 write data. On bank 0's write data (run L) the same path has +9.8 ps on the
+tree's estimate and -198.6 ps on the route, because single nets near the bank's pin edge came
+out two to three times the estimated load (a repair buffer's output from 9.1 to 25.2 fF, its
+slew from 47 to 128 ps). Those are the router's detours again, now near the SRAMs' pin edges.

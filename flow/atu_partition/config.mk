@@ -49,14 +49,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 # the router's own hint was 17%.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_layers.tcl
 # Partition 16 with 20% held back kept 525 to 585 overflowed edges from the tenth extra iteration
-# on, and 68 to 95 with 15%. M6 is the top layer, with no cell pins and no via above it, and its
-# reserved third is a routing obstruction already outside the router's resources: with M6 not
-# held back and M5 at 10%, the same tree came down to 4 edges after 30 iterations.
-export GRT_LAYER_ADJUSTMENT = 0.15
-export GRT_LAYER_ADJUSTMENTS = M5 0.10 M6 0.0
-# The 4 edges stay (at the north pin edge, x = 190 to 195 um), and the layer assignment leaves
-# about 3,300 units of overflow on M6, so the stage still stops there. GRT_ALLOW_CONGESTION = 1
-# on the command line keeps such a route for reading (runs/partition_route.rst, run J).
+# on, 68 to 95 with 15%, and 4 with M2 to M4 at 15%, M5 at 10% and M6 at 0%. Its detours around
+# those edges made the routed clock reach the lookup stage up to 330 ps late. With 8%, 5% and 0%
+# it routed without overflow by the 14th iteration, the clock above the leaves on M5 and M6
+# alone (runs/partition_route.rst, run N). M6 is the top layer, with no cell pins and no via
+# above it, and its reserved third is an obstruction already outside the router's resources.
+export GRT_LAYER_ADJUSTMENT = 0.08
+export GRT_LAYER_ADJUSTMENTS = M5 0.05 M6 0.0
+# Timing is repaired against the global route's parasitics (flow/global_route_repair.tcl),
+# because the route's detours near the SRAMs' pin edges cost up to 200 ps that the placement
+# estimate does not show.
+export GRT_REPAIR = 1
 # The platform has no antenna diode (GRT-0246), so antenna repair can insert nothing. At global
 # route, with overflow kept, the parasitics estimate after it found no routes (EST-0005); after
 # detailed routing the stage reruns the detailed router after each repair, up to five times, while
@@ -64,5 +67,9 @@ export GRT_LAYER_ADJUSTMENTS = M5 0.10 M6 0.0
 # by sign-off.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# setup and hold misses left after detailed routing are repaired there (flow/route_eco.tcl)
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_eco.tcl
+export ROUTE_ECO = 1
 
 include $(PROJECT)/flow/stage_hooks.mk
