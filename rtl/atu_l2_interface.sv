@@ -28,25 +28,28 @@ module atu_l2_interface (
   output logic [3:0]        wb_taken,
 
   output logic [3:0]        mask_read_valid,
+  output logic [3:0]        mask_read_valid_next,
   output logic [3:0][49:0]  mask_read_addr,
   output logic [3:0][2:0]   mask_read_slot,
   input  logic [3:0]        mask_read_take,
   input  logic              cache_read_valid,
+  input  logic              cache_read_valid_next,
   input  logic [49:0]       cache_read_addr,
   output logic              cache_read_taken,
   output logic              cache_fill_valid,
   output logic [511:0]      cache_fill_data,
   input  logic              cache_forward_valid,
+  input  logic              cache_forward_valid_next,
   input  logic [1:0]        cache_forward_partition,
   input  logic [2:0]        cache_forward_slot,
   input  logic [511:0]      cache_forward_data,
   output logic              cache_forward_taken,
-  input  logic              cache_update_ok,
+  input  logic              cache_update_ok_next,
   output logic              cache_update_pending,
   output logic              cache_update_reserve,
   output logic              cache_update_valid,
   output logic [49:0]       cache_update_addr,
-  output logic [511:0]     cache_update_data,
+  output logic [511:0]      cache_update_data,
   output logic              writeback_idle
 );
 
@@ -60,10 +63,13 @@ module atu_l2_interface (
   // issued before the reset are recognised and dropped
   logic reset_seen_q;
   logic epoch_q;
+  logic epoch_next;
+
+  assign epoch_next = epoch_q ^ (reset_n_q && !reset_seen_q);
 
   always_ff @(posedge clk) begin
     reset_seen_q <= reset_n_q;
-    epoch_q <= epoch_q ^ (reset_n_q && !reset_seen_q);
+    epoch_q <= epoch_next;
   end
 
   // miss capture, one per partition
@@ -74,6 +80,10 @@ module atu_l2_interface (
   logic [3:0]       miss_taken_q;
   logic [1:0][3:0]  miss_blind_q;
   logic [3:0]       capture_valid_q;
+  logic [3:0]       capture_valid_next;
+  logic [3:0]       capture_mask_next;
+  (* keep *)
+  logic [3:0]       capture_enable_q;
   wire  [3:0][49:0] capture_addr;
   wire  [3:0][2:0]  capture_slot;
   logic [3:0]       capture_load;
@@ -81,6 +91,7 @@ module atu_l2_interface (
   logic [3:0]       data_read_valid;
 
   assign capture_load = miss_seen_q & ~miss_taken_q & ~miss_blind_q[0] & ~miss_blind_q[1] & ~capture_valid_q;
+  assign capture_valid_next = (capture_valid_q & ~capture_take) | capture_load;
   assign data_read_valid[0] = capture_valid_q[0] && !capture_addr[0][49];
   assign data_read_valid[1] = capture_valid_q[1] && !capture_addr[1][49];
   assign data_read_valid[2] = capture_valid_q[2] && !capture_addr[2][49];
@@ -90,12 +101,19 @@ module atu_l2_interface (
   assign mask_read_slot = capture_slot;
   assign miss_taken = miss_taken_q;
 
+  // mask reads of the next cycle, for the mask cache's update_ok a cycle ahead
+  for (genvar part = 0; part < 4; part++) begin : gen_capture_next
+    assign capture_mask_next[part] = capture_load[part] ? miss_addr[part][49] : capture_addr[part][49];
+  end
+
+  assign mask_read_valid_next = capture_valid_next & capture_mask_next;
+
   for (genvar part = 0; part < 4; part++) begin : gen_capture
     logic capture_clock;
 
     atu_clock_gate u_capture_gate (
       .clk       (clk),
-      .enable    (capture_load[part]),
+      .enable    (capture_enable_q[part]),
       .test_en   (scan_en),
       .gated_clk (capture_clock)
     );
@@ -123,7 +141,7 @@ module atu_l2_interface (
       miss_seen_q <= miss_valid;
       miss_taken_q <= capture_load;
       miss_blind_q <= {miss_blind_q[0], miss_taken_q};
-      capture_valid_q <= (capture_valid_q & ~capture_take) | capture_load;
+      capture_valid_q <= capture_valid_next;
     end
   end
 
@@ -184,14 +202,19 @@ module atu_l2_interface (
   logic [49:0] read_addr_q;
   logic [7:0]  read_id_q;
   logic [1:0]  read_used_q;
+  logic [1:0]  read_used_next;
+  logic        read_credit_next;
   logic        read_return_q;
   logic        read_clock;
+  (* keep *)
+  logic        read_enable_q;
 
   assign read_credit = read_used_q != 2'd2 || read_return_q;
+  assign read_used_next = read_used_q + {1'b0, read_issue} - {1'b0, read_return_q};
 
   atu_clock_gate u_read_gate (
     .clk       (clk),
-    .enable    (read_issue),
+    .enable    (read_enable_q),
     .test_en   (scan_en),
     .gated_clk (read_clock)
   );
@@ -207,7 +230,7 @@ module atu_l2_interface (
       read_used_q <= 2'd0;
     end else begin
       read_valid_q <= read_issue;
-      read_used_q <= read_used_q + {1'b0, read_issue} - {1'b0, read_return_q};
+      read_used_q <= read_used_next;
     end
   end
 
@@ -217,6 +240,8 @@ module atu_l2_interface (
   logic [511:0] landing_data_q;
   logic         landing_clock;
 
+  // This gate takes l2_fill_valid from the pin, because a fill arrives without notice and no
+  // register can hold its enable a cycle ahead.
   atu_clock_gate u_landing_gate (
     .clk       (clk),
     .enable    (l2_fill_valid),
@@ -244,10 +269,12 @@ module atu_l2_interface (
   logic [7:0]   channel_id_q;
   logic [511:0] channel_data_q;
   logic         channel_clock;
+  (* keep *)
+  logic         channel_enable_q;
 
   atu_clock_gate u_channel_gate (
     .clk       (clk),
-    .enable    (landing_valid_q),
+    .enable    (channel_enable_q),
     .test_en   (scan_en),
     .gated_clk (channel_clock)
   );
@@ -269,16 +296,16 @@ module atu_l2_interface (
   // the epoch compare and the target are decoded here, a cycle ahead of the partitions, and the
   // mask cache's forwards take the cycles without a fill
   logic         fill_current;
-  logic         steer_load;
   logic [3:0]   steer_target;
   logic [3:0]   steer_valid_q;
   logic         steer_cache_q;
   logic [2:0]   steer_slot_q;
   logic [511:0] steer_data_q;
   logic         steer_clock;
+  (* keep *)
+  logic         steer_enable_q;
 
   assign fill_current = channel_valid_q && channel_id_q[7] == epoch_q;
-  assign steer_load = fill_current || cache_forward_valid;
   assign cache_forward_taken = cache_forward_valid && !fill_current;
 
   for (genvar part = 0; part < 4; part++) begin : gen_target
@@ -298,7 +325,7 @@ module atu_l2_interface (
 
   atu_clock_gate u_steer_gate (
     .clk       (clk),
-    .enable    (steer_load),
+    .enable    (steer_enable_q),
     .test_en   (scan_en),
     .gated_clk (steer_clock)
   );
@@ -321,6 +348,9 @@ module atu_l2_interface (
   logic [3:0]        wb_taken_q;
   logic [1:0][3:0]   wb_blind_q;
   logic [3:0]        wb_land_valid_q;
+  logic [3:0]        wb_land_valid_next;
+  (* keep *)
+  logic [3:0]        land_enable_q;
   logic [3:0]        wb_land_load;
   logic [3:0]        wb_land_take;
   wire  [3:0][49:0]  wb_land_addr;
@@ -328,6 +358,7 @@ module atu_l2_interface (
   logic [3:0]        wb_land_mask;
 
   assign wb_land_load = wb_seen_q & ~wb_taken_q & ~wb_blind_q[0] & ~wb_blind_q[1] & ~wb_land_valid_q;
+  assign wb_land_valid_next = (wb_land_valid_q & ~wb_land_take) | wb_land_load;
   assign wb_taken = wb_taken_q;
 
   for (genvar part = 0; part < 4; part++) begin : gen_wb_land
@@ -337,7 +368,7 @@ module atu_l2_interface (
 
     atu_clock_gate u_land_gate (
       .clk       (clk),
-      .enable    (wb_land_load[part]),
+      .enable    (land_enable_q[part]),
       .test_en   (scan_en),
       .gated_clk (land_clock)
     );
@@ -362,60 +393,70 @@ module atu_l2_interface (
       wb_seen_q <= wb_valid;
       wb_taken_q <= wb_land_load;
       wb_blind_q <= {wb_blind_q[0], wb_taken_q};
-      wb_land_valid_q <= (wb_land_valid_q & ~wb_land_take) | wb_land_load;
+      wb_land_valid_q <= wb_land_valid_next;
     end
   end
 
   // writeback arbitration
-  // The spine register holds each line for one cycle, in which the mask cache takes an update
-  // and the south band takes the line. It loads only while the spine holds a credit for one of
-  // the south band's two places.
+  // The arbiter works a cycle ahead, on the next state of its requests, and its grant is
+  // registered, so that no cycle runs from the mask cache's state through the arbiter into the
+  // 512-bit select. The registered grant moves the line from its landing register into the spine
+  // register, which holds it for one cycle, in which the mask cache takes an update and the south
+  // band takes the line. A grant takes a credit for one of the band's two places, and a mask line
+  // is granted only when the cache can take its update at once.
   logic         out_wb_valid_q;
   logic [49:0]  out_wb_addr_q;
   logic [511:0] out_wb_data_q;
   logic [1:0]   wb_used_q;
+  logic [1:0]   wb_used_next;
   logic         wb_return_q;
-  logic         wb_open;
-  logic [3:0]   wb_request;
-  logic [3:0]   wb_grant;
+  logic [3:0]   wb_land_mask_next;
+  logic         wb_open_next;
+  logic [3:0]   wb_request_next;
+  logic [3:0]   wb_grant_next;
+  logic [3:0]   wb_grant_q;
   logic         wb_load;
   logic [49:0]  wb_select_addr;
   logic [511:0] wb_select_data;
 
-  assign wb_open = wb_used_q != 2'd2 || wb_return_q;
+  for (genvar part = 0; part < 4; part++) begin : gen_mask_next
+    assign wb_land_mask_next[part] = wb_land_load[part] ? wb_addr[part][49] : wb_land_mask[part];
+  end
 
-  // a mask line goes only when the cache can take its update at once
-  assign wb_request = wb_land_valid_q & (~wb_land_mask | {4{cache_update_ok}});
-  assign wb_load = wb_open && |wb_request;
-  assign wb_land_take = wb_open ? wb_grant : 4'b0000;
+  assign wb_request_next = wb_land_valid_next & (~wb_land_mask_next | {4{cache_update_ok_next}});
+  assign wb_land_take = wb_grant_q;
+  assign wb_load = |wb_grant_q;
+  assign wb_used_next = wb_used_q + {1'b0, wb_load} - {1'b0, wb_return_q};
 
   atu_round_robin #(
     .WIDTH (4)
   ) u_wb_arbiter (
     .clk     (clk),
     .rst_n   (reset_n_q),
-    .request (wb_request),
-    .advance (wb_open),
-    .grant   (wb_grant)
+    .request (wb_request_next),
+    .advance (wb_open_next),
+    .grant   (wb_grant_next)
   );
 
   assign cache_update_pending = |(wb_land_valid_q & wb_land_mask);
-  assign cache_update_reserve = wb_open && |(wb_grant & wb_land_mask);
+  assign cache_update_reserve = |(wb_grant_q & wb_land_mask);
 
   always_comb begin
     wb_select_addr = '0;
     wb_select_data = '0;
     for (int part = 0; part < 4; part++) begin
-      wb_select_addr = wb_select_addr | (wb_land_addr[part] & {50{wb_grant[part]}});
-      wb_select_data = wb_select_data | (wb_land_data[part] & {512{wb_grant[part]}});
+      wb_select_addr = wb_select_addr | (wb_land_addr[part] & {50{wb_grant_q[part]}});
+      wb_select_data = wb_select_data | (wb_land_data[part] & {512{wb_grant_q[part]}});
     end
   end
 
   logic out_wb_clock;
+  (* keep *)
+  logic out_wb_enable_q;
 
   atu_clock_gate u_out_wb_gate (
     .clk       (clk),
-    .enable    (wb_load),
+    .enable    (out_wb_enable_q),
     .test_en   (scan_en),
     .gated_clk (out_wb_clock)
   );
@@ -427,16 +468,20 @@ module atu_l2_interface (
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
+      wb_grant_q <= 4'b0000;
       out_wb_valid_q <= 1'b0;
       wb_used_q <= 2'd0;
     end else begin
+      wb_grant_q <= wb_open_next ? wb_grant_next : 4'b0000;
       out_wb_valid_q <= wb_load;
-      wb_used_q <= wb_used_q + {1'b0, wb_load} - {1'b0, wb_return_q};
+      wb_used_q <= wb_used_next;
     end
   end
 
   // writebacks inside the top
-  assign writeback_leaving = out_wb_valid_q || wb_used_q != 2'd0;
+  // a line holds its credit from its grant until its return, so the count alone tells whether a
+  // line has left the landing registers
+  assign writeback_leaving = wb_used_q != 2'd0;
   assign writeback_waiting = writeback_leaving || |wb_seen_q || |wb_land_valid_q;
   assign writeback_idle = !writeback_waiting;
   assign cache_update_valid = out_wb_valid_q && out_wb_addr_q[49];
@@ -518,6 +563,11 @@ module atu_l2_interface (
     end
   end
 
+  // The writeback arbiter and the read gate's enable look a cycle ahead, so they take each
+  // credit return from the band's register, a cycle before the spine's copy.
+  assign wb_open_next = wb_used_next != 2'd2 || l2_wb_return_q;
+  assign read_credit_next = read_used_next != 2'd2 || l2_req_return_q;
+
   // These gates are named like the band's registers, because the floorplan fences the band's
   // cells by name.
   atu_clock_gate l2_wb_skid_gate (
@@ -574,5 +624,62 @@ module atu_l2_interface (
   assign l2_wb_valid = l2_wb_valid_q;
   assign l2_wb_addr = l2_wb_addr_q;
   assign l2_wb_data = l2_wb_data_q;
+
+  // clock gate enables
+  // A wide gate gets its clock early by the depth of the tree below it, so an enable decoded from
+  // registers at the full depth would lose that depth from its cycle. Each of these gates
+  // therefore takes its enable straight from a register of its own, which the placer puts
+  // beside the gate, loaded with the next cycle's value of the decode that it replaces.
+  logic [3:0] data_read_valid_next;
+  logic       writeback_leaving_next;
+  logic       writeback_waiting_next;
+
+  assign data_read_valid_next = capture_valid_next & ~capture_mask_next;
+  assign writeback_leaving_next = wb_used_next != 2'd0;
+  assign writeback_waiting_next = writeback_leaving_next || |wb_valid || |wb_land_valid_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      capture_enable_q <= 4'b0000;
+      read_enable_q <= 1'b0;
+      steer_enable_q <= 1'b0;
+      land_enable_q <= 4'b0000;
+      out_wb_enable_q <= 1'b0;
+    end else begin
+      capture_enable_q <= miss_valid & ~capture_load & ~miss_taken_q & ~miss_blind_q[0] & ~capture_valid_next;
+      read_enable_q <= read_credit_next && ((cache_read_valid_next && !writeback_leaving_next)
+                                            || (|data_read_valid_next && !writeback_waiting_next));
+      steer_enable_q <= (landing_valid_q && landing_id_q[7] == epoch_next) || cache_forward_valid_next;
+      land_enable_q <= wb_valid & ~wb_land_load & ~wb_taken_q & ~wb_blind_q[0] & ~wb_land_valid_next;
+      out_wb_enable_q <= wb_open_next && |wb_request_next;
+    end
+  end
+
+  // The channel's enable has the next state of landing_valid_q, and synthesis merges registers
+  // with equal inputs whatever their attributes, so this one folds its reset into its data.
+  always_ff @(posedge clk) begin
+    channel_enable_q <= reset_n_q && l2_fill_valid;
+  end
+
+  // each enable register against the decode that it replaces
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    capture_enable_q == capture_load);
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    read_enable_q == read_issue);
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    channel_enable_q == landing_valid_q);
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    steer_enable_q == (fill_current || cache_forward_valid));
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    land_enable_q == wb_land_load);
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    out_wb_enable_q == wb_load);
+
+  // the writeback arbiter's inputs, taken a cycle ahead, against their values in the cycle of the
+  // grant (the mask cache checks its own update_ok)
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    (($past(wb_land_mask_next) ^ wb_land_mask) & wb_land_valid_q) == 4'b0000);
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    $past(wb_open_next) == (wb_used_q != 2'd2 || wb_return_q));
 
 endmodule

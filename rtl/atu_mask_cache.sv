@@ -4,23 +4,26 @@ module atu_mask_cache (
   input  logic             scan_en,
 
   input  logic [3:0]       read_valid,
+  input  logic [3:0]       read_valid_next,
   input  logic [3:0][49:0] read_addr,
   input  logic [3:0][2:0]  read_slot,
   output logic [3:0]       read_take,
 
   output logic             l2_read_valid,
+  output logic             l2_read_valid_next,
   output logic [49:0]      l2_read_addr,
   input  logic             l2_read_taken,
   input  logic             fill_valid,
   input  logic [511:0]     fill_data,
 
   output logic             forward_valid,
+  output logic             forward_valid_next,
   output logic [1:0]       forward_partition,
   output logic [2:0]       forward_slot,
   output logic [511:0]     forward_data,
   input  logic             forward_taken,
 
-  output logic             update_ok,
+  output logic             update_ok_next,
   input  logic             update_pending,
   input  logic             update_reserve,
   input  logic             update_valid,
@@ -87,6 +90,7 @@ module atu_mask_cache (
   assign lookup_hit = |lookup_match;
 
   // request selection
+  logic       update_ok;
   logic [3:0] read_grant;
   logic       start_read;
   logic       start_update;
@@ -162,6 +166,18 @@ module atu_mask_cache (
     end
   end
 
+  // update_ok a cycle ahead, because the writeback arbiter grants a cycle ahead
+  logic reserved_next;
+  logic read_turn_next;
+
+  assign reserved_next = !start_update && (reserved_q || (state_q[IDLE] && update_reserve));
+  assign read_turn_next = !start_read && (read_turn_q || (start_update && |read_valid));
+  assign update_ok_next = !reset_n_q
+                          || (state_next[IDLE] && !reserved_next && !(read_turn_next && |read_valid_next));
+
+  assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+    update_ok == $past(update_ok_next));
+
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       state_q <= 7'b0000001 << IDLE;
@@ -171,16 +187,10 @@ module atu_mask_cache (
       beat_q <= 3'd0;
     end else begin
       state_q <= state_next;
-      if (start_read) begin
-        read_turn_q <= 1'b0;
-      end else if (start_update && |read_valid) begin
-        read_turn_q <= 1'b1;
-      end
+      read_turn_q <= read_turn_next;
+      reserved_q <= reserved_next;
       if (start_update) begin
-        reserved_q <= 1'b0;
         forward_pending_q <= 1'b0;
-      end else if (state_q[IDLE] && update_reserve) begin
-        reserved_q <= 1'b1;
       end
       if (state_q[WAIT] && fill_valid) begin
         forward_pending_q <= 1'b1;
@@ -346,5 +356,9 @@ module atu_mask_cache (
   assign forward_partition = op_partition_q;
   assign forward_slot = op_slot_q;
   assign forward_data = {buffer[3], buffer[2], buffer[1], buffer[0]};
+
+  // both valids a cycle ahead, for the clock gate enables in the L2 interface
+  assign l2_read_valid_next = reset_n_q && state_next[REQUEST];
+  assign forward_valid_next = reset_n_q && state_next[FORWARD];
 
 endmodule

@@ -53,17 +53,19 @@ module atu_top (
   logic partition_rst_n_q;
 
   atu_reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (1'b1),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n)
   );
 
   atu_reset_sync u_apb_reset_sync (
-    .clk       (apb_clk),
-    .rst_n_in  (apb_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (apb_synced_rst_n)
+    .clk        (apb_clk),
+    .rst_n_in   (apb_rst_n),
+    .release_in (1'b1),
+    .test_mode  (test_mode),
+    .rst_n_out  (apb_synced_rst_n)
   );
 
   // Every unit registers core_rst_n again on entry, so that the synchronizer drives a few flops
@@ -73,9 +75,18 @@ module atu_top (
   end
 
   // port gates
-  // They clear with the core reset and release two cycles after it, once the units have left
-  // reset, so the ready and valid outputs come from a flop through one gate. Each gated output
-  // has a synchronizer of its own, placed at its pin: the seven pins lie up to 620 um apart.
+  // Each gated output has two flops, both cleared from the rst_n pin, so that the outputs fall as
+  // soon as rst_n falls. The relay flop samples core_rst_n and the port flop at the pin samples
+  // the relay, so the release crosses the die in two cycles and opens the outputs two cycles after
+  // the core synchronizer. The pin's own release needs no timing within a cycle, because
+  // core_rst_n stays 0 for two edges after it and both flops go on taking 0.
+  logic req0_relay_rst_n;
+  logic req1_relay_rst_n;
+  logic rsp0_relay_rst_n;
+  logic rsp1_relay_rst_n;
+  logic l2_req_relay_rst_n;
+  logic l2_fill_relay_rst_n;
+  logic l2_wb_relay_rst_n;
   logic req0_port_rst_n;
   logic req1_port_rst_n;
   logic rsp0_port_rst_n;
@@ -84,53 +95,144 @@ module atu_top (
   logic l2_fill_port_rst_n;
   logic l2_wb_port_rst_n;
 
-  atu_reset_sync u_req0_port_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (req0_port_rst_n)
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_req0_relay_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (req0_relay_rst_n)
   );
 
-  atu_reset_sync u_req1_port_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (req1_port_rst_n)
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_req0_port_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (req0_relay_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (req0_port_rst_n)
   );
 
-  atu_reset_sync u_rsp0_port_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rsp0_port_rst_n)
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_req1_relay_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (req1_relay_rst_n)
   );
 
-  atu_reset_sync u_rsp1_port_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rsp1_port_rst_n)
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_req1_port_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (req1_relay_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (req1_port_rst_n)
   );
 
-  atu_reset_sync u_l2_req_port_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (l2_req_port_rst_n)
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_rsp0_relay_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rsp0_relay_rst_n)
   );
 
-  atu_reset_sync u_l2_fill_port_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (l2_fill_port_rst_n)
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_rsp0_port_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (rsp0_relay_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rsp0_port_rst_n)
   );
 
-  atu_reset_sync u_l2_wb_port_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (l2_wb_port_rst_n)
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_rsp1_relay_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rsp1_relay_rst_n)
+  );
+
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_rsp1_port_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (rsp1_relay_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (rsp1_port_rst_n)
+  );
+
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_l2_req_relay_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (l2_req_relay_rst_n)
+  );
+
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_l2_req_port_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (l2_req_relay_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (l2_req_port_rst_n)
+  );
+
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_l2_fill_relay_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (l2_fill_relay_rst_n)
+  );
+
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_l2_fill_port_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (l2_fill_relay_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (l2_fill_port_rst_n)
+  );
+
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_l2_wb_relay_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (l2_wb_relay_rst_n)
+  );
+
+  atu_reset_sync #(
+    .STAGES (1)
+  ) u_l2_wb_port_reset_sync (
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .release_in (l2_wb_relay_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (l2_wb_port_rst_n)
   );
 
   // request ports
@@ -406,20 +508,23 @@ module atu_top (
   logic [3:0][511:0]   spine_wb_data;
   logic [3:0]          spine_wb_taken;
   logic [3:0]          mask_read_valid;
+  logic [3:0]          mask_read_valid_next;
   logic [3:0][49:0]    mask_read_addr;
   logic [3:0][2:0]     mask_read_slot;
   logic [3:0]          mask_read_take;
   logic                cache_read_valid;
+  logic                cache_read_valid_next;
   logic [49:0]         cache_read_addr;
   logic                cache_read_taken;
   logic                cache_fill_valid;
   logic [511:0]        cache_fill_data;
   logic                cache_forward_valid;
+  logic                cache_forward_valid_next;
   logic [1:0]          cache_forward_partition;
   logic [2:0]          cache_forward_slot;
   logic [511:0]        cache_forward_data;
   logic                cache_forward_taken;
-  logic                cache_update_ok;
+  logic                cache_update_ok_next;
   logic                cache_update_pending;
   logic                cache_update_reserve;
   logic                cache_update_valid;
@@ -429,52 +534,55 @@ module atu_top (
   logic                cache_clear;
 
   atu_l2_interface u_l2_interface (
-    .clk                     (clk),
-    .rst_n                   (core_rst_n),
-    .scan_en                 (scan_en),
-    .l2_req_valid            (l2_req_valid_unit),
-    .l2_req_ready            (l2_req_ready),
-    .l2_req_addr             (l2_req_addr),
-    .l2_req_id               (l2_req_id),
-    .l2_fill_valid           (l2_fill_valid),
-    .l2_fill_data            (l2_fill_data),
-    .l2_fill_id              (l2_fill_id),
-    .l2_wb_valid             (l2_wb_valid_unit),
-    .l2_wb_ready             (l2_wb_ready),
-    .l2_wb_addr              (l2_wb_addr),
-    .l2_wb_data              (l2_wb_data),
-    .miss_valid              (spine_miss_valid),
-    .miss_addr               (spine_miss_addr),
-    .miss_slot               (spine_miss_slot),
-    .miss_taken              (spine_miss_taken),
-    .fill_valid              (partition_fill_valid),
-    .fill_slot               (partition_fill_slot),
-    .fill_data               (partition_fill_data),
-    .wb_valid                (spine_wb_valid),
-    .wb_addr                 (spine_wb_addr),
-    .wb_data                 (spine_wb_data),
-    .wb_taken                (spine_wb_taken),
-    .mask_read_valid         (mask_read_valid),
-    .mask_read_addr          (mask_read_addr),
-    .mask_read_slot          (mask_read_slot),
-    .mask_read_take          (mask_read_take),
-    .cache_read_valid        (cache_read_valid),
-    .cache_read_addr         (cache_read_addr),
-    .cache_read_taken        (cache_read_taken),
-    .cache_fill_valid        (cache_fill_valid),
-    .cache_fill_data         (cache_fill_data),
-    .cache_forward_valid     (cache_forward_valid),
-    .cache_forward_partition (cache_forward_partition),
-    .cache_forward_slot      (cache_forward_slot),
-    .cache_forward_data      (cache_forward_data),
-    .cache_forward_taken     (cache_forward_taken),
-    .cache_update_ok         (cache_update_ok),
-    .cache_update_pending    (cache_update_pending),
-    .cache_update_reserve    (cache_update_reserve),
-    .cache_update_valid      (cache_update_valid),
-    .cache_update_addr       (cache_update_addr),
-    .cache_update_data       (cache_update_data),
-    .writeback_idle          (writeback_idle)
+    .clk                      (clk),
+    .rst_n                    (core_rst_n),
+    .scan_en                  (scan_en),
+    .l2_req_valid             (l2_req_valid_unit),
+    .l2_req_ready             (l2_req_ready),
+    .l2_req_addr              (l2_req_addr),
+    .l2_req_id                (l2_req_id),
+    .l2_fill_valid            (l2_fill_valid),
+    .l2_fill_data             (l2_fill_data),
+    .l2_fill_id               (l2_fill_id),
+    .l2_wb_valid              (l2_wb_valid_unit),
+    .l2_wb_ready              (l2_wb_ready),
+    .l2_wb_addr               (l2_wb_addr),
+    .l2_wb_data               (l2_wb_data),
+    .miss_valid               (spine_miss_valid),
+    .miss_addr                (spine_miss_addr),
+    .miss_slot                (spine_miss_slot),
+    .miss_taken               (spine_miss_taken),
+    .fill_valid               (partition_fill_valid),
+    .fill_slot                (partition_fill_slot),
+    .fill_data                (partition_fill_data),
+    .wb_valid                 (spine_wb_valid),
+    .wb_addr                  (spine_wb_addr),
+    .wb_data                  (spine_wb_data),
+    .wb_taken                 (spine_wb_taken),
+    .mask_read_valid          (mask_read_valid),
+    .mask_read_valid_next     (mask_read_valid_next),
+    .mask_read_addr           (mask_read_addr),
+    .mask_read_slot           (mask_read_slot),
+    .mask_read_take           (mask_read_take),
+    .cache_read_valid         (cache_read_valid),
+    .cache_read_valid_next    (cache_read_valid_next),
+    .cache_read_addr          (cache_read_addr),
+    .cache_read_taken         (cache_read_taken),
+    .cache_fill_valid         (cache_fill_valid),
+    .cache_fill_data          (cache_fill_data),
+    .cache_forward_valid      (cache_forward_valid),
+    .cache_forward_valid_next (cache_forward_valid_next),
+    .cache_forward_partition  (cache_forward_partition),
+    .cache_forward_slot       (cache_forward_slot),
+    .cache_forward_data       (cache_forward_data),
+    .cache_forward_taken      (cache_forward_taken),
+    .cache_update_ok_next     (cache_update_ok_next),
+    .cache_update_pending     (cache_update_pending),
+    .cache_update_reserve     (cache_update_reserve),
+    .cache_update_valid       (cache_update_valid),
+    .cache_update_addr        (cache_update_addr),
+    .cache_update_data        (cache_update_data),
+    .writeback_idle           (writeback_idle)
   );
 
   assign l2_req_valid = l2_req_valid_unit && l2_req_port_rst_n;
@@ -482,30 +590,33 @@ module atu_top (
   assign l2_wb_valid = l2_wb_valid_unit && l2_wb_port_rst_n;
 
   atu_mask_cache u_mask_cache (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .read_valid        (mask_read_valid),
-    .read_addr         (mask_read_addr),
-    .read_slot         (mask_read_slot),
-    .read_take         (mask_read_take),
-    .l2_read_valid     (cache_read_valid),
-    .l2_read_addr      (cache_read_addr),
-    .l2_read_taken     (cache_read_taken),
-    .fill_valid        (cache_fill_valid),
-    .fill_data         (cache_fill_data),
-    .forward_valid     (cache_forward_valid),
-    .forward_partition (cache_forward_partition),
-    .forward_slot      (cache_forward_slot),
-    .forward_data      (cache_forward_data),
-    .forward_taken     (cache_forward_taken),
-    .update_ok         (cache_update_ok),
-    .update_pending    (cache_update_pending),
-    .update_reserve    (cache_update_reserve),
-    .update_valid      (cache_update_valid),
-    .update_addr       (cache_update_addr),
-    .update_data       (cache_update_data),
-    .clear             (cache_clear)
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .read_valid         (mask_read_valid),
+    .read_valid_next    (mask_read_valid_next),
+    .read_addr          (mask_read_addr),
+    .read_slot          (mask_read_slot),
+    .read_take          (mask_read_take),
+    .l2_read_valid      (cache_read_valid),
+    .l2_read_valid_next (cache_read_valid_next),
+    .l2_read_addr       (cache_read_addr),
+    .l2_read_taken      (cache_read_taken),
+    .fill_valid         (cache_fill_valid),
+    .fill_data          (cache_fill_data),
+    .forward_valid      (cache_forward_valid),
+    .forward_valid_next (cache_forward_valid_next),
+    .forward_partition  (cache_forward_partition),
+    .forward_slot       (cache_forward_slot),
+    .forward_data       (cache_forward_data),
+    .forward_taken      (cache_forward_taken),
+    .update_ok_next     (cache_update_ok_next),
+    .update_pending     (cache_update_pending),
+    .update_reserve     (cache_update_reserve),
+    .update_valid       (cache_update_valid),
+    .update_addr        (cache_update_addr),
+    .update_data        (cache_update_data),
+    .clear              (cache_clear)
   );
 
   // mode and error registers
