@@ -240,7 +240,8 @@ built, and the table gives the outcome.
      - None needed. The victim check counts the op at the tile-table stage in the same cycle,
        every later stage and every buffered data or mask write of the slot, and a hit on a slot
        chosen in the same cycle turns into a miss.
-     - ``+test=victim_race`` (gaps of 0 to 6 cycles, with and without a split)
+     - ``+test=victim_race`` (gaps of 0 to 6 cycles, with and without a split, and a round in
+       which the hit is compared in the cycle that reassigns its slot)
      - Already handled.
    * - 19
      - Scaling every SS delay by 1.08 also ages the capture clock of a setup check and both sides

@@ -799,6 +799,13 @@ that is empty. Credits work as for reads, and ``l2_wb_ready`` reaches only the o
 valid flop and the south band's credit flop. A line reaches ``l2_wb_valid`` five cycles after its
 transfer on ``wb_``.
 
+The arbiter works a cycle ahead and its grant is registered, so the 512-bit select of the line
+starts at flops and no cycle runs from the mask cache's state through the arbiter into it. Its
+requests are the next state of the landing registers and of the cache's readiness for an update,
+which the cache gives a cycle ahead. It takes the credit return from the south band's register,
+a cycle before the spine's copy, as does the clock gate enable of the read register. Every line
+therefore moves in the same cycle as it would under a grant decided in the cycle of the move.
+
 Read epoch
 ~~~~~~~~~~
 
@@ -1046,6 +1053,45 @@ Clocks
 The two clocks are unrelated. Clock gates are ICG cells behind ``atu_clock_gate``, with their
 test enable on ``scan_en``.
 
+A gate whose registers spread over hundreds of micrometres gets its clock early by the depth of
+the tree below it, while an enable decoded from other registers is launched at the tree's full
+depth. The wide gates of the L2 interface therefore take their enable straight from a register of
+their own, which has no other load and can be placed beside the gate. Each such register is loaded
+with the next cycle's value of the decode in the table, so the gated registers load in the same
+cycles as under the decode, and an assertion in the RTL compares the two in every cycle of the
+testbench. The landing register's gate takes ``l2_fill_valid`` itself, because a fill arrives
+without notice.
+
+.. list-table:: Enable registers of the L2 interface's gates
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - Gate
+     - Enable register
+     - Decode that it equals
+   * - ``gen_capture[n].u_capture_gate``
+     - ``capture_enable_q[n]``
+     - ``capture_load[n]``
+   * - ``u_read_gate``
+     - ``read_enable_q``
+     - ``read_issue``
+   * - ``u_channel_gate``
+     - ``channel_enable_q``
+     - ``landing_valid_q``
+   * - ``u_steer_gate``
+     - ``steer_enable_q``
+     - ``fill_current`` or ``cache_forward_valid``
+   * - ``gen_wb_land[n].u_land_gate``
+     - ``land_enable_q[n]``
+     - ``wb_land_load[n]``
+   * - ``u_out_wb_gate``
+     - ``out_wb_enable_q``
+     - ``wb_load``
+
+Each enable register carries the ``keep`` attribute. Yosys still merges registers with equal
+inputs, so ``channel_enable_q``, whose next state is that of ``landing_valid_q``, takes its reset
+in its data term.
+
 Resets
 ~~~~~~
 
@@ -1104,10 +1150,14 @@ the APB reset are kept in the core's sticky bits.
 
 The core outputs in the table are gated by port-gating reset synchronizers, one for each of
 ``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid``, ``l2_req_valid``, ``l2_wb_valid``
-and ``l2_fill_ready``, so that each stands at its own pin. All are cleared by the core reset
-synchronizer, so the outputs fall as soon as ``rst_n`` falls. They release two ``clk`` cycles after
-the core reset synchronizer, one cycle after the units leave reset, so every gated output comes
-from a flop through one gate. ``l2_fill_ready`` is its port gate itself. After the release,
+and ``l2_fill_ready``, so that each stands at its own pin. Each has two flops, a relay flop and a
+port flop at the pin, both cleared by ``rst_n`` itself, so the outputs fall as soon as ``rst_n``
+falls. The relay flop samples the output of the core reset synchronizer and the port flop samples
+the relay, so the release crosses the die in two steps of a cycle each. The outputs release two
+``clk`` cycles after the core reset synchronizer, one cycle after the units leave reset, so every
+gated output comes from a flop through one gate. The release of ``rst_n`` itself needs no timing
+within a cycle at these flops, because the core reset synchronizer holds its output at 0 for two
+edges after it, and both flops take 0 on those edges. ``l2_fill_ready`` is its port gate itself. After the release,
 ``req0_ready`` and ``req1_ready`` stay 0 until the core holds its copy of MODE. In the bench run
 ``+test=core_reset`` on the RTL they rose 10 cycles after ``rst_n`` was released (RTL simulation
 figure). Inputs of a domain in reset are ignored. Inside the unit, the valid outputs of each
@@ -1188,8 +1238,8 @@ and in the RTL the cleared bit shows in ERR_STATUS about five ``apb_clk`` cycles
 Test
 ----
 
-Every flop is a scan flop except the nine reset synchronizers (18 flops): the core's, the APB's
-and one for each of the seven gated core outputs. The chains are split by clock domain.
+Every flop is a scan flop except the 18 flops of the reset synchronizers: two each in the core's
+and the APB's, and the relay and port flops of each of the seven gated core outputs. The chains are split by clock domain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -1626,7 +1676,8 @@ port as eight tiles replaced in turn, in which a line is held once it has been r
 while its tile is held, and it fails the run when a line that the cache holds is read. A core
 reset and a flush empty this copy. The L2 model can refuse one chosen line from its first cycle on
 the port for a given number of cycles. Through every core reset the testbench checks, at each
-rising edge of ``clk``, that the outputs in the table of section Resets are 0.
+rising edge of ``clk``, that the outputs in the table of section Resets are 0. In ``core_reset``
+it also checks them 20 ps after ``rst_n`` falls, before the next edge.
 
 .. list-table:: Bench runs (``+test=``)
    :header-rows: 1
@@ -1659,8 +1710,11 @@ rising edge of ``clk``, that the outputs in the table of section Resets are 0.
    * - ``core_reset``
      - core reset in mid-traffic with reads outstanding and a writeback waiting, requests held at
        the ports for the first ready cycle, MODE kept, then a second core reset right after the
-       last fill owed from before the first, with reads of the new epoch open, and a third
-       33 ps before an edge, one period after a writeback transfer, amid evictions
+       last fill owed from before the first, with reads of the new epoch open, a third
+       33 ps before an edge, one period after a writeback transfer, amid evictions, and a fourth
+       between edges while a read waits for ``l2_req_ready``, a writeback for ``l2_wb_ready`` and
+       a response at each port, with both request ports ready, so that every core output in the
+       table of section Resets is 1 when ``rst_n`` falls
    * - ``apb_reset``
      - APB reset in mid-traffic, an access held from inside the reset, MODE kept
    * - ``mode_write``
@@ -1698,11 +1752,13 @@ rising edge of ``clk``, that the outputs in the table of section Resets are 0.
    * - ``victim_race``
      - after a core reset, sixteen tiles fill each partition's slots in order, then five rounds of
        a hit on the partition's next victim and a miss to a new tile in the same partition 1 to 7
-       cycles later or 1 to 2 cycles earlier, with and without a split. A flush follows a last hit
-       on a different slot in each partition. Partition 0 then fills its slots again, and in eight
-       rounds another partition brings its next victim into the mask cache before partition 0
-       evicts and fetches the tile again, which must not read its mask lines from the L2. Every
-       raced pixel is read back before and after its tile has been evicted and refilled
+       cycles later or 1 to 2 cycles earlier, with and without a split. In a sixth round the miss
+       comes 3 cycles earlier, and the hit, to a clean line of the old tile, is looked up in the
+       cycle that gives its slot to the new tile and must wait as a miss. A flush follows a last
+       hit on a different slot in each partition. Partition 0 then fills its slots again, and in
+       eight rounds another partition brings its next victim into the mask cache before
+       partition 0 evicts and fetches the tile again, which must not read its mask lines from the
+       L2. Every raced pixel is read back before and after its tile has been evicted and refilled
    * - ``reset_mode``
      - MODE.MINMAX_UNSIGNED set, then MIN and MAX held at the ports from inside a reset, with
        operands that differ from the stored value in the sign bit and a read-back after each: a
@@ -1711,18 +1767,18 @@ rising edge of ``clk``, that the outputs in the table of section Resets are 0.
 
 The sign-off bench step takes at most twelve simulations, so four of them run several tests one
 after the other (``+test=workload,latency``, ``same_pixel,two_ports,buffer_merge``,
-``errors,mode_write`` and ``core_reset,apb_reset``). All twelve runs together take about 39 s at
-the partition level.
+``errors,mode_write`` and ``core_reset,apb_reset``). The twelve runs are the same at both levels
+and together take 36 to 45 s, depending on the load of the machine.
 
 Mutation testing draws 30 mutants from all of the RTL and 20 from its control logic at each level.
 Over all runs the line coverage of the RTL is 99.9% at the top and 100% in the partition, and the
 branch coverage 99.3% at the top and 100% in the partition. The partition's figures come from the
 RTL of the queue's registered free entry with ``buffer_merge`` in the bench. That run fails on a
 copy of the RTL with the write buffer's merge broken (below), and passes on the RTL at both
-levels. The top's figures come from the RTL with the hold registers in the capture
-slices and the south band's credit stages, with ``buffer_merge`` in the bench. The control mutant
-in the spine's writeback register that survived before is gone with that logic, and its replacement
-is caught.
+levels. The top's figures come from the RTL with the writeback arbiter a cycle ahead, the enable
+registers of the L2 interface's gates and the relay flops of the port gates, with ``buffer_merge``
+in the bench. On that RTL every bench run prints the same lines as on the RTL before those
+changes, cycle counts included.
 
 .. list-table:: Mutants detected
    :header-rows: 1
@@ -1735,13 +1791,18 @@ is caught.
      - 29 of 30
      - 18 of 20
    * - ``atu_partition``
-     - 29 of 30
+     - 30 of 30
      - 19 of 20
 
-The mutants that survive change no response, writeback or register, or change only timing that
-this manual leaves free. Write-buffer entry 0 never merging a second write to its pixel survived
-until ``buffer_merge`` was added, which catches it: the lost entry refuses an op that the room
-check must admit (49 cycles instead of 17).
+The mutants that survive change no response, writeback or register, or change only timing that this
+manual leaves free. Write-buffer entry 0 never merging a second write to its pixel survived until
+``buffer_merge`` was added, which catches it: the lost entry refuses an op that the room check must
+admit (49 cycles instead of 17). The port flop of the ``l2_req_valid`` gate without its
+asynchronous clear survived until the fourth reset of ``core_reset`` was added, which catches it:
+``l2_req_valid`` is still 1 20 ps after ``rst_n`` falls. The lookup's reallocation flag
+(``realloc``) inverted survived until the sixth round of ``victim_race`` was added, which catches
+it: the raced hit issues on the reassigned slot, its result never reaches the L2, and at the flush
+the L2 holds the wrong state of the raced pixel in all four partitions.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -1749,7 +1810,7 @@ check must admit (49 cycles instead of 17).
 
    * - Level
      - Fault
-     - Why no run can fail
+     - Why no run fails
    * - ``atu_top``
      - bit 33 of the split stage's mask word in partition 1 held at 0
      - the state bits are always 0 and never leave the partition
@@ -1762,9 +1823,6 @@ check must admit (49 cycles instead of 17).
        under way
      - the second drain writes the same word, or the newer word of a merge, to the same row, and
        costs one mask-bank cycle, and the order of mask drains is free
-   * - ``atu_partition``
-     - bit 2 of the slot-resolution pointer inverted
-     - only the order in which waiting ops find their tile changes, and that order is free
    * - ``atu_partition``
      - the clock gate of queue entry 52's payload opened whenever the entry is free, without an
        op in the lookup stage

@@ -1283,6 +1283,49 @@ module atu_tb;
       end
     end
     drain("min and max after core reset");
+
+    // a fourth reset with every gated output at 1
+    foreach (tiles[i]) begin
+      push(make_op(i % 2, tiles[i], random_pixel(tiles[i], 3), OP_ADD, 8'h01));
+    end
+    drain("partition 3 slots filled");
+
+    rsp_ready_pct = '{0, 0};
+    push(make_op(0, tiles[0], random_pixel(tiles[0], 0), OP_ADD, 8'h01));
+    push(make_op(1, tiles[1], random_pixel(tiles[1], 1), OP_ADD, 8'h01));
+    for (int i = 0; i < 1000 && rsp_valid != 2'b11; i++) begin
+      @(posedge clk);
+    end
+
+    // The read must reach the port before the writeback, because no read is shown while a
+    // writeback waits there.
+    l2_req_ready_pct = 0;
+    tile_list(2, fresh);
+    push(make_op(0, fresh[0], random_pixel(fresh[0], 0), OP_ADD, 8'h01));
+    for (int i = 0; i < 1000 && !l2_req_valid; i++) begin
+      @(posedge clk);
+    end
+    l2_wb_ready_pct = 0;
+    push(make_op(1, fresh[1], random_pixel(fresh[1], 3), OP_ADD, 8'h01));
+    for (int i = 0; i < 1000 && !l2_wb_valid; i++) begin
+      @(posedge clk);
+    end
+
+    #(period_ns * 0.4);
+    if (!(req_ready == 2'b11 && rsp_valid == 2'b11 && l2_req_valid && !l2_req_ready && l2_wb_valid && !l2_wb_ready && l2_fill_ready)) begin
+      bench_error($sformatf("core reset: req_ready %b rsp_valid %b l2_req_valid %b l2_req_ready %b l2_wb_valid %b l2_wb_ready %b l2_fill_ready %b before the fourth reset",
+                            req_ready, rsp_valid, l2_req_valid, l2_req_ready, l2_wb_valid, l2_wb_ready, l2_fill_ready));
+    end
+    rst_n = 1'b0;
+    #0.02;
+    check_core_quiet("as rst_n asserts with every gated output at 1");
+    rsp_ready_pct = '{100, 100};
+    l2_req_ready_pct = 100;
+    l2_wb_ready_pct = 100;
+    wait_cycles(6);
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+    wait_first_ready("fourth core reset");
     $display("core reset: %0d fills from before the reset returned", l2_stale_fills);
   endtask
 
@@ -1891,16 +1934,19 @@ module atu_tb;
     next_victim = '{0, 0, 0, 0};
 
     // Five rounds of a race in each partition. The miss comes 1 to 7 cycles after the hit (gaps
-    // 0 to 6) or 1 to 2 cycles before it, and the hit splits in half of the cases.
-    for (int round = 0; round < 5; round++) begin
+    // 0 to 6) or 1 to 2 cycles before it, and the hit splits in half of the cases. In a sixth
+    // round the miss comes 3 cycles ahead, and the hit is looked up in the cycle that gives its
+    // slot to the new tile, when it must wait as a miss. Its pixel lies on a clean line, where a
+    // result applied to the reassigned slot is never written back and shows at the flush.
+    for (int round = 0; round < 6; round++) begin
       tile_list(1, tiles);
       newcomer = tiles[0];
       for (int p = 0; p < 4; p++) begin
         index = 4 * round + p;
-        offset[p] = offsets[index % 9];
-        split[p] = index >= 10;
+        offset[p] = round < 5 ? offsets[index % 9] : -3;
+        split[p] = round < 5 ? index >= 10 : p % 2 == 1;
         target[p] = resident[p][next_victim[p]];
-        target_pixel[p] = resident_pixel[p][next_victim[p]];
+        target_pixel[p] = resident_pixel[p][next_victim[p]] ^ (round < 5 ? 48'h0 : 48'h40);
         newcomer_pixel[p] = random_pixel(newcomer, p);
       end
       race_cycle = cycle;
@@ -1927,7 +1973,7 @@ module atu_tb;
         raced.push_back(newcomer);
         raced_pixel.push_back(newcomer_pixel[p]);
         index = next_victim[p];
-        if (!written_since(data_line_address(target[p].surface, target_pixel[p]), race_cycle)) begin
+        if (!written_since(data_line_address(target[p].surface, resident_pixel[p][index]), race_cycle)) begin
           index = (index + 1) % 16;
         end
         if (!written_since(data_line_address(resident[p][index].surface, resident_pixel[p][index]), race_cycle)) begin
@@ -1936,6 +1982,14 @@ module atu_tb;
         resident[p][index] = newcomer;
         resident_pixel[p][index] = newcomer_pixel[p];
         next_victim[p] = (index + 1) % 16;
+
+        // a hit that turned into a miss brought its tile back into the next slot
+        index = next_victim[p];
+        if (written_since(data_line_address(resident[p][index].surface, resident_pixel[p][index]), race_cycle)) begin
+          resident[p][index] = target[p];
+          resident_pixel[p][index] = target_pixel[p];
+          next_victim[p] = (index + 1) % 16;
+        end
       end
     end
 
