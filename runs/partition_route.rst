@@ -553,3 +553,29 @@ tile store's bank 0 write data. On bank 0's write data (run L) the same path has
 tree's estimate and -198.6 ps on the route, because single nets near the bank's pin edge came
 out two to three times the estimated load (a repair buffer's output from 9.1 to 25.2 fF, its
 slew from 47 to 128 ps). Those are the router's detours again, now near the SRAMs' pin edges.
+
+Partition 16: repair at global route
+------------------------------------
+
+``flow/global_route_repair.tcl`` repairs against the global route's parasitics: the design's
+slew and load limits (``repair_design``), then setup (capped as after the tree), then hold with
+the kit's hold buffers, then a legalization and an incremental route of the changed nets. It
+was run in a session of its own on the databases of runs L and N (L2 and N2, 4 threads), with
+the same script that the stage now sources when ``GRT_REPAIR = 1``::
+
+   step                     L2                                  N2
+   before repair            setup -198.6 ps, hold -81.6 ps      setup -164.1 ps, hold -91.3 ps
+   repair_design            2,665 slew misses, 4,524 buffers    2,676 nets, 4,536 buffers
+   after repair_design      setup -474.6 ps (TNS -114.5 ns)     setup -396.0 ps (TNS -115.1 ns)
+   setup repair             -144.6 ps after 341 iterations,     -112.0 ps at its end (TNS -26.1
+                            no gain after the 100th (stopped)    ns, 1,010 endpoints), 248 buffers removed,
+                                                                 2,674 cells resized (2,619 to a
+                                                                 faster Vt)
+   hold repair                                                  -64.9 ps on bank 3's write data
+                                                                 from its 980th iteration on
+
+The slew repair finds about 2,700 nets whose routed load the placement estimate did not show, and
+its buffers cost setup first. The setup repair then gains where it can resize, and stalls on the
+input stage's tag allocation (``alloc_new_tag``), whose paths run through the queue's entry
+select and are as long on the route as in the estimate. Hold stalls on bank 3's write data, which
+the SRAM model asks 50 ps of hold at every corner.

@@ -213,3 +213,33 @@ writeback capture registers, 57 to 582 flops over 240 to 730 um) need a tree bel
 shallow as the partition's flattened gates, or the enable registered beside each copy of the
 gate in the RTL; that is for the next top run, with the pipeline stage that the cache update
 capture needs.
+
+Top 25: the enable registers and the registered writeback grant
+---------------------------------------------------------------
+
+The RTL of commit 7fbbf7f gives each wide gate of the L2 interface an enable register of its
+own, loaded a cycle ahead with the decode that it replaces, and decides the writeback grant a
+cycle ahead so that the 512-bit select starts at flops. It was synthesized and placed with the
+flow of commit 326c4e5 against partition 16's tree views (4 threads). Synthesis gave the same
+area as top 23's (14,534 um2 of standard cells before the timing-driven passes, against 14,566),
+with the twelve enable register bits kept apart, each driving only its gate's enable.
+
+Global placement diverged in its second timing-driven pass::
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative
+   to minimum,and the HPWL has significantly worsened.
+
+Run again with the placer's largest step coefficient at 1.03 (``MAX_PLACE_STEP_COEF``, 1.05 by
+default), it converged, but the reorder buffers spread and the timing-driven repair took the
+level to 398,907 cells::
+
+   slow setup: WNS -3955.9 ps, TNS -16033927.8 ps, 15838 failing endpoints
+   fast hold: WNS -3.9 ps, TNS -48.1 ps, 109 failing endpoints
+   cells 398907, SLVT 20.4%, cell area 51783 um2, macro area 210274 um2, utilization 73.7%
+
+The worst endpoints are reorder buffer 1's counters and register-file read addresses, which
+the RTL change does not touch, and the L2 port gates' synchronizers, whose paths from ``rst_n``
+(the clear and the scan bypass) run under the 1,111 ps maximum delay and miss by up to 505 ps
+with the L2 port band pulled apart. Neither placement measures the change; the next top run needs a placement
+that converges as top 23's did.
