@@ -8,7 +8,8 @@ partition 5 and top 3 scaled the SS Liberty by 1.08 for aging; later runs apply 
 cell derate. Paths through an SRAM rest on its
 typical-only view, and the top's paths into and out of a partition rest on the partition's timing
 model, so all of these figures are estimates. Overflow is the global placer's routing estimate
-(the share of overflowed tiles), since no run has reached detailed routing yet. Area is the
+(the share of overflowed tiles) for the placement runs and the global router's for the route
+runs, and the DRC count is the detailed router's violation count. Area is the
 standard cell area; the partition's macros add 9,480 um2 and the top's macros 180,635 um2.
 
 .. list-table::
@@ -247,6 +248,46 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 8 edges; 61 after layer assignment (M6 none)
      - not run
      - n/a
+   * - partition 16 L, 8% held back, M5 5%, M6 none, upper clock nets on M4 to M6 (Partition route)
+     - global route
+     - -198.6 at global route
+     - -51,059 at global route
+     - -81.6 at global route
+     - none
+     - not run
+     - n/a
+   * - partition 16 M, as L with the clock on M5 and M6 and the signals on M2 to M5 (Partition route)
+     - global route with overflow
+     - n/a (overflowed)
+     - n/a
+     - n/a
+     - none in two dimensions; 90,504 after layer assignment (M2, M4)
+     - not run
+     - n/a
+   * - partition 16 N, as L with the clock above the leaves on M5 and M6 (Partition route)
+     - global route
+     - -164.1 at global route
+     - -40,864 at global route
+     - -91.3 at global route
+     - none
+     - not run
+     - n/a
+   * - partition 16 L2 and N2, repair at global route on L and N (Partition route)
+     - global route repair, stopped in setup (L2) and in hold (N2)
+     - -144.6 (L2), -112.0 (N2)
+     - -43,806 (L2), -26,117 (N2)
+     - -64.9 (N2, stalled)
+     - n/a
+     - not run
+     - n/a
+   * - partition 16 P, detailed routing of run N's global route (Partition route)
+     - detailed routing, in progress at this record
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 79,981 after the first iteration, 3,451 after the sixth
+     - n/a
    * - top 1 (Top placement)
      - detailed placement
      - -682.0
@@ -391,3 +432,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - n/a
      - not run
      - n/a
+   * - top 25 (Top clock tree), RTL of commit 7fbbf7f, flow of commit 326c4e5
+     - global placement diverged (GPL-0307); again with a step coefficient of 1.03, detailed placement
+     - -3,955.9 placed (reorder buffers spread)
+     - -16,033,928 placed
+     - -3.9 placed (ideal)
+     - not estimated (routability passes off)
+     - not run
+     - 51,783 placed

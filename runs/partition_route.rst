@@ -579,3 +579,30 @@ its buffers cost setup first. The setup repair then gains where it can resize, a
 input stage's tag allocation (``alloc_new_tag``), whose paths run through the queue's entry
 select and are as long on the route as in the estimate. Hold stalls on bank 3's write data, which
 the SRAM model asks 50 ps of hold at every corner.
+
+Partition 16: detailed routing
+------------------------------
+
+Run P routes run N's global route in detail (flow of commit a9508e1: 30 iterations at most,
+8 threads), without the repair at global route, which had not ended, and with the route ECO of
+``flow/route_eco.tcl`` after it. Its setup at global route (-164.1 ps) is not the nearly met
+timing that detailed routing should start from; it was started because run N is the first route
+of the partition without overflow, and because the repair that remains (about 50 ps of setup
+that resizing can still take, and the hold on bank 3's write data) belongs to the routed
+database's ECO, against extracted parasitics. Pin access took 20 minutes. The router's
+violation count after each iteration::
+
+   iteration   0        1        2        3       4       5
+   violations  79,981   22,466   19,710   4,915   3,645   3,451
+
+The route's wire length after the first pass is 1,434,698 um (M2 302,376, M3 526,466, M4
+336,071, M5 174,788, M6 94,996).
+
+After the sixth iteration 3,451 violations were left, and 2,849 of them lie in x = 160 to
+220 um, y = 180 to 192 um, the north pin edge over the input stage, the lookup gate's copies and
+their hold buffers: end-of-line keep-outs (1,427 in the whole report), shorts (1,059), metal
+spacing (334), end-of-line spacing (309) and cut spacing (251), on M2 to M4 mostly. That band
+is the spot that every global route of this placement crowded. The router will grind there,
+one spot at a time, and the cure belongs to the placement: fewer cells and pins at the pin edge
+(the input stage's hold buffers, 2,046 of them there, go with a clock for the input registers
+that is no later than the registers' mean) or a lower density in that band.
