@@ -606,3 +606,15 @@ is the spot that every global route of this placement crowded. The router will g
 one spot at a time, and the cure belongs to the placement: fewer cells and pins at the pin edge
 (the input stage's hold buffers, 2,046 of them there, go with a clock for the input registers
 that is no later than the registers' mean) or a lower density in that band.
+
+.. image:: atu_partition_route_drc.png
+
+The picture is run N's placement (cell density in grey, the SRAMs in colour) with the detailed
+router's violation markers after the sixth iteration in red (``scripts/layout_dump.tcl`` on run
+N's database, ``scripts/drc_marks.py`` on the router's report ``5_route_drc.rpt-5.rpt``, then
+``scripts/layout_picture.py`` at 500 pixels). The markers crowd the 8 um band between the east
+payload SRAM's north edge and the pin edge, at its west end (x = 165 to 185 um), where the
+inbound ports' pins (the east half of the edge) meet the input stage's registers, the lookup
+gate's copies and their hold buffers. The floorplan's port band (``port_band`` in
+``flow/atu_partition/macros.tcl``) was sized for the pins' escape at global route; detailed
+routing asks for more room there, so the next floorplan should lower the payload SRAMs.
