@@ -286,7 +286,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - n/a
      - n/a
      - none
-     - 79,981 after the first iteration, 3,451 after the sixth
+     - 79,981 after the first iteration, 2,430 after the eleventh
      - n/a
    * - top 1 (Top placement)
      - detailed placement

@@ -592,8 +592,10 @@ that resizing can still take, and the hold on bank 3's write data) belongs to th
 database's ECO, against extracted parasitics. Pin access took 20 minutes. The router's
 violation count after each iteration::
 
-   iteration   0        1        2        3       4       5
-   violations  79,981   22,466   19,710   4,915   3,645   3,451
+   iteration   0        1        2        3       4       5       6       7       8       9       10
+   violations  79,981   22,466   19,710   4,915   3,645   3,451   3,297   3,142   2,982   2,904   2,430
+
+(the run went on after this record, with 30 iterations at most).
 
 The route's wire length after the first pass is 1,434,698 um (M2 302,376, M3 526,466, M4
 336,071, M5 174,788, M6 94,996).

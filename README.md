@@ -13,25 +13,22 @@ and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
-command added. Neither level has been through detailed routing to a result, so there is no GDS,
-no routed partition view and no whole sign-off run, and RTL freeze has not been declared.
-Partition 16's tree (clock above the leaves on M5 and M6) routes globally to 4 overflowed edges
-of the two-dimensional grid after 30 iterations once M6, whose reserved third is already an
-obstruction, is not held back (runs/partition_route.rst); the layer assignment still leaves
-about 3,300 units of overflow on M6, and with that route's parasitics setup misses by 324.6 ps
-and hold by 192.5 ps (run J), at the input and lookup stages under the pin edge, so detailed
-routing was not started. The top's tree clocked its flops 2,763 ps after the pin at SS (top 23, gates not
-split), because each wide clock gate stood beside its enable logic and not among its flops;
-moving the gates to their flops took that to 2,008 ps, but the wide gates' own clocks then
-come 785 to 1,245 ps ahead of the flops that launch their enables (runs/top_clock_tree.rst). The top's placement misses
-setup by 487.6 ps (top 23) on the miss capture into the cache update.
+command added. No level has reached GDS yet, so there is no routed partition view and no whole
+sign-off run, and RTL freeze has not been declared. Partition 16's tree now routes globally
+without overflow, with the clock above the leaves on M5 and M6 as required, and its detailed
+routing was under way when these figures were written (run P, runs/partition_route.rst); with
+the global route's parasitics setup misses by 164.1 ps and hold by 91.3 ps, which the route ECO
+is to repair against extracted parasitics. The top's RTL now registers the writeback grant
+and gives each wide L2 gate an enable register of its own (commit 7fbbf7f), for the 487.6 ps
+placed miss on the cache update and the 785 to 1,245 ps lost by the wide gates' enables (tops 23
+and 24a), but its placement has not yet converged to a usable result (top 25).
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from `make ci` in a clean clone of commit 366f5e6 (88
-minutes, with an empty `HOME`, beside other runs), whose top RTL is that of commit 0e144d0 (one
-port gate synchronizer per gated output) and whose partition RTL is that of commit 9b6c5e2; they
-are the same as in the earlier clean clones of commits 685ce99 and 832515d. Layout figures
+Bench, coverage and mutant figures come from `make ci` in a clean clone of commit 1a9f58f (68
+minutes, with an empty `HOME`, beside other runs), whose top RTL is that of commit 7fbbf7f, whose
+partition RTL is that of commit 9b6c5e2 and whose bench is that of commit a2a3d57; the bench
+figures are the same as in the earlier clean clones of commits 366f5e6, 685ce99 and 832515d. Layout figures
 come from the flow of commit 9b6c5e2 (partition 8, with an earlier form of the SRAM clock
 script, and top 6's placement), 2f14f94 (partition 9) and 32d6748 (top 6's tree and route,
 partition 10, and partition 11 with the placement density set to 0.48 on the command line), all
@@ -47,7 +44,11 @@ through the tree alone with the flow of commit 6689e04, then through the tree an
 with the flow of commit 2f6bee7. Its later global routes (runs A to J in runs/partition_route.rst)
 ran the flow of commit 2f6bee7 with the layer settings on the command line (A, C, D), a
 spreading script that was not kept (E), intermediate forms of the per-layer setting and the
-congestion switch of commit 82d66f4 (F to I), and commit 82d66f4 itself (J).
+congestion switch of commit 82d66f4 (F to I), and commit 82d66f4 itself (J, and K with the
+clock layers on the command line). Runs L, M and N ran commit 326c4e5 with the settings of
+commit a9508e1 on the command line (and the clock and signal layers for L and M); L2 and N2 ran
+the repair script of commit a9508e1 on their databases in a session of their own, and run P is
+detailed routing of run N's database with the flow of commit a9508e1.
 Top 7 ran the RTL of commit 148db74 with the flow of commit 3cc9912, tops 10 to 13 variants of
 the fences that runs/top_pipeline.rst describes, and top 14 the flow of commit 6c7bd88. Tops 15
 to 20 are tree builds on top 14's placement with intermediate forms of the tree scripts that
@@ -55,7 +56,8 @@ commit 0e144d0 holds; tops 21 and 22 ran commit 0e144d0 (top 21 on top 14's plac
 top 22 from synthesis on the RTL with one port gate synchronizer per output). Top 23 ran
 commit 366f5e6 from synthesis against views written from partition 16's repaired tree, and tops
 24a and 24b are tree builds on top 23's placement with gate placement scripts that were not
-committed (runs/top_clock_tree.rst). The runs
+committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
+326c4e5, once as committed and once with the placer's step coefficient on the command line. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -66,7 +68,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | random addresses (reported only) | none | 1.743 a cycle | bench `+test=random` on the RTL |
 | bench runs | all pass | 12 of 12 (17 tests, some in one simulation) | `make bench` |
 | coverage of the RTL | 90% of lines and branches | top 99.9% / 99.3%, partition 100% / 100% | `make mutants` (coverage check) |
-| mutants, all draw / control draw | 85% / 70% | top 29 of 30 / 18 of 20, partition 29 of 30 / 19 of 20 (commit 366f5e6, `make ci` in a clean clone) | `make mutants` |
+| mutants, all draw / control draw | 85% / 70% | top 29 of 30 / 18 of 20, partition 30 of 30 / 19 of 20 (`make ci` in a clean clone of commit 1a9f58f) | `make mutants` |
 | partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 93,841 | partition synthesis, run partition 8 |
 | top cells at synthesis | at most 42,000 (1.5 x 28,000) | 77,994 (27,946 flops) | top synthesis, run top 7 |
 | partition setup WNS after placement, SS | not negative | 0.0 ps (partition 8), -29.1 ps on 43 endpoints with the inner banks on a corridor | runs partition 8 and partition 14 |
@@ -78,6 +80,9 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition global route of the placed database, 36 um bank columns | no overflow | total overflow 9,315 after 5 extra iterations, over the banks; stopped | run partition 12 |
 | partition global route of the placed database, outer banks at the edges | no overflow | total overflow 9,298 after 5 extra iterations, all over the two inner banks; stopped | run partition 13 |
 | partition global route of the placed database, inner banks on a corridor | no overflow | with 25% of each layer held back: total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion); with 20%: no overflow after 19 | run partition 14 |
+| partition global route after the tree, 8% held back on M2 to M4, 5% on M5, none on M6 | no overflow | none after 14 extra iterations, also after layer assignment, with the clock above the leaves on M5 and M6 (run N; 13 with the clock on M4 to M6, run L) | runs partition 16 L and N |
+| partition timing at global route, run N's route | setup and hold not negative | setup -164.1 ps (TNS -40.9 ns, 1,126 endpoints), hold -91.3 ps (TNS -13.3 ns); after repair at global route setup -112.0 ps (TNS -26.1 ns), hold repair stalled at -64.9 ps on bank 3's write data and stopped | runs partition 16 N and N2 |
+| partition detailed routing | no violations | in progress when these figures were written: 79,981 violations after the first iteration, 2,430 after the eleventh (after the sixth, 2,849 of 3,451 at the north pin edge) | run partition 16 P |
 | partition global route after the tree | no overflow | partition 16 (no double-spacing rule), clock above the leaves on M5 and M6: with 20% of each layer held back 1,024 overflowed edges after 5 extra iterations, 562 after 20 (stopped); with 15% 42 after 15, then 68 to 95 to the 45th (stopped); with 15%, M5 10% and M6 0% 4 edges after 30, and 3,460 units of overflow after layer assignment (M6 3,333, M5 127); that route kept gives setup -324.6 ps and hold -192.5 ps (run J). With the upper clock nets on M4 to M6, 8 edges and 61 units after layer assignment, none on M6, but setup -300.1 ps and hold -272.8 ps (run K). Partition 14, clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15, 1,969 after 25 (stalled, stopped). Partition 15 (flattened gates): on M5 and M6 10,983 after 5, 10,896 after 10 (growing, stopped); on M4 to M6 9,612 after 5, 650 after 15, 2,095 after 25, then a second round (stopped) | runs partition 14, 15 and 16 (A, C, F, J, K) |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
 | top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced; -437.7 ps (TNS -257.6 ns, 1,498 endpoints) on top 22; -487.6 ps (TNS -232.4 ns, 807 endpoints) on top 23 | runs top 6, top 7, top 14, top 22 and top 23 |
@@ -117,43 +122,53 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   hold (TNS -5.96 ns), with 9,477 hold buffers, 2,046 of them still at the north pin edge. The
   input stage's registers need an earlier clock than the mean, which neither change gives. The
   remaining hold misses are to be mended by an ECO on the routed database.
-- **Partition routing.** Partition 16's tree, with the clock above the leaves on M5 and M6 alone
-  as the requirements ask and without the tree builder's double-spacing rule, routes globally to
-  4 overflowed edges of the two-dimensional grid after 30 iterations, at the north pin edge,
-  once the router holds back 15% of M2 to M4, 10% of M5 and nothing of M6 (run F). The layer
-  assignment then leaves 3,460 units of overflow, 3,333 of them on M6, the only horizontal layer
-  open to the tree's upper nets, over the upper half of the partition and the corridor between
-  the inner banks. Kept for reading (`GRT_ALLOW_CONGESTION=1`, run J), that route's parasitics
-  give setup -324.6 ps and hold -192.5 ps, at the input and lookup stages under the pin edge,
-  against -27.1 and -73.0 ps after the tree's repair. Allowing the upper clock nets on M4 as
-  well removes the M6 overflow (61 units left, none on M6, run K) but not the timing loss
-  (-300.1 and -272.8 ps): the routed clock reaches the lookup stage's registers far later than
-  the tree's placement estimate made it. Detailed routing was not started. The next tree has to
-  be built and repaired against a clock estimate that matches the route, and its upper nets
-  need room on M6 or a second horizontal layer, which the requirements do not give. The clock layer requirement stays unmet
-  until a tree routes on M5 and M6 without overflow. The platform has no antenna diode, so
-  antenna repair is skipped and violations will only be counted.
+- **Partition routing.** Partition 16's tree routes globally without overflow, the clock above
+  the leaves on M5 and M6 alone as the requirements ask, once the router holds back 8% of M2 to
+  M4, 5% of M5 and nothing of M6 (run N, committed in a9508e1). The earlier routes held back 15
+  to 20% and kept overflow at the north pin edge, and their detours around it made the lookup
+  stage's clock up to 332 ps late (runs J and K); a per-register comparison showed that the tree's
+  placement estimate is otherwise within 25 ps of the route for 90% of the registers. With run
+  N's parasitics setup misses by 164.1 ps (TNS -40.9 ns) and hold by 91.3 ps: nets near the
+  SRAMs' pin edges come out two to three times their estimated load. Repair at global route
+  (`flow/global_route_repair.tcl`, run in a session of its own on run N's database) mends 2,676
+  slew misses and brings setup to -112.0 ps, and then stalls on hold at -64.9 ps on bank 3's
+  write data; it was stopped there. Detailed routing of run N's route (run P, with the route ECO
+  of `flow/route_eco.tcl` to follow it) was under way when these figures were written: 79,981
+  violations after the first iteration and 2,430 after the eleventh; after the sixth, 2,849 of
+  its 3,451 lay at the north pin edge over the input stage (x = 160 to 220 um), the spot that every global route of this
+  placement crowded, in the 8 um band between the east payload SRAM and the pin edge
+  (runs/atu_partition_route_drc.png). The next floorplan should lower the payload SRAMs to widen
+  that band, and the input stage needs fewer hold buffers there (an input register clock no later
+  than the registers' mean). Detailed routing was started at -164.1 ps of setup, not from nearly
+  met timing as it should be, because run N is the partition's first route without overflow.
+  The platform has no antenna diode, so antenna repair is skipped and violations are only
+  counted.
 - **Top timing and routing.** The RTL registers every wire that crosses the die (commits
   8b50ad0 and 148db74, runs/top_pipeline.rst). Top 23 (commit 366f5e6) placed at -487.6 ps (TNS
-  -232.4 ns, 807 endpoints: the miss capture into the cache update leads, through the mask
-  cache's lookup and the writeback arbiter, and needs a pipeline stage) with 5.9% SLVT. Its tree
-  clocked the flops 2,763 ps after the pin: every wide clock gate stood beside its enable logic,
-  away from its flops (lane 3's landing gate at x = 296 um, its flops from 400 to 1,000 um), and
-  the tree builder delayed every other branch to the slowest. Moving each gate to its flops'
-  centroid took the mean to 2,008 ps (top 24a), but the wide gates' enables, launched at the
-  tree's full depth and captured at the gate's earlier clock, lose 785 to 1,245 ps of skew
-  (-1,078 ps before repair, with the moved gates' enable wires not yet buffered); splitting the
-  gates makes that worse (top 24b, -1,676 ps). The wide groups (the landing lanes, the channel,
-  steer, read and writeback capture registers) need a shallow tree below each gate, or their
-  enables registered beside each gate in the RTL. The per-output synchronizers' release from the core synchronizer crosses
-  the die (-255 ps after the tree in top 24a). The specification's cut count at the spine's
-  centre predates the separate writeback line of each partition (about 560 wires more). Global
-  routing was last tried on top 6 (runs/top_route.rst).
+  -232.4 ns, 807 endpoints) on the miss capture into the cache update, through the mask cache's
+  lookup and the writeback arbiter into the 512-bit select. Its tree clocked the flops 2,763 ps
+  after the pin, because every wide clock gate stood beside its enable logic, away from its flops;
+  moving the gates to their flops took the mean to 2,008 ps (top 24a), but the wide gates' enables,
+  launched at the tree's full depth and captured at the gate's earlier clock, then lose 785 to
+  1,245 ps of skew. The RTL of commit 7fbbf7f answers both: the writeback arbiter decides a cycle
+  ahead and its grant is registered, so the select starts at flops, and each wide gate of the L2
+  interface takes its enable from a register of its own, loaded a cycle ahead, which can stand
+  beside the gate (assertions compare each with the decode it replaces; the bench prints the same
+  lines and cycle counts as before). The port gates' reset release now crosses the die in two
+  steps. Two slice gates (the partition slices' capture and writeback gates) and the fill landing
+  gate, whose enable is the pin itself, still take decoded enables. The new RTL has not been
+  placed usefully yet: top 25's global placement diverged (GPL-0307), and a second try with a
+  smaller step coefficient spread the reorder buffers (-3,955.9 ps, 398,907 cells), so neither
+  measures the change (runs/top_pipeline.rst). Global routing was last tried on top 6
+  (runs/top_route.rst).
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
   refused op in the lookup stage keeping drains off its bank pair, which the manual's section
-  Issue and replay does not state. With it in the bench the partition's mutants came to 29 of
-  30 (commit 685ce99); the survivors are listed in the specification's Verification section.
+  Issue and replay does not state. A round of `victim_race` now races a hit against its slot's
+  reallocation and catches the partition's `realloc` survivor, and `core_reset` checks every
+  gated output just after `rst_n` falls; the mutants stand at 29 of 30 at the top and 30 of 30
+  in the partition (`make ci` in a clean clone of commit 1a9f58f). The survivors are listed in
+  the specification's Verification section.
 - **APB budget in shift (tool).** In shift the sign-off command requires half of the 10 ns
   period as the outside delay of every port and does not take the APB's 4 ns budget, which the
   constraints keep in both modes because a register read is combinational from `apb_paddr` to
@@ -165,12 +180,13 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   by `scripts/bump_sources.tcl` from the top's grid for a 100 um bump array per rail with 16 um
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
-- **Not yet run.** Detailed routing, GDS, the routed partition views, the whole `signoff run` in
+- **Not yet run.** A finished detailed route, the route ECO, GDS, the routed partition views, the whole `signoff run` in
   every mode and corner, flat timing across the hierarchy, the layout metric scripts on routed
   databases, the scan shift simulation on final netlists and static IR drop. The project scripts
   for these exist (`make layout-partition`, `make clock-report-partition`, `make flat-timing`,
   `make scan-shift-partition`, `make xcheck` and their self-tests) and were tested on placed
-  databases and small routed test designs only; `make xcheck` passes on the RTL.
+  databases and small routed test designs only; `make xcheck` passes on the RTL (also on the top
+  RTL of commit 7fbbf7f). `flow/route_eco.tcl` has not run to its end on any database yet.
 
 ## Building
 
@@ -193,10 +209,10 @@ tool. `make model` also needs Debian's `rumur` package.
 | `make model` | the Murphi models of the L2 protocol and the partition pipeline |
 | `make ci` | the continuous-integration sequence, run by `.ci/run` |
 
-The test command is `make ci`. In a clean clone of commit 366f5e6, with an empty `HOME`, it
-passed in 88 minutes (5,252 s) on 15 cores that other runs shared throughout, most of it the
-partition's synthesis and timing-driven placement and the mutants. The commits after it change
-documents and run records only.
+The test command is `make ci`. In a clean clone of commit 1a9f58f, with an empty `HOME`, it
+passed in 68 minutes on 15 cores that the partition's detailed routing shared throughout, most of
+it the partition's synthesis and timing-driven placement and the mutants (top 29 of 30, partition
+30 of 30). The commits after it change documents, run records and a picture script only.
 `signoff/pending` lists
 every check that is known to fail, with its figure and cause.
 
