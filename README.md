@@ -159,7 +159,10 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   gate, whose enable is the pin itself, still take decoded enables. The new RTL has not been
   placed usefully yet: top 25's global placement diverged (GPL-0307), and a second try with a
   smaller step coefficient spread the reorder buffers (-3,955.9 ps, 398,907 cells), so neither
-  measures the change (runs/top_pipeline.rst). Global routing was last tried on top 6
+  measures the change (runs/top_clock_tree.rst). Sign-off's crossings check has not been run on
+  the relay flops, which sample the core synchronizer's output while `rst_n` clears them, and the
+  new clears from `rst_n` run under the 1,111 ps maximum delay that top 25 missed by up to 505 ps.
+  Global routing was last tried on top 6
   (runs/top_route.rst).
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
