@@ -53,8 +53,11 @@ $corridor_blockage setSoft
 # payload SRAMs at the north edge over the columns, pins towards the middle
 # The band above them lets the port pins over a macro, half of them on M3, which the macros
 # obstruct, escape sideways on M2 and M4. A 1.08 um band overflowed at global route over the west
-# payload SRAM's north edge.
-set port_band 8.0
+# payload SRAM's north edge. With 8 um, partition 16 routed globally without overflow, but 2,849
+# of the detailed router's 3,451 violations after its sixth iteration lay in that band over the
+# east payload SRAM, among the inbound pins, the input registers and their hold buffers (run P in
+# runs/partition_route.rst). The SRAMs stand 38 um above the inner banks, so the band is doubled.
+set port_band 16.0
 set payloads [macros_of fakeram7_64x256]
 lassign [size_of fakeram7_64x256] payload_width payload_height
 set payload_y [expr {$top - $port_band - $payload_height}]
