@@ -281,13 +281,21 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not run
      - n/a
    * - partition 16 P, detailed routing of run N's global route (Partition route)
-     - detailed routing, in progress at this record
+     - detailed routing; lost with its machine before it ended
      - n/a
      - n/a
      - n/a
      - none
      - 79,981 after the first iteration, 2,430 after the eleventh
      - n/a
+   * - partition 17, 16 um port band, flow of commit 0724aa4 (Partition route)
+     - detailed placement
+     - 0.0 placed
+     - 0 placed
+     - -16.9 placed (ideal)
+     - not routed
+     - not run
+     - 18,713 placed
    * - top 1 (Top placement)
      - detailed placement
      - -682.0

@@ -620,3 +620,34 @@ inbound ports' pins (the east half of the edge) meet the input stage's registers
 gate's copies and their hold buffers. The floorplan's port band (``port_band`` in
 ``flow/atu_partition/macros.tcl``) was sized for the pins' escape at global route; detailed
 routing asks for more room there, so the next floorplan should lower the payload SRAMs.
+
+The machine that ran run P was replaced before the run ended. Its databases and logs went with
+it, so the last figures on record are those above (2,430 violations after the eleventh
+iteration), and neither the route ECO nor the finishing stage ran on it.
+
+Partition 17: a 16 um port band
+-------------------------------
+
+The port band between the north pin edge and the payload SRAMs and mask stores was doubled from
+8 to 16 um (``port_band`` in ``flow/atu_partition/macros.tcl``), for run P's violations in that
+band. The payload SRAMs then stand 30 um above the inner tile banks, where they stood 38 um
+above them. Everything else is as in run N: the partition RTL of commit 9b6c5e2 and the flow of
+commit 0724aa4 (that of commit a9508e1 with the new band), from synthesis, on a new machine at 8 threads.
+
+Placement (``flow/placed_report.tcl``, placement parasitics, ideal clocks)::
+
+   slow setup: WNS 0.0 ps, TNS 0.0 ps, 0 failing endpoints
+   fast hold: WNS -16.9 ps, TNS -1057.4 ps, 188 failing endpoints
+       u_ingress                                188
+   cells 128878, SLVT 11.0%, cell area 18713 um2, macro area 9480 um2, utilization 55.1%
+
+``scripts/check_floorplan.tcl`` on this placement: 31 checks, none missed or open (utilization
+55.1% against 54% +- 3, M6 reserve 34.0% of the core height). ``signoff run --early`` on it:
+SIGNOFF PARTIAL, with lock, placement, exceptions, constrained and sdc passed and every other
+group not run.
+
+.. image:: atu_partition_placed_band16.png
+
+The picture (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py`` at 500 pixels) shows
+the wider band above the two payload SRAMs (green) and the mask stores (orange), with cells
+now placed in it, and the corners beside the outer tile banks (blue) empty, as before.

@@ -15,10 +15,12 @@ This design is **not signed off**. The RTL, testbench, models, constraints and t
 the clock tree exist at full size for both levels, with the scan chains stitched and a flush
 command added. No level has reached GDS yet, so there is no routed partition view and no whole
 sign-off run, and RTL freeze has not been declared. Partition 16's tree now routes globally
-without overflow, with the clock above the leaves on M5 and M6 as required, and its detailed
-routing was under way when these figures were written (run P, runs/partition_route.rst); with
-the global route's parasitics setup misses by 164.1 ps and hold by 91.3 ps, which the route ECO
-is to repair against extracted parasitics. The top's RTL now registers the writeback grant
+without overflow, with the clock above the leaves on M5 and M6 as required; with the global
+route's parasitics setup misses by 164.1 ps and hold by 91.3 ps. Its detailed routing (run P)
+crowded its violations into the 8 um band at the north pin edge, and was lost with its machine
+before it ended (runs/partition_route.rst). Partition 17, with that band doubled to 16 um
+(commit 0724aa4), is placed at 0.0 ps of setup and 55.1% utilization; its clock tree, routing
+and everything after them have not run yet. The top's RTL now registers the writeback grant
 and gives each wide L2 gate an enable register of its own (commit 7fbbf7f), for the 487.6 ps
 placed miss on the cache update and the 785 to 1,245 ps lost by the wide gates' enables (tops 23
 and 24a), but its placement has not yet converged to a usable result (top 25).
@@ -48,7 +50,8 @@ congestion switch of commit 82d66f4 (F to I), and commit 82d66f4 itself (J, and 
 clock layers on the command line). Runs L, M and N ran commit 326c4e5 with the settings of
 commit a9508e1 on the command line (and the clock and signal layers for L and M); L2 and N2 ran
 the repair script of commit a9508e1 on their databases in a session of their own, and run P is
-detailed routing of run N's database with the flow of commit a9508e1.
+detailed routing of run N's database with the flow of commit a9508e1. Partition 17 ran the
+flow of commit 0724aa4 from synthesis on the partition RTL of commit 9b6c5e2.
 Top 7 ran the RTL of commit 148db74 with the flow of commit 3cc9912, tops 10 to 13 variants of
 the fences that runs/top_pipeline.rst describes, and top 14 the flow of commit 6c7bd88. Tops 15
 to 20 are tree builds on top 14's placement with intermediate forms of the tree scripts that
@@ -71,7 +74,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | mutants, all draw / control draw | 85% / 70% | top 29 of 30 / 18 of 20, partition 30 of 30 / 19 of 20 (`make ci` in a clean clone of commit 1a9f58f) | `make mutants` |
 | partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 93,841 | partition synthesis, run partition 8 |
 | top cells at synthesis | at most 42,000 (1.5 x 28,000) | 77,994 (27,946 flops) | top synthesis, run top 7 |
-| partition setup WNS after placement, SS | not negative | 0.0 ps (partition 8), -29.1 ps on 43 endpoints with the inner banks on a corridor | runs partition 8 and partition 14 |
+| partition setup WNS after placement, SS | not negative | 0.0 ps (partition 8), -29.1 ps on 43 endpoints with the inner banks on a corridor, 0.0 ps with a 16 um port band (partition 17; ideal-clock hold -16.9 ps on 188 input-stage endpoints) | runs partition 8, 14 and 17 |
 | partition setup WNS after the clock tree, SS | not negative | -137.1 ps (TNS -1.6 ns) on partition 9; -34.1 ps (TNS -1.4 ns) after repair and legalization on partition 14; -50.1 ps (TNS -0.72 ns) on partition 15; -27.1 ps (TNS -2.31 ns) on partition 16 | runs partition 9, 14, 15 and 16 |
 | partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers (partition 9); -81.9 ps after repair with the kit's hold buffers, TNS -6.0 ns against the repair's 10 ps margin, on partition 14; -42.5 ps, TNS -0.94 ns, on partition 15; -73.0 ps, TNS -5.96 ns, on partition 16 | runs partition 9, 14, 15 and 16 |
 | partition global route | no overflow | overflow after the first pass (390,457 in the report of iteration 5); stopped | run partition 9 |
@@ -82,14 +85,14 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition global route of the placed database, inner banks on a corridor | no overflow | with 25% of each layer held back: total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion); with 20%: no overflow after 19 | run partition 14 |
 | partition global route after the tree, 8% held back on M2 to M4, 5% on M5, none on M6 | no overflow | none after 14 extra iterations, also after layer assignment, with the clock above the leaves on M5 and M6 (run N; 13 with the clock on M4 to M6, run L) | runs partition 16 L and N |
 | partition timing at global route, run N's route | setup and hold not negative | setup -164.1 ps (TNS -40.9 ns, 1,126 endpoints), hold -91.3 ps (TNS -13.3 ns); after repair at global route setup -112.0 ps (TNS -26.1 ns), hold repair stalled at -64.9 ps on bank 3's write data and stopped | runs partition 16 N and N2 |
-| partition detailed routing | no violations | in progress when these figures were written: 79,981 violations after the first iteration, 2,430 after the eleventh (after the sixth, 2,849 of 3,451 at the north pin edge) | run partition 16 P |
+| partition detailed routing | no violations | 79,981 violations after the first iteration, 2,430 after the eleventh (after the sixth, 2,849 of 3,451 at the north pin edge); the run was lost with its machine before it ended | run partition 16 P |
 | partition global route after the tree | no overflow | partition 16 (no double-spacing rule), clock above the leaves on M5 and M6: with 20% of each layer held back 1,024 overflowed edges after 5 extra iterations, 562 after 20 (stopped); with 15% 42 after 15, then 68 to 95 to the 45th (stopped); with 15%, M5 10% and M6 0% 4 edges after 30, and 3,460 units of overflow after layer assignment (M6 3,333, M5 127); that route kept gives setup -324.6 ps and hold -192.5 ps (run J). With the upper clock nets on M4 to M6, 8 edges and 61 units after layer assignment, none on M6, but setup -300.1 ps and hold -272.8 ps (run K). Partition 14, clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15, 1,969 after 25 (stalled, stopped). Partition 15 (flattened gates): on M5 and M6 10,983 after 5, 10,896 after 10 (growing, stopped); on M4 to M6 9,612 after 5, 650 after 15, 2,095 after 25, then a second round (stopped) | runs partition 14, 15 and 16 (A, C, F, J, K) |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
 | top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced; -437.7 ps (TNS -257.6 ns, 1,498 endpoints) on top 22; -487.6 ps (TNS -232.4 ns, 807 endpoints) on top 23 | runs top 6, top 7, top 14, top 22 and top 23 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns (top 6); setup -674.6 ps (top 21), -1,631.0 ps (top 22, on split gates' enables), -1,251.3 ps (top 23, gates not split) and -1,078.2 ps with hold -488.3 ps (top 24a, gates moved to their flops) | runs top 6, 21, 22, 23 and 24a |
 | top flops' mean clock arrival at SS | none set | 3,990 ps (top 14), 1,437 ps on the same placement with the trunk repaired and partitions on their own chains (top 18), 1,942 ps (top 22), 2,763 ps (top 23, gates not split), 2,008 ps (top 24a, gates moved to their flops) | runs top 14, 18, 22, 23 and 24a |
 | top global route | no overflow | stopped with GRT-0228 | run top 6 |
-| partition utilization after placement | 54% | 54.5% (partition 8), 55.4% (partition 14) | runs partition 8 and 14, `make check-partition` |
+| partition utilization after placement | 54% | 54.5% (partition 8), 55.4% (partition 14), 55.1% (partition 17) | runs partition 8, 14 and 17, `make check-partition` |
 | partition outline | near 1:1.4 | 268.70 x 192.24 um (1.40) | `make check-partition` |
 | top channels between partitions | at most 12 um | 11.95 um | `make check-top` |
 | SLVT share | at most 25% of cells | partition 11.3% (partition 14), top 17.0% (top 6), 45.2% (top 7), 6.2% (top 14), 5.9% (top 22) and 5.9% (top 23), placed | runs partition 14, top 6, top 7, top 14, top 22 and top 23 |
@@ -137,8 +140,11 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   violations after the first iteration and 2,430 after the eleventh; after the sixth, 2,849 of
   its 3,451 lay at the north pin edge over the input stage (x = 160 to 220 um), the spot that every global route of this
   placement crowded, in the 8 um band between the east payload SRAM and the pin edge
-  (runs/atu_partition_route_drc.png). The next floorplan should lower the payload SRAMs to widen
-  that band, and the input stage needs fewer hold buffers there (an input register clock no later
+  (runs/atu_partition_route_drc.png). Run P was lost with its machine before it ended, so
+  neither the route ECO nor GDS ran on it. Commit 0724aa4 lowers the payload SRAMs and mask
+  stores to widen that band to 16 um; partition 17 places with it at 0.0 ps of setup and 55.1%
+  utilization, but has not yet been taken through its tree and routing. The input stage still
+  needs fewer hold buffers at the pin edge (an input register clock no later
   than the registers' mean). Detailed routing was started at -164.1 ps of setup, not from nearly
   met timing as it should be, because run N is the partition's first route without overflow.
   The platform has no antenna diode, so antenna repair is skipped and violations are only
