@@ -651,3 +651,16 @@ group not run.
 The picture (``scripts/layout_dump.tcl`` and ``scripts/layout_picture.py`` at 500 pixels) shows
 the wider band above the two payload SRAMs (green) and the mask stores (orange), with cells
 now placed in it, and the corners beside the outer tile banks (blue) empty, as before.
+
+Its clock tree (flow of commit 0724aa4, 8 threads) was in its last steps when this record was
+written. The repair after the tree (``flow/cts_repair.tcl``, placement parasitics) ended::
+
+   setup final: WNS -29.570 ps, 83 violating endpoints (u_ingress/q_line_ok[22] D)
+   [INFO RSZ-0046] Found 5420 endpoints with hold violations.
+   hold  final: WNS -58.078 ps, TNS -2392.202 ps (u_ingress/q_mask[192] SI)
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Hold repair started at -119.3 ps. The worst hold endpoint is a scan input in the input stage;
+the scan restitch before the tree reported 33,868 um of chain wire before it and 82,852 um
+after, which has not been looked into. The tree's database, global routing and the stages after
+it were not reached.
