@@ -664,3 +664,45 @@ Hold repair started at -119.3 ps. The worst hold endpoint is a scan input in the
 the scan restitch before the tree reported 33,868 um of chain wire before it and 82,852 um
 after, which has not been looked into. The tree's database, global routing and the stages after
 it were not reached.
+
+Partition 18: partition 17 again, from synthesis, and global route without repair
+-------------------------------------------------------------------------------
+
+Partition 17's databases were lost with its machine. Partition 18 is the same RTL (commit
+9b6c5e2) and flow (commit 0724aa4) from synthesis on a new machine, synthesis and placement at
+8 threads. Placement repeated partition 17's exactly (same figures, 128,878 cells, 55.1%
+utilization). The tree stage (``flow/cts_repair.tcl``, placement parasitics, 8 threads, 20
+minutes) ended as partition 17's::
+
+   scan restitch: 20369 flops in 16 chains, 17316 scan inputs moved
+   scan restitch: 14643 leaf changes along the chains before, 2459 after
+   scan restitch: 33868 um of chain wire before, 82852 um after
+   setup final: WNS -29.570 ps, TNS -2145.6 ps (u_ingress/q_line_ok[22] D)
+   [INFO RSZ-0046] Found 5420 endpoints with hold violations.
+   hold final: WNS -58.078 ps, TNS -2392.202 ps (u_ingress/q_mask[192] SI), 174 hold buffers
+   after legalization: worst slack max -32.11, worst slack min -58.06, tns max -2230.03
+
+The restitch trades chain wire for hold: it puts neighbours on the same clock leaf (leaf
+changes 14,643 to 2,459), and a step to another branch only where that branch's clock arrives no
+more than 10 ps later, so the tour over the leaf groups is longer; 82.9 mm is about 5% of the
+partition's 1.61 m of routed wire. The hold miss that repair left is the entry of chain 15:
+``scan_in[15]`` goes straight to ``u_ingress/q_mask[192]``'s scan input, whose clock arrives
+38.5 ps after the registers' mean at the fast corner (read on the built tree before repair,
+``report_checks -from scan_in*``), against an input minimum delay of zero from that mean. Nine
+chain entries missed there before repair, by up to 43.3 ps. Repair stayed at this endpoint from
+its first iterations to its last.
+
+Global route (flow of the commit that records this run, which sets ``GRT_REPAIR = 0``, 10
+threads) needed only 5 extra iterations and 110 seconds::
+
+   M2  47.87%   M3  48.72%   M4  33.32%   M5  19.45%   M6  22.03%   total overflow 0
+   [INFO GRT-0018] Total wirelength: 1609714 um
+   slow setup after global route: WNS -111.0 ps, TNS -43690.4 ps, 1278 failing endpoints
+   fast hold after global route: WNS -54.6 ps, TNS -5100.9 ps, 403 failing endpoints
+
+Against run N on the 8 um band (setup -164.1 ps, hold -91.3 ps, 14 extra iterations), setup
+gains 53 ps and hold 37 ps. The worst setup paths end at the tile store's pair registers
+(``u_tile_store/sp_data``) and the write data registers (``wr_data``); the worst hold endpoints are
+bank 3's SRAM write data (``wd_in``, -54.6 ps) and scan inputs. Repair at global route is off
+(run N2's hold repair there stalled); the route ECO repairs both against extracted parasitics.
+Detailed routing of this global route started at 10 threads.

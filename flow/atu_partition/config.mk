@@ -56,10 +56,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route_layers.tcl
 # above it, and its reserved third is an obstruction already outside the router's resources.
 export GRT_LAYER_ADJUSTMENT = 0.08
 export GRT_LAYER_ADJUSTMENTS = M5 0.05 M6 0.0
-# Timing is repaired against the global route's parasitics (flow/global_route_repair.tcl),
-# because the route's detours near the SRAMs' pin edges cost up to 200 ps that the placement
-# estimate does not show.
-export GRT_REPAIR = 1
+# Repair against the global route's parasitics (flow/global_route_repair.tcl, GRT_REPAIR = 1)
+# took run N2's setup from -164.1 to -112.0 ps, but its hold repair stalled at -64.9 ps on bank 3's
+# write data and ran on without gain. The route ECO (flow/route_eco.tcl) repairs both against
+# extracted parasitics instead, so the global route goes straight to detailed routing.
+export GRT_REPAIR = 0
 # The platform has no antenna diode (GRT-0246), so antenna repair can insert nothing. At global
 # route, with overflow kept, the parasitics estimate after it found no routes (EST-0005); after
 # detailed routing the stage reruns the detailed router after each repair, up to five times, while
