@@ -689,8 +689,9 @@ partition's 1.61 m of routed wire. The hold miss that repair left is the entry o
 ``scan_in[15]`` goes straight to ``u_ingress/q_mask[192]``'s scan input, whose clock arrives
 38.5 ps after the registers' mean at the fast corner (read on the built tree before repair,
 ``report_checks -from scan_in*``), against an input minimum delay of zero from that mean. Nine
-chain entries missed there before repair, by up to 43.3 ps. Repair stayed at this endpoint from
-its first iterations to its last.
+chain entries missed there before repair, by up to 43.3 ps. Repair named this endpoint as its
+worst from its 60th iteration to its last, at -95.5 ps and then -58.1 ps (with its 10 ps margin);
+why its figure differs from the report's has not been looked into.
 
 Global route (flow of the commit that records this run, which sets ``GRT_REPAIR = 0``, 10
 threads) needed only 5 extra iterations and 110 seconds::
