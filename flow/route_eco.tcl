@@ -47,7 +47,24 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PROJECT)/flow/hold_mend.tcl
+hold_mend
+
+# Only new and resized cells move: the others are locked while the legalizer runs, so that their
+# routed pins stay where the kept wires reach them.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [info exists placed($name)] &&
+        [lindex $placed($name) 1] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Every net on a new, moved or resized cell, and every net that gained or lost a pin, loses its
@@ -88,7 +105,24 @@ dict for {name net} $touched {
 utl::report "route ECO: $changed cells new, moved or resized, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
 
-detailed_route {*}$::all_args
+# The router can stop with DRT-1231 (a pin without an access point) on nets that were not
+# touched. Its wires are then all removed, the guides kept, and the block routed again.
+if {[catch {detailed_route {*}$::all_args} message]} {
+    utl::report "route ECO: detailed routing stopped ($message); routing every signal net again"
+    set removed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr removed
+        }
+    }
+    utl::report "route ECO: $removed nets lost their wires"
+    detailed_route {*}$::all_args
+}
 
 # timing after the round, on parasitics extracted again
 extract_parasitics -ext_model_file $::env(RCX_RULES)

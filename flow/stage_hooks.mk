@@ -10,5 +10,5 @@ $(stage_results)/4_1_cts.odb: $(POST_CTS_TCL) $(LAYER_PARASITICS_FILE)
 $(stage_results)/4_1_cts.odb: $(PROJECT)/flow/scan_restitch.tcl
 $(stage_results)/4_1_cts.odb: $(PRE_CTS_TCL) $(PROJECT)/flow/sram_clock_detach.tcl $(PROJECT)/flow/sram_clock_attach.tcl $(CTS_BALANCE_TCL) $(PROJECT)/flow/gated_tree_flatten.tcl $(PROJECT)/flow/clock_gate_split.tcl
 $(stage_results)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(PROJECT)/flow/global_route_layers.tcl
-$(stage_results)/5_2_route.odb: $(PROJECT)/flow/route_eco.tcl
+$(stage_results)/5_2_route.odb: $(PROJECT)/flow/route_eco.tcl $(PROJECT)/flow/hold_mend.tcl
 $(stage_results)/5_1_grt.odb: $(PROJECT)/flow/global_route_repair.tcl
