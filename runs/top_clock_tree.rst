@@ -243,3 +243,50 @@ the RTL change does not touch, and the L2 port gates' synchronizers, whose paths
 (the clear and the scan bypass) run under the 1,111 ps maximum delay and miss by up to 505 ps
 with the L2 port band pulled apart. Neither placement measures the change; the next top run needs a placement
 that converges as top 23's did.
+
+Top 26: why the placement of the new RTL diverges
+-------------------------------------------------
+
+Top 25's RTL (commit 7fbbf7f) again, synthesized from scratch on a new machine with the flow of
+commit 0724aa4 (the top's flow unchanged since commit 326c4e5), against views written from
+partition 18's placement, and placed three ways side by side (3, 3 and 4 threads).
+
+Top 26a, as committed, failed as top 25 did. The log shows the cause: the placer's first
+timing-driven pass, at 63.5% overflow, runs ``repair_design`` and keeps its changes (``keep
+resizer changes at: 1``, the flow's default), and at that overflow it found 34,271 slew
+violations and 7,437 long wires and inserted 155,754 buffers::
+
+   [INFO GPL-0107] Timing-driven: repair_design delta area: 10358.606 um^2 (+155.62%)
+   [INFO GPL-0110] Timing-driven: new target density: 0.67257786
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [ERROR GPL-0307] RePlAce divergence detected
+
+Top 26b kept none of those changes (``GPL_KEEP_OVERFLOW=0`` on the command line, so both passes
+are virtual). The net weights of the first pass alone still moved the placement too far::
+
+   [WARNING GPL-0324] Divergence detected between reported values. Overflow change: 0.092161, HPWL increase: 30.0543%.
+   [WARNING GPL-0998] Divergence detected, reverting to snapshot with min hpwl.
+   [WARNING GPL-0999] Revert to iter:  306 overflow: 0.245 HPWL: 3512156394
+
+so global placement stopped at 24.5% overflow, and the legalizer and the placed repair made the
+rest::
+
+   slow setup: WNS -956.8 ps, TNS -740649.8 ps, 5092 failing endpoints
+   fast hold: WNS -16.4 ps, TNS -205.9 ps, 151 failing endpoints
+   cells 248322, SLVT 49.7%, cell area 29812 um2, macro area 210274 um2, utilization 67.5%
+
+Top 26c added ``-timing_driven_net_weight_max 1.3`` (``GLOBAL_PLACEMENT_ARGS``) to 26b, to limit
+the weights' jump; it diverged at the second timing-driven pass instead and reverted to 24.7%
+overflow (stopped there). Top 26d placed with the timing-driven passes off: it converged, but
+missed by 4,406.6 ps (TNS -2,916.9 ns, 7,093 endpoints) with 364,762 cells after the placed repair.
+
+In 26b and 26d alike the worst endpoints are ``u_l2_interface/cache_update_data``: the path from a
+partition's writeback landing register (``gen_wb_land[3].data_q``) through the 4-to-1 line select
+into the spine register. In 26b it runs through two chains of about 40 repeaters each, 2,003 ps of
+data arrival against 1,111 ps. The landing registers sample the hold register in their
+partition's slice and feed the one select at the L2 interface, so each is pulled towards its
+partition by one flop-to-flop path and towards the L2 band by the other, and with partition 3 at
+the die's east end one cycle is not enough for either half. This is a path that the RTL has to
+break (a landing placed near the L2 interface with a relay flop on each partition's side, or the
+select moved into the slices), not one that placement settings can close; none of these
+placements is usable, and the top's clock tree and routing were not run on them.
