@@ -282,7 +282,7 @@ missed by 4,406.6 ps (TNS -2,916.9 ns, 7,093 endpoints) with 364,762 cells after
 
 In 26b and 26d alike the worst endpoints are ``u_l2_interface/cache_update_data``: the path from a
 partition's writeback landing register (``gen_wb_land[3].data_q``) through the 4-to-1 line select
-into the spine register. In 26b it runs through two chains of about 40 repeaters each, 2,003 ps of
+into the spine register. In 26b it runs through two chains of 34 and 37 repeaters, 2,003 ps of
 data arrival against 1,111 ps. The landing registers sample the hold register in their
 partition's slice and feed the one select at the L2 interface, so each is pulled towards its
 partition by one flop-to-flop path and towards the L2 band by the other, and with partition 3 at
