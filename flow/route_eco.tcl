@@ -105,6 +105,18 @@ dict for {name net} $touched {
 utl::report "route ECO: $changed cells new, moved or resized, $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
 
+# The round's detailed route ends after ROUTE_ECO_END_ITERATION iterations (8 unless set). In
+# partition 18's first detailed route, violations fell slowly after the tenth iteration (2,755),
+# almost all of them in one crowded 20 um window of the port band, at five minutes an iteration,
+# which more iterations of the round would not clear.
+set eco_end [expr {[info exists ::env(ROUTE_ECO_END_ITERATION)] ? $::env(ROUTE_ECO_END_ITERATION) : 8}]
+set position [lsearch -exact $::all_args -droute_end_iter]
+if {$position >= 0} {
+    lset ::all_args [expr {$position + 1}] $eco_end
+} else {
+    lappend ::all_args -droute_end_iter $eco_end
+}
+
 # The router can stop with DRT-1231 (a pin without an access point) on nets that were not
 # touched. Its wires are then all removed, the guides kept, and the block routed again.
 if {[catch {detailed_route {*}$::all_args} message]} {
