@@ -707,3 +707,33 @@ gains 53 ps and hold 37 ps. The worst setup paths end at the tile store's pair r
 bank 3's SRAM write data (``wd_in``, -54.6 ps) and scan inputs. Repair at global route is off
 (run N2's hold repair there stalled); the route ECO repairs both against extracted parasitics.
 Detailed routing of this global route started at 10 threads.
+
+Detailed routing of partition 18 (flow of commit 34d0646, 10 threads) counted these violations
+after each iteration, the first taking 22 minutes and the later ones five to eight::
+
+   iteration   0       1       2      3      4      5      6      7      8      9     10     11     12     13     14
+   violations  82,498  24,951  23,189  7,065  4,791  4,228  3,779  3,583  3,444  3,248  2,755  2,127  1,904  1,540  1,327
+
+which is about run P's pace (2,430 after its eleventh iteration, here 2,755), so the wider band
+alone did not help. The router's report after the sixth iteration put 3,416 of its 4,228
+violations in one window of about 20 x 14 um (x 176 to 195 um, y 176 to 190 um), in the port band
+at the north-west corner of the east payload SRAM, whose pins face west; the picture of the
+placement with the tenth iteration's markers (red) shows them there and nowhere else in number:
+
+.. image:: atu_partition_route_drc_p18.png
+
+The placed database has no crowding there (cell density about 0.5 to 0.7 along the band). The
+tree's database has: in a 22 x 18 um window over that spot, 793 cells named by hold repair (of
+4,916 in the partition) stand among the input stage's registers, and the cells cover 84% of the
+window. Their inputs are the ports ``req_compare`` (185 directly, and most of the 226 fed from
+the ports' input buffers) and ``req_operand``: each input bit into the input stage takes two or
+three hold buffers, because its minimum input delay is zero from the registers' mean clock
+arrival while the input registers are clocked after that mean, and these bits' pins lie in that
+part of the edge. The same corner of the same SRAM held run P's violations.
+
+The fix in the commit that records this: the legalizer after the tree's repair gives each hold
+cell two sites of room on each side (``HOLD_CELL_PADDING`` in ``flow/cts_repair.tcl``), so that
+the hold cells spread along the band. Partition 19 takes partition 18's placement through the
+tree and global route with it (4 threads, beside partition 18's routing), to compare the window
+before anything is routed in detail. The lasting fix is to clock the input stage no later than
+the registers' mean, which would remove most of these hold cells; that has not been tried.
