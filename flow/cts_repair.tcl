@@ -54,7 +54,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # each hold cell HOLD_CELL_PADDING sites (2 unless set) of room on each side, which spreads them.
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     set padding [expr {[info exists ::env(HOLD_CELL_PADDING)] ? $::env(HOLD_CELL_PADDING) : 2}]
-    set_placement_padding -masters [get_lib_cells $::env(HOLD_DELAY_CELLS)] -left $padding -right $padding
+    # the legalizer takes master name patterns, without the library part
+    set masters {}
+    foreach pattern $::env(HOLD_DELAY_CELLS) {
+        lappend masters [lindex [split $pattern /] end]
+    }
+    set_placement_padding -masters $masters -left $padding -right $padding
 }
 if {[catch {detailed_placement} message]} {
     puts "detailed placement after repair failed ($message), trying again with a wider reach"

@@ -12,18 +12,19 @@ and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros
 ![atu_top after placement, top 14](runs/atu_top_placed_spine_fences.png)
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
-the clock tree exist at full size for both levels, with the scan chains stitched and a flush
+global routing exist at full size for both levels, with the scan chains stitched and a flush
 command added. No level has reached GDS yet, so there is no routed partition view and no whole
-sign-off run, and RTL freeze has not been declared. Partition 16's tree now routes globally
-without overflow, with the clock above the leaves on M5 and M6 as required; with the global
-route's parasitics setup misses by 164.1 ps and hold by 91.3 ps. Its detailed routing (run P)
-crowded its violations into the 8 um band at the north pin edge, and was lost with its machine
-before it ended (runs/partition_route.rst). Partition 17, with that band doubled to 16 um
-(commit 0724aa4), is placed at 0.0 ps of setup and 55.1% utilization; its clock tree, routing
-and everything after them have not run yet. The top's RTL now registers the writeback grant
-and gives each wide L2 gate an enable register of its own (commit 7fbbf7f), for the 487.6 ps
-placed miss on the cache update and the 785 to 1,245 ps lost by the wide gates' enables (tops 23
-and 24a), but its placement has not yet converged to a usable result (top 25).
+sign-off run, and RTL freeze has not been declared. Partition 18 (the 16 um port band of commit
+0724aa4, rebuilt from synthesis) routes globally without overflow in 5 extra iterations, the
+clock above the leaves on M5 and M6, at -111.0 ps of setup and -54.6 ps of hold with the global
+route's parasitics. Its detailed routing was at 1,215 violations after 18 iterations when these
+lines were written, nearly all of them in one port-band window where the tree's hold repair put
+793 hold cells on the input ports' paths (runs/partition_route.rst). Commit bb127a5 adds a hold
+mend to the route ECO, and a later commit pads the hold cells in the tree's legalization
+(partition 19 tries it). The top's RTL of commit 7fbbf7f still does not place usefully: its
+global placement diverges in the timing-driven passes, and every placement of it misses by
+0.96 to 4.4 ns on the path from a partition's writeback landing register into the cache update
+select, which needs an RTL change (top 26, runs/top_clock_tree.rst).
 
 ## Targets and results
 
@@ -51,7 +52,9 @@ clock layers on the command line). Runs L, M and N ran commit 326c4e5 with the s
 commit a9508e1 on the command line (and the clock and signal layers for L and M); L2 and N2 ran
 the repair script of commit a9508e1 on their databases in a session of their own, and run P is
 detailed routing of run N's database with the flow of commit a9508e1. Partition 17 ran the
-flow of commit 0724aa4 from synthesis on the partition RTL of commit 9b6c5e2.
+flow of commit 0724aa4 from synthesis on the partition RTL of commit 9b6c5e2. Partition 18 ran it again
+from synthesis on a new machine, to the tree; its global and detailed routes ran the flow of commit
+34d0646 (10 threads).
 Top 7 ran the RTL of commit 148db74 with the flow of commit 3cc9912, tops 10 to 13 variants of
 the fences that runs/top_pipeline.rst describes, and top 14 the flow of commit 6c7bd88. Tops 15
 to 20 are tree builds on top 14's placement with intermediate forms of the tree scripts that
@@ -60,7 +63,9 @@ top 22 from synthesis on the RTL with one port gate synchronizer per output). To
 commit 366f5e6 from synthesis against views written from partition 16's repaired tree, and tops
 24a and 24b are tree builds on top 23's placement with gate placement scripts that were not
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
-326c4e5, once as committed and once with the placer's step coefficient on the command line. The runs
+326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
+the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
+placer settings on the command line that runs/top_clock_tree.rst gives. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -75,8 +80,8 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition cells at synthesis | at most 72,000 (1.5 x 48,000) | 93,841 | partition synthesis, run partition 8 |
 | top cells at synthesis | at most 42,000 (1.5 x 28,000) | 77,994 (27,946 flops) | top synthesis, run top 7 |
 | partition setup WNS after placement, SS | not negative | 0.0 ps (partition 8), -29.1 ps on 43 endpoints with the inner banks on a corridor, 0.0 ps with a 16 um port band (partition 17; ideal-clock hold -16.9 ps on 188 input-stage endpoints) | runs partition 8, 14 and 17 |
-| partition setup WNS after the clock tree, SS | not negative | -137.1 ps (TNS -1.6 ns) on partition 9; -34.1 ps (TNS -1.4 ns) after repair and legalization on partition 14; -50.1 ps (TNS -0.72 ns) on partition 15; -27.1 ps (TNS -2.31 ns) on partition 16 | runs partition 9, 14, 15 and 16 |
-| partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers (partition 9); -81.9 ps after repair with the kit's hold buffers, TNS -6.0 ns against the repair's 10 ps margin, on partition 14; -42.5 ps, TNS -0.94 ns, on partition 15; -73.0 ps, TNS -5.96 ns, on partition 16 | runs partition 9, 14, 15 and 16 |
+| partition setup WNS after the clock tree, SS | not negative | -137.1 ps (TNS -1.6 ns) on partition 9; -34.1 ps (TNS -1.4 ns) after repair and legalization on partition 14; -50.1 ps (TNS -0.72 ns) on partition 15; -27.1 ps (TNS -2.31 ns) on partition 16; -32.1 ps (TNS -2.23 ns) on partition 18 | runs partition 9, 14, 15, 16 and 18 |
+| partition hold WNS after the clock tree, FF | not negative | -98.8 ps after 15,612 hold buffers (partition 9); -81.9 ps after repair with the kit's hold buffers, TNS -6.0 ns against the repair's 10 ps margin, on partition 14; -42.5 ps, TNS -0.94 ns, on partition 15; -73.0 ps, TNS -5.96 ns, on partition 16; -58.1 ps, TNS -2.39 ns, on partition 18 (worst at a scan chain's entry from its port) | runs partition 9, 14, 15, 16 and 18 |
 | partition global route | no overflow | overflow after the first pass (390,457 in the report of iteration 5); stopped | run partition 9 |
 | partition global route of the placed database, density 0.58 | no overflow | total overflow 5,521 after 5 extra iterations, 1,878 after 15, 3,087 after 20; stopped | run partition 10 |
 | partition global route of the placed database, density 0.48 | no overflow | total overflow 12,943 after 5 extra iterations; stopped | run partition 11 |
@@ -84,11 +89,14 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition global route of the placed database, outer banks at the edges | no overflow | total overflow 9,298 after 5 extra iterations, all over the two inner banks; stopped | run partition 13 |
 | partition global route of the placed database, inner banks on a corridor | no overflow | with 25% of each layer held back: total overflow 601 after 5 extra iterations, 3 after 30, then GRT-0116 (finished with congestion); with 20%: no overflow after 19 | run partition 14 |
 | partition global route after the tree, 8% held back on M2 to M4, 5% on M5, none on M6 | no overflow | none after 14 extra iterations, also after layer assignment, with the clock above the leaves on M5 and M6 (run N; 13 with the clock on M4 to M6, run L) | runs partition 16 L and N |
+| partition global route after the tree, 16 um port band, same settings | no overflow | none after 5 extra iterations (110 s); 1.61 m of wire | run partition 18 |
 | partition timing at global route, run N's route | setup and hold not negative | setup -164.1 ps (TNS -40.9 ns, 1,126 endpoints), hold -91.3 ps (TNS -13.3 ns); after repair at global route setup -112.0 ps (TNS -26.1 ns), hold repair stalled at -64.9 ps on bank 3's write data and stopped | runs partition 16 N and N2 |
+| partition timing at global route, 16 um port band | setup and hold not negative | setup -111.0 ps (TNS -43.7 ns, 1,278 endpoints, the tile store's pair registers and the write data), hold -54.6 ps (TNS -5.1 ns, 403 endpoints, bank 3's SRAM write data and scan inputs); no repair at global route | run partition 18 |
 | partition detailed routing | no violations | 79,981 violations after the first iteration, 2,430 after the eleventh (after the sixth, 2,849 of 3,451 at the north pin edge); the run was lost with its machine before it ended | run partition 16 P |
+| partition detailed routing, 16 um port band | no violations | 82,498 after the first iteration, 2,755 after the eleventh, 1,215 after the eighteenth; after the sixth, 3,416 of 4,228 in one 20 x 14 um window of the port band crowded by hold cells | run partition 18 |
 | partition global route after the tree | no overflow | partition 16 (no double-spacing rule), clock above the leaves on M5 and M6: with 20% of each layer held back 1,024 overflowed edges after 5 extra iterations, 562 after 20 (stopped); with 15% 42 after 15, then 68 to 95 to the 45th (stopped); with 15%, M5 10% and M6 0% 4 edges after 30, and 3,460 units of overflow after layer assignment (M6 3,333, M5 127); that route kept gives setup -324.6 ps and hold -192.5 ps (run J). With the upper clock nets on M4 to M6, 8 edges and 61 units after layer assignment, none on M6, but setup -300.1 ps and hold -272.8 ps (run K). Partition 14, clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15, 1,969 after 25 (stalled, stopped). Partition 15 (flattened gates): on M5 and M6 10,983 after 5, 10,896 after 10 (growing, stopped); on M4 to M6 9,612 after 5, 650 after 15, 2,095 after 25, then a second round (stopped) | runs partition 14, 15 and 16 (A, C, F, J, K) |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
-| top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced; -437.7 ps (TNS -257.6 ns, 1,498 endpoints) on top 22; -487.6 ps (TNS -232.4 ns, 807 endpoints) on top 23 | runs top 6, top 7, top 14, top 22 and top 23 |
+| top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced; -437.7 ps (TNS -257.6 ns, 1,498 endpoints) on top 22; -487.6 ps (TNS -232.4 ns, 807 endpoints) on top 23; on commit 7fbbf7f global placement diverges (top 25, top 26a), stops at 24.5% overflow with the resizer's changes not kept (-956.8 ps, top 26b) and converges with the timing-driven passes off (-4,406.6 ps, top 26d) | runs top 6, top 7, top 14, top 22, top 23 and top 26 |
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns (top 6); setup -674.6 ps (top 21), -1,631.0 ps (top 22, on split gates' enables), -1,251.3 ps (top 23, gates not split) and -1,078.2 ps with hold -488.3 ps (top 24a, gates moved to their flops) | runs top 6, 21, 22, 23 and 24a |
 | top flops' mean clock arrival at SS | none set | 3,990 ps (top 14), 1,437 ps on the same placement with the trunk repaired and partitions on their own chains (top 18), 1,942 ps (top 22), 2,763 ps (top 23, gates not split), 2,008 ps (top 24a, gates moved to their flops) | runs top 14, 18, 22, 23 and 24a |
 | top global route | no overflow | stopped with GRT-0228 | run top 6 |
@@ -142,11 +150,19 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   placement crowded, in the 8 um band between the east payload SRAM and the pin edge
   (runs/atu_partition_route_drc.png). Run P was lost with its machine before it ended, so
   neither the route ECO nor GDS ran on it. Commit 0724aa4 lowers the payload SRAMs and mask
-  stores to widen that band to 16 um; partition 17 places with it at 0.0 ps of setup and 55.1%
-  utilization, but has not yet been taken through its tree and routing. The input stage still
-  needs fewer hold buffers at the pin edge (an input register clock no later
-  than the registers' mean). Detailed routing was started at -164.1 ps of setup, not from nearly
-  met timing as it should be, because run N is the partition's first route without overflow.
+  stores to widen that band to 16 um. Partition 18 (that floorplan, rebuilt from synthesis)
+  routes globally without overflow in 5 extra iterations, at -111.0 ps of setup and -54.6 ps of
+  hold, 53 and 37 ps better than run N, with repair at global route switched off (commit
+  34d0646; run N2's hold repair stalled there) and left to the route ECO. Its detailed routing
+  converged at about run P's pace (2,755 violations after the eleventh iteration, 1,215 after
+  the eighteenth), with most violations again at the north-west corner of the east payload
+  SRAM: not the band's width but the tree's hold cells crowd it, 793 of them in a 22 x 18 um
+  window, on the paths from the `req_compare` and `req_operand` ports into the input stage,
+  which is clocked after the registers' mean against an input minimum delay of zero from that
+  mean. The tree's legalization now pads the hold cells by two sites on each side (partition 19
+  tries it); the lasting fix, an input-stage clock no later than the mean, has not been tried.
+  Detailed routing was started at -111.0 ps of setup, not from nearly met timing as it should
+  be.
   The platform has no antenna diode, so antenna repair is skipped and violations are only
   counted.
 - **Top timing and routing.** The RTL registers every wire that crosses the die (commits
@@ -163,9 +179,16 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   lines and cycle counts as before). The port gates' reset release now crosses the die in two
   steps. Two slice gates (the partition slices' capture and writeback gates) and the fill landing
   gate, whose enable is the pin itself, still take decoded enables. The new RTL has not been
-  placed usefully yet: top 25's global placement diverged (GPL-0307), and a second try with a
-  smaller step coefficient spread the reorder buffers (-3,955.9 ps, 398,907 cells), so neither
-  measures the change (runs/top_clock_tree.rst). Sign-off's crossings check has not been run on
+  placed usefully yet. Top 26 found why its global placement diverges: the first
+  timing-driven pass keeps the resizer's changes, 155,754 buffers (+155.6% of the cell area) at
+  63.5% overflow; with them not kept the pass's net weights still move it too far and it stops
+  at 24.5% overflow, and with the passes off it converges. All of these placements miss worst on
+  the path from a partition's writeback landing register into the 4-to-1 line select and the
+  cache update register (-956.8 ps with the changes not kept, -4,406.6 ps with the passes off):
+  each landing register is pulled towards its partition by its input and towards the L2 band
+  by its output, and from partition 3 one cycle does not reach. That path needs an RTL change
+  (the landing at the L2 interface with a relay flop on the partition's side, or the select in
+  the slices); none was made (runs/top_clock_tree.rst). Sign-off's crossings check has not been run on
   the relay flops, which sample the core synchronizer's output while `rst_n` clears them, and the
   new clears from `rst_n` run under the 1,111 ps maximum delay that top 25 missed by up to 505 ps.
   Global routing was last tried on top 6
@@ -195,7 +218,10 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   for these exist (`make layout-partition`, `make clock-report-partition`, `make flat-timing`,
   `make scan-shift-partition`, `make xcheck` and their self-tests) and were tested on placed
   databases and small routed test designs only; `make xcheck` passes on the RTL (also on the top
-  RTL of commit 7fbbf7f). `flow/route_eco.tcl` has not run to its end on any database yet.
+  RTL of commit 7fbbf7f). `flow/route_eco.tcl` has not run to its end on any database yet; its
+  hold mend (`flow/hold_mend.tcl`) was run on partition 18's tree database only, where 94 hold
+  buffers took hold from -59.6 to -40.6 ps, leaving 330 endpoints (SRAM write data and input
+  registers) whose setup slack was under the 100 ps it asks for.
 
 ## Building
 
@@ -221,7 +247,9 @@ tool. `make model` also needs Debian's `rumur` package.
 The test command is `make ci`. In a clean clone of commit 1a9f58f, with an empty `HOME`, it
 passed in 68 minutes on 15 cores that the partition's detailed routing shared throughout, most of
 it the partition's synthesis and timing-driven placement and the mutants (top 29 of 30, partition
-30 of 30). The commits after it change documents, run records and a picture script only.
+30 of 30). `make ci` on a clean checkout of commit c00c21d passed as well (4,475 s). The commits
+after it change run records, documents and the flow from the clock tree on, which `make ci`
+does not reach.
 `signoff/pending` lists
 every check that is known to fail, with its figure and cause.
 
