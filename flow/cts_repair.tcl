@@ -48,19 +48,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # Hold buffers gather at the SRAMs' pin edges, where the legalizer may find no room within its
 # default reach. A second pass may move them further, and a failed one leaves a database to read.
-# In partition 18, 790 of the 4,916 hold cells stood in a 22 x 18 um window of the port band, on
-# the input ports' paths into the input stage, and raised the cell density there from about 0.6
-# to 0.84; most of the detailed router's last violations lay in that window. The legalizer gives
-# each hold cell HOLD_CELL_PADDING sites (2 unless set) of room on each side, which spreads them.
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-    set padding [expr {[info exists ::env(HOLD_CELL_PADDING)] ? $::env(HOLD_CELL_PADDING) : 2}]
-    # the legalizer takes master name patterns, without the library part
-    set masters {}
-    foreach pattern $::env(HOLD_DELAY_CELLS) {
-        lappend masters [lindex [split $pattern /] end]
-    }
-    set_placement_padding -masters $masters -left $padding -right $padding
-}
 if {[catch {detailed_placement} message]} {
     puts "detailed placement after repair failed ($message), trying again with a wider reach"
     if {[catch {detailed_placement -max_displacement {2000 400}} message]} {

@@ -731,9 +731,17 @@ three hold buffers, because its minimum input delay is zero from the registers' 
 arrival while the input registers are clocked after that mean, and these bits' pins lie in that
 part of the edge. The same corner of the same SRAM held run P's violations.
 
-The fix in the commit that records this: the legalizer after the tree's repair gives each hold
-cell two sites of room on each side (``HOLD_CELL_PADDING`` in ``flow/cts_repair.tcl``), so that
-the hold cells spread along the band. Partition 19 takes partition 18's placement through the
-tree and global route with it (4 threads, beside partition 18's routing), to compare the window
-before anything is routed in detail. The lasting fix is to clock the input stage no later than
-the registers' mean, which would remove most of these hold cells; that has not been tried.
+Partition 19 took partition 18's placement through the tree again with the legalizer after the
+tree's repair giving each hold cell two sites of room on each side (commit e5e4466, 4 threads,
+beside partition 18's routing). The tree's figures stayed (setup -32.29 ps, hold -58.06 ps), the
+legalizer moved cells up to 39.5 um (HPWL +4%), and the cell density fell from 0.84 to 0.76 in
+the window and from 0.92 to 0.85 west of it, but rose from 0.59 to 0.67 east of it, in the band
+over the east payload SRAM, which the north pins over that SRAM need to escape sideways. Global
+routing, which on partition 18 had no overflow after 5 extra iterations, now kept overflow there::
+
+   congestion report, extra iteration   5      10     15
+   overflowed edges                     1,455  911    762   (all at x 162 to 216 um, y 168 um and above)
+
+It was stopped at the 18th extra iteration, and the padding was taken out again. The spot needs
+fewer hold cells, not more room for them: an input stage clocked no later than the registers'
+mean, or input registers placed away from the corner of the SRAM's pin edge.

@@ -20,8 +20,9 @@ clock above the leaves on M5 and M6, at -111.0 ps of setup and -54.6 ps of hold 
 route's parasitics. Its detailed routing was at 1,215 violations after 18 iterations when these
 lines were written, nearly all of them in one port-band window where the tree's hold repair put
 793 hold cells on the input ports' paths (runs/partition_route.rst). Commit bb127a5 adds a hold
-mend to the route ECO, and a later commit pads the hold cells in the tree's legalization
-(partition 19 tries it). The top's RTL of commit 7fbbf7f still does not place usefully: its
+mend to the route ECO. Padding the hold cells in the tree's legalization (partition 19) pushed
+them into the band over the SRAM and brought back global-route overflow there, so it was taken
+out again. The top's RTL of commit 7fbbf7f still does not place usefully: its
 global placement diverges in the timing-driven passes, and every placement of it misses by
 0.96 to 4.4 ns on the path from a partition's writeback landing register into the cache update
 select, which needs an RTL change (top 26, runs/top_clock_tree.rst).
@@ -159,8 +160,10 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   SRAM: not the band's width but the tree's hold cells crowd it, 793 of them in a 22 x 18 um
   window, on the paths from the `req_compare` and `req_operand` ports into the input stage,
   which is clocked after the registers' mean against an input minimum delay of zero from that
-  mean. The tree's legalization now pads the hold cells by two sites on each side (partition 19
-  tries it); the lasting fix, an input-stage clock no later than the mean, has not been tried.
+  mean. Padding the hold cells by two sites on each side in the tree's legalization (partition 19)
+  moved them into the band over the SRAM and gave global routing 762 overflowed edges there
+  after 15 extra iterations, so it was taken out; the lasting fix, an input-stage clock no later
+  than the mean, has not been tried.
   Detailed routing was started at -111.0 ps of setup, not from nearly met timing as it should
   be.
   The platform has no antenna diode, so antenna repair is skipped and violations are only
