@@ -296,6 +296,22 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not routed
      - not run
      - 18,713 placed
+   * - partition 18, partition 17 rebuilt, routed with the flow of commit 34d0646 (Partition route)
+     - detailed routing, under way when recorded
+     - -32.1 after the tree; -111.0 at global route
+     - -2,230 after the tree; -43,690 at global route
+     - -58.1 after the tree; -54.6 at global route
+     - none
+     - 82,498 after the first iteration, 1,215 after the eighteenth
+     - 18,713 placed
+   * - partition 19, partition 18's placement, hold cells padded (Partition route)
+     - global route, stopped at the 18th extra iteration
+     - -32.3 after the tree
+     - n/a
+     - -58.1 after the tree
+     - 762 edges after 15 extra iterations
+     - not run
+     - n/a
    * - top 1 (Top placement)
      - detailed placement
      - -682.0
@@ -448,3 +464,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not estimated (routability passes off)
      - not run
      - 51,783 placed
+   * - top 26a to 26d (Top clock tree), RTL of commit 7fbbf7f, placer settings varied
+     - global placement diverged (26a), stopped at 24.5% overflow (26b), 24.7% (26c, stopped), converged with the timing-driven passes off (26d); detailed placement for 26b and 26d
+     - -956.8 (26b), -4,406.6 (26d) placed
+     - -740,650 (26b), -2,916,898 (26d) placed
+     - -16.4 placed (26b, ideal)
+     - not estimated (routability passes off)
+     - not run
+     - 29,812 (26b), 40,231 (26d) placed
