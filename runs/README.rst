@@ -297,12 +297,12 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not run
      - 18,713 placed
    * - partition 18, partition 17 rebuilt, routed with the flow of commit 34d0646 (Partition route)
-     - detailed routing, under way when recorded
+     - detailed routing, stopped in the 20th iteration
      - -32.1 after the tree; -111.0 at global route
      - -2,230 after the tree; -43,690 at global route
      - -58.1 after the tree; -54.6 at global route
      - none
-     - 82,498 after the first iteration, 1,215 after the eighteenth
+     - 82,498 after the first iteration, 1,215 after the seventeenth, 2,846 after the nineteenth
      - 18,713 placed
    * - partition 19, partition 18's placement, hold cells padded (Partition route)
      - global route, stopped at the 18th extra iteration

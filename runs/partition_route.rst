@@ -714,8 +714,16 @@ after each iteration, the first taking 22 minutes and the later ones five to eig
    iteration   0       1       2      3      4      5      6      7      8      9     10     11     12     13     14
    violations  82,498  24,951  23,189  7,065  4,791  4,228  3,779  3,583  3,444  3,248  2,755  2,127  1,904  1,540  1,327
 
+and then::
+
+   iteration   15     16     17     18
+   violations  1,248  1,215  6,968  2,846
+
 which is about run P's pace (2,430 after its eleventh iteration, here 2,755), so the wider band
-alone did not help. The router's report after the sixth iteration put 3,416 of its 4,228
+alone did not help. The iterations from the ninth on took 8 to 13 minutes each, the 18th 31
+minutes with its CPU time equal to its elapsed time (one thread at work, on the crowded
+window), and the run was stopped in its 20th iteration, since the ten left would have taken
+hours without reaching zero; the route ECO and GDS did not run on it. The router's report after the sixth iteration put 3,416 of its 4,228
 violations in one window of about 20 x 14 um (x 176 to 195 um, y 176 to 190 um), in the port band
 at the north-west corner of the east payload SRAM, whose pins face west; the picture of the
 placement with the tenth iteration's markers (red) shows them there and nowhere else in number:

@@ -17,8 +17,8 @@ command added. No level has reached GDS yet, so there is no routed partition vie
 sign-off run, and RTL freeze has not been declared. Partition 18 (the 16 um port band of commit
 0724aa4, rebuilt from synthesis) routes globally without overflow in 5 extra iterations, the
 clock above the leaves on M5 and M6, at -111.0 ps of setup and -54.6 ps of hold with the global
-route's parasitics. Its detailed routing was at 1,215 violations after 18 iterations when these
-lines were written, nearly all of them in one port-band window where the tree's hold repair put
+route's parasitics. Its detailed routing came down to 1,215 violations after 17 iterations, then rose
+again, and was stopped in its 20th iteration, which ran on one thread for over 30 minutes; nearly all of them were in one port-band window where the tree's hold repair put
 793 hold cells on the input ports' paths (runs/partition_route.rst). Commit bb127a5 adds a hold
 mend to the route ECO. Padding the hold cells in the tree's legalization (partition 19) pushed
 them into the band over the SRAM and brought back global-route overflow there, so it was taken
@@ -94,7 +94,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition timing at global route, run N's route | setup and hold not negative | setup -164.1 ps (TNS -40.9 ns, 1,126 endpoints), hold -91.3 ps (TNS -13.3 ns); after repair at global route setup -112.0 ps (TNS -26.1 ns), hold repair stalled at -64.9 ps on bank 3's write data and stopped | runs partition 16 N and N2 |
 | partition timing at global route, 16 um port band | setup and hold not negative | setup -111.0 ps (TNS -43.7 ns, 1,278 endpoints, the tile store's pair registers and the write data), hold -54.6 ps (TNS -5.1 ns, 403 endpoints, bank 3's SRAM write data and scan inputs); no repair at global route | run partition 18 |
 | partition detailed routing | no violations | 79,981 violations after the first iteration, 2,430 after the eleventh (after the sixth, 2,849 of 3,451 at the north pin edge); the run was lost with its machine before it ended | run partition 16 P |
-| partition detailed routing, 16 um port band | no violations | 82,498 after the first iteration, 2,755 after the eleventh, 1,215 after the eighteenth; after the sixth, 3,416 of 4,228 in one 20 x 14 um window of the port band crowded by hold cells | run partition 18 |
+| partition detailed routing, 16 um port band | no violations | 82,498 after the first iteration, 2,755 after the eleventh, 1,215 after the seventeenth, 6,968 and 2,846 after the next two, then stopped; after the sixth, 3,416 of 4,228 in one 20 x 14 um window of the port band crowded by hold cells | run partition 18 |
 | partition global route after the tree | no overflow | partition 16 (no double-spacing rule), clock above the leaves on M5 and M6: with 20% of each layer held back 1,024 overflowed edges after 5 extra iterations, 562 after 20 (stopped); with 15% 42 after 15, then 68 to 95 to the 45th (stopped); with 15%, M5 10% and M6 0% 4 edges after 30, and 3,460 units of overflow after layer assignment (M6 3,333, M5 127); that route kept gives setup -324.6 ps and hold -192.5 ps (run J). With the upper clock nets on M4 to M6, 8 edges and 61 units after layer assignment, none on M6, but setup -300.1 ps and hold -272.8 ps (run K). Partition 14, clock above the leaves on M5 and M6: 10,740 overflowed edges after 5 extra iterations (stopped); on M4 to M6: 3,339 after 5, 1,953 after 15, 1,969 after 25 (stalled, stopped). Partition 15 (flattened gates): on M5 and M6 10,983 after 5, 10,896 after 10 (growing, stopped); on M4 to M6 9,612 after 5, 650 after 15, 2,095 after 25, then a second round (stopped) | runs partition 14, 15 and 16 (A, C, F, J, K) |
 | partition setup WNS after the clock tree at density 0.58, SS | not negative | +1.2 ps after repair | run partition 10 |
 | top setup WNS after placement, SS | not negative | -804.7 ps on top 6's RTL (die crossings without a register); on commit 148db74: -2,978.0 ps with the timing-driven placement passes off (the grant loop spread over the spine), -438.5 ps (TNS -151.9 ns, 1,636 endpoints) with them on and the spine's middle fenced; -437.7 ps (TNS -257.6 ns, 1,498 endpoints) on top 22; -487.6 ps (TNS -232.4 ns, 807 endpoints) on top 23; on commit 7fbbf7f global placement diverges (top 25, top 26a), stops at 24.5% overflow with the resizer's changes not kept (-956.8 ps, top 26b) and converges with the timing-driven passes off (-4,406.6 ps, top 26d) | runs top 6, top 7, top 14, top 22, top 23 and top 26 |
@@ -156,7 +156,7 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   hold, 53 and 37 ps better than run N, with repair at global route switched off (commit
   34d0646; run N2's hold repair stalled there) and left to the route ECO. Its detailed routing
   converged at about run P's pace (2,755 violations after the eleventh iteration, 1,215 after
-  the eighteenth), with most violations again at the north-west corner of the east payload
+  the seventeenth, and up again after it; stopped in the twentieth), with most violations again at the north-west corner of the east payload
   SRAM: not the band's width but the tree's hold cells crowd it, 793 of them in a 22 x 18 um
   window, on the paths from the `req_compare` and `req_operand` ports into the input stage,
   which is clocked after the registers' mean against an input minimum delay of zero from that
