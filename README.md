@@ -17,9 +17,10 @@ command added. No level has reached GDS yet, so there is no routed partition vie
 sign-off run, and RTL freeze has not been declared. Partition 18 (the 16 um port band of commit
 0724aa4, rebuilt from synthesis) routes globally without overflow in 5 extra iterations, the
 clock above the leaves on M5 and M6, at -111.0 ps of setup and -54.6 ps of hold with the global
-route's parasitics. Its detailed routing came down to 1,215 violations after 17 iterations, then rose
-again, and was stopped in its 20th iteration, which ran on one thread for over 30 minutes; nearly all of them were in one port-band window where the tree's hold repair put
-793 hold cells on the input ports' paths (runs/partition_route.rst). Commit bb127a5 adds a hold
+route's parasitics. Its detailed routing came down to 1,215 violations
+after 17 iterations, rose again, and was stopped in its 20th iteration, with an iteration by
+then taking half an hour on one thread; nearly all violations lay in one port-band window where
+the tree's hold repair put 793 hold cells on the input ports' paths (runs/partition_route.rst). Commit bb127a5 adds a hold
 mend to the route ECO. Padding the hold cells in the tree's legalization (partition 19) pushed
 them into the band over the SRAM and brought back global-route overflow there, so it was taken
 out again. The top's RTL of commit 7fbbf7f still does not place usefully: its
