@@ -753,3 +753,31 @@ routing, which on partition 18 had no overflow after 5 extra iterations, now kep
 It was stopped at the 18th extra iteration, and the padding was taken out again. The spot needs
 fewer hold cells, not more room for them: an input stage clocked no later than the registers'
 mean, or input registers placed away from the corner of the SRAM's pin edge.
+
+Partition 18b: a first GDS from a short detailed route
+------------------------------------------------------
+
+To have a routed database and GDS to run the project's checks and sign-off's layout and timing
+groups on, partition 18's global route was routed again in detail with the iterations capped
+(``DETAILED_ROUTE_END_ITERATION=5`` and ``ROUTE_ECO=0`` on the command line, 14 threads, flow of
+commit 34d0646 otherwise), then filled and finished to GDS with the ORFS stages. The router
+repeated partition 18's counts exactly (82,498, 24,951, 23,189 ...) and ended after six
+iterations at 4,228 violations, all still in the database and GDS, most of them in the window
+above:
+
+.. image:: atu_partition_routed.png
+
+(the routed database, with the router's last markers in red). The project's scripts on it:
+
+- ``scripts/check_layout.tcl``: SLVT 10.7% of 141,519 cells (pass, limit 25%); M6 12.4% of its
+  tracks used, the 35 reserved bands empty (pass); **clock wire above the leaves on M5 and M6
+  74.8% of 20,395 um (miss, limit 90%)**.
+- ``scripts/check_floorplan.tcl``: 31 checks, **utilization 58.3% missed** (target 54% +- 3; the
+  tree's and hold repair's cells added 12,641 cells after placement), the other 30 pass.
+- ``scripts/clock_report.tcl``, extracted parasitics: at SS the 20,369 flops are clocked 325.9 to
+  518.7 ps after the port (mean 414.9, skew 192.8 ps), the SRAMs 296.5 to 522.0 ps; at FF 197.2
+  to 333.4 ps (mean 249.3, skew 136.1 ps).
+- ``scripts/scan_shift.sh`` on the final netlist: SCAN PASS, 16 chains, the longest 1,274 flops,
+  2,550 shift cycles. Its first try stopped with ``no model for ICGx4_ASAP7_75t_L``: the tree's
+  repair had resized 274 gates to x4 and 34 to x8DC, which ``scripts/icg_model.v`` did not model;
+  both are modelled now.
