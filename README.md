@@ -13,8 +13,9 @@ and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
 global routing exist at full size for both levels, with the scan chains stitched and a flush
-command added. No level has reached GDS yet, so there is no routed partition view and no whole
-sign-off run, and RTL freeze has not been declared. Partition 18 (the 16 um port band of commit
+command added. The partition has a first GDS (partition 18b), routed with its detailed route
+capped at six iterations and 4,228 routing violations left in it; the top has none. There is no
+routed partition view and no whole sign-off run, and RTL freeze has not been declared. Partition 18 (the 16 um port band of commit
 0724aa4, rebuilt from synthesis) routes globally without overflow in 5 extra iterations, the
 clock above the leaves on M5 and M6, at -111.0 ps of setup and -54.6 ps of hold with the global
 route's parasitics. Its detailed routing came down to 1,215 violations
@@ -109,7 +110,11 @@ views and on placement or global-route parasitics, so they are estimates.
 | M6 reserve in the partition | a third of the tracks | 34.0% of the core height in 35 bands | `make check-partition` |
 | scan | every flop but the reset synchronizers | 20,369 partition flops in 16 chains; top 27,938 flops in 17 chains | scan stitch log, runs partition 14 and top 7 |
 | L2 protocol and pipeline models | no error | no error | `make model` |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | not run; `--early` passes at the partition | `make early-partition` |
+| partition routed (first GDS) | no violations; sign-off's groups pass | 4,228 router violations; `signoff run --only` layout groups: routing fails (4 of 32 items), placement, grid and macros pass; timing groups: setup -156.3 ps at SS (1,961 endpoints), hold -75.8 ps at SS on a chain entry and -49.4 ps at FF, 12,874 pins over the 60 ps slew limit; corners and parasitics pass | run partition 18b |
+| partition after routing: SLVT, M6 use, clock layers, utilization | 25%, two-thirds, 90%, 54% +- 3 | SLVT 10.7%, M6 12.4% with the reserved bands empty, clock wire above the leaves on M5 and M6 74.8% (miss), utilization 58.3% (miss) | run partition 18b, `scripts/check_layout.tcl` and `scripts/check_floorplan.tcl` |
+| partition clock arrival after routing | none set | SS: flops 325.9 to 518.7 ps after the port (skew 192.8 ps); FF: 197.2 to 333.4 ps (skew 136.1 ps) | run partition 18b, `scripts/clock_report.tcl` |
+| scan shift on the final netlist | no broken or inverted bit | partition: SCAN PASS, 16 chains, longest 1,274 flops; top not run | run partition 18b, `scripts/scan_shift.sh` |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | no whole run; `--early` passes at the partition; on partition 18b's GDS the layout and timing groups fail (row above) | `make early-partition`, run partition 18b |
 
 ## Open items
 
@@ -216,9 +221,12 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   by `scripts/bump_sources.tcl` from the top's grid for a 100 um bump array per rail with 16 um
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
-- **Not yet run.** A finished detailed route, the route ECO, GDS, the routed partition views, the whole `signoff run` in
-  every mode and corner, flat timing across the hierarchy, the layout metric scripts on routed
-  databases, the scan shift simulation on final netlists and static IR drop. The project scripts
+- **Not yet run.** A detailed route without violations, the route ECO, a clean GDS, the routed
+  partition views, the whole `signoff run` in every mode and corner (only the layout and timing
+  groups ran, on partition 18b), flat timing across the hierarchy, the top's layout scripts and
+  scan shift, and static IR drop. On partition 18b the layout scripts, the clock report and the
+  partition's scan shift ran (results in the table); the slew misses show that the flow's
+  repair does not yet work to the specification's 60 ps limit. The project scripts
   for these exist (`make layout-partition`, `make clock-report-partition`, `make flat-timing`,
   `make scan-shift-partition`, `make xcheck` and their self-tests) and were tested on placed
   databases and small routed test designs only; `make xcheck` passes on the RTL (also on the top
