@@ -304,6 +304,14 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - none
      - 82,498 after the first iteration, 1,215 after the seventeenth, 2,846 after the nineteenth
      - 18,713 placed
+   * - partition 18b, partition 18's global route, detailed route capped at six iterations (Partition route)
+     - GDS
+     - -156.3 (sign-off, SS, extracted)
+     - n/a
+     - -75.8 at SS, -49.4 at FF (sign-off, extracted)
+     - none
+     - 4,228
+     - n/a
    * - partition 19, partition 18's placement, hold cells padded (Partition route)
      - global route, stopped at the 18th extra iteration
      - -32.3 after the tree

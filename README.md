@@ -57,7 +57,10 @@ the repair script of commit a9508e1 on their databases in a session of their own
 detailed routing of run N's database with the flow of commit a9508e1. Partition 17 ran the
 flow of commit 0724aa4 from synthesis on the partition RTL of commit 9b6c5e2. Partition 18 ran it again
 from synthesis on a new machine, to the tree; its global and detailed routes ran the flow of commit
-34d0646 (10 threads).
+34d0646 (10 threads). Partition 18b is its global route routed in detail again with
+the flow of commit 34d0646, the iterations capped at six and the route ECO off on the command
+line (14 threads), then finished to GDS; its checks ran the scripts of the commit that records
+it.
 Top 7 ran the RTL of commit 148db74 with the flow of commit 3cc9912, tops 10 to 13 variants of
 the fences that runs/top_pipeline.rst describes, and top 14 the flow of commit 6c7bd88. Tops 15
 to 20 are tree builds on top 14's placement with intermediate forms of the tree scripts that
