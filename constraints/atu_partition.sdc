@@ -101,10 +101,15 @@ set outside [at_mean_arrival clk]
 # partition 521 ps between its edge and its own port registers.
 set budget [expr {0.5 * $period}]
 set_input_delay {*}$outside -max $budget $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
+# The spine register that drives an input has at least 25 ps of clock to output at FF, so an input
+# changes no earlier than 22 ps after the mean arrival. The top's flat timing holds the spine to
+# that. A minimum of 0 cost each input bit two or three hold buffers under the pin edge, where
+# they blocked detailed routing at the payload SRAM's pins.
+set input_hold 22
+set_input_delay {*}$outside -min $input_hold $inputs
 # Scan ports have half the period in shift. They do nothing in the functional mode, so they get a
 # nominal tenth of the period there; a zero delay would leave them untimed against the mean clock
 # arrival.
@@ -114,7 +119,11 @@ if {$mode eq "shift"} {
     set scan_budget [expr {0.1 * $period}]
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside -min $input_hold [get_ports scan_in*]
+} else {
+    set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+}
 set_output_delay {*}$outside -max $scan_budget $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 

@@ -1616,7 +1616,11 @@ at most about 150 um of spine and partition wire with two repeaters: about 70 ps
 output, 200 ps of wire and 30 ps of skew at SS. The spine side is given half the period, so each
 partition port has an external delay of 556 ps (50% of 1,111 ps) in ``func`` and, as at the top,
 50% of the 10 ns period in ``shift``. The scan ports of a partition have no external budget in
-``func``. These budgets are stated in the partition's sign-off configuration and its SDC.
+``func``. The minimum external delay of a partition input is 22 ps in both modes, because the
+spine register that drives it has at least 25 ps of clock to output at FF (SDFHx1, LVT, least load
+and slew, with the early derate). The top must therefore clock those spine registers no earlier
+than 3 ps before the partition registers' mean, or repair hold in the spine, and flat timing
+checks it. These budgets are stated in the partition's sign-off configuration and its SDC.
 
 
 Protocol models

@@ -161,3 +161,96 @@ foreach move $advance_moves {
 }
 puts [format "clock gate advance: %d gates moved; latest branch %.1f ps after the ungated mean before, %.1f after" \
     [llength $advance_moves] $advance_late_before $advance_late_after]
+
+# input stage gates, judged by hold at the fast corner
+# An input changes 22 ps after the mean arrival, so hold into the input registers needs their
+# clock no later than the mean. The input stage's gate drives a subtree of its own, whose flops at
+# FF came 51 ps after the mean in partition 20, while at SS they were on time. Its gate moves up
+# the branch by as much as its flops' mean hold miss from the ports, plus the repair's margin and
+# 5 ps. Setup from the ports has over 300 ps to spare. Early arrivals stand in for the late ones
+# at FF, which differ by the derates (0.95 against 1.05).
+
+proc advance_port_fed {clock_pin} {
+    set cell [get_cells -of_objects $clock_pin]
+    set data [get_pins -quiet -of_objects $cell -filter "name == D"]
+    if {$data eq ""} {
+        return ""
+    }
+    set pin $data
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            return ""
+        }
+        if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+            return $data
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return ""
+        }
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        if {![string match BUF* $master] && ![string match HB* $master]} {
+            return ""
+        }
+        set pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    }
+    return ""
+}
+
+set advance_hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5.0}]
+set advance_input_moves {}
+foreach branch $advance_branches {
+    lassign $branch gate flops
+    set fed {}
+    foreach pin $flops {
+        set data [advance_port_fed $pin]
+        if {$data ne ""} {
+            lappend fed $data
+        }
+    }
+    if {2 * [llength $fed] < [llength $flops]} {
+        continue
+    }
+    set miss 0.0
+    foreach data $fed {
+        set miss [expr {$miss - [get_property $data slack_min]}]
+    }
+    set late [expr {$miss / [llength $fed] + $advance_hold_margin}]
+    if {$late <= 0.0} {
+        continue
+    }
+    set wanted [expr {$late * 0.95 / 1.05}]
+    set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
+    set here [get_property $clock_pin arrival_min_rise]
+    set choice ""
+    set distance $wanted
+    foreach ancestor [lrange [advance_ancestors $clock_pin] 1 end] {
+        set gap [expr {abs($wanted - ($here - [get_property $ancestor arrival_min_rise]))}]
+        if {$gap < $distance} {
+            set choice $ancestor
+            set distance $gap
+        }
+    }
+    if {$choice ne ""} {
+        lappend advance_input_moves [list $gate $fed $late [get_full_name [get_cells -of_objects $choice]]]
+    }
+}
+foreach move $advance_input_moves {
+    lassign $move gate fed late buffer_name
+    set net [[[advance_db_inst $buffer_name] findITerm Y] getNet]
+    set iterm [[advance_db_inst [get_full_name $gate]] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $net
+}
+estimate_parasitics -placement
+foreach move $advance_input_moves {
+    lassign $move gate fed late buffer_name
+    set worst 1e9
+    foreach data $fed {
+        set worst [expr {min($worst, [get_property $data slack_min])}]
+    }
+    puts [format "clock gate advance: input stage %s, %d port-fed flops, %.1f ps wanted, now behind %s, worst hold %.1f ps" \
+        [get_full_name $gate] [llength $fed] $late $buffer_name $worst]
+}
+puts [format "clock gate advance: %d input stage gates moved" [llength $advance_input_moves]]

@@ -20,6 +20,12 @@ if {[info exists ::env(CTS_BALANCE_TCL)]} {
 # chains in clock-leaf order, so that scan neighbours share their branch of the built tree
 source $::env(PROJECT)/flow/scan_restitch.tcl
 
+# slew, capacitance and fanout
+# The copies of split clock gates share their original's enable wire, which the placed repair
+# never saw: partition 18b's enables reached 1.01 ns of slew at SS. Routed wire then adds to the
+# placement's estimate, so the repair works to 20% under the limits.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
 # the built tree, so that a repair can be tried again without building it
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
@@ -45,6 +51,7 @@ if {[info exists ::env(HOLD_DELAY_CELLS)]} {
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Hold buffers gather at the SRAMs' pin edges, where the legalizer may find no room within its
 # default reach. A second pass may move them further, and a failed one leaves a database to read.

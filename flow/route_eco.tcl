@@ -38,6 +38,7 @@ foreach net [$block getNets] {
 
 # repair
 global_route -start_incremental
+repair_design -verbose
 if {![info exists ::env(ROUTE_ECO_SETUP)] || $::env(ROUTE_ECO_SETUP)} {
     repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 100 \
         -skip_buffer_removal -verbose

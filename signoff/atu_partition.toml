@@ -21,6 +21,8 @@ lib = ["build/grade/*_FF_*.lib*"]
 
 # Port budgets from the top's timing: every partition port is registered on both sides, and the
 # spine's capture slice and wires take half the period, so the partition keeps the other half.
+# An input changes no earlier than 22 ps after the mean arrival (2% in func, 0.23% of the shift
+# period), the least clock to output of the spine register that drives it at FF.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
@@ -32,7 +34,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 50.0]
+input_pct = [0.23, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
@@ -40,7 +42,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_pct = [0.0, 50.0]
+input_pct = [2.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
