@@ -776,6 +776,16 @@ between. The spine sees the old valid for three cycles after a take, so it passe
 partition for those cycles. A request or line is in the spine two cycles after its transfer on
 ``miss_`` or ``wb_``, and each channel passes at most one transfer every five cycles.
 
+A writeback line reaches its landing register through a relay register of its partition. The
+relay loads the slice's line in every cycle in which the slice's valid is 1, so in the next cycle
+it holds the line of the valid that the landing has registered, and the landing loads from the
+relay. The slice's register changes only at an edge that ends a cycle in which it was empty, and
+it was full in the cycle whose valid the landing registered, so at a load the relay holds the
+same line as the slice and no line is delayed. The path from the slice to the 4:1 select of the
+spine's writeback register therefore has two register stages, which can be placed apart along
+that distance. An assertion in the RTL compares the relay with the slice's line at every load of
+the landing.
+
 A round-robin arbiter over the four captures and the mask cache loads a read register in the
 spine, which holds each read for one cycle. The south band takes it into a skid register, which
 passes it to the ``l2_req_`` output register once that is empty. The spine issues a read only
@@ -1060,7 +1070,9 @@ their own, which has no other load and can be placed beside the gate. Each such 
 with the next cycle's value of the decode in the table, so the gated registers load in the same
 cycles as under the decode, and an assertion in the RTL compares the two in every cycle of the
 testbench. The landing register's gate takes ``l2_fill_valid`` itself, because a fill arrives
-without notice.
+without notice. The gate of each writeback relay (``gen_wb_relay[n].u_relay_gate``) takes
+``wb_valid[n]`` from the slice's hold register, because the next state of that valid is known
+only in the slice.
 
 .. list-table:: Enable registers of the L2 interface's gates
    :header-rows: 1
@@ -1780,9 +1792,9 @@ branch coverage 99.3% at the top and 100% in the partition. The partition's figu
 RTL of the queue's registered free entry with ``buffer_merge`` in the bench. That run fails on a
 copy of the RTL with the write buffer's merge broken (below), and passes on the RTL at both
 levels. The top's figures come from the RTL with the writeback arbiter a cycle ahead, the enable
-registers of the L2 interface's gates and the relay flops of the port gates, with ``buffer_merge``
-in the bench. On that RTL every bench run prints the same lines as on the RTL before those
-changes, cycle counts included.
+registers of the L2 interface's gates, the relay flops of the port gates and the writeback relay
+registers, with ``buffer_merge`` in the bench. On that RTL every bench run prints the same lines
+as on the RTL before those changes, cycle counts included.
 
 .. list-table:: Mutants detected
    :header-rows: 1
@@ -1889,8 +1901,8 @@ The top's figures in the table were taken before the capture slices above the pa
 response slices beside the ROB, the fill channel register and the ROB bypass were added (section
 Latency budget). These add about 5,100 flops to the top. The hold registers in the slices, the
 writeback landing registers in the spine and the skid registers in the south band (section Read,
-fill and writeback) add about 5,400 more, of which 4,500 hold writeback lines. The top has not
-been synthesized since.
+fill and writeback) add about 5,400 more, of which 4,500 hold writeback lines, and the writeback
+relay registers add 2,248. The table has not been updated for them.
 
 An earlier flat synthesis with Yosys alone, mapped to the RVT cells at TT, gave 70,416 partition
 cells at ``ALU_LANES`` = 8 and 69,593 at 4. ``ALU_LANES`` stays 8, because 4 lanes save about 1% of

@@ -341,9 +341,38 @@ module atu_l2_interface (
   assign cache_fill_valid = steer_cache_q;
   assign cache_fill_data = steer_data_q;
 
+  // writeback relay, one per partition
+  // It loads the slice's hold register in every cycle in which the slice shows a line, so in the
+  // next cycle it holds the line whose valid wb_seen_q has taken. The landing loads from it, which
+  // gives the wire from the slice a cycle of its own and delays no line, because the hold register
+  // has kept its line for at least that cycle when the landing loads.
+  wire [3:0][49:0]  wb_relay_addr;
+  wire [3:0][511:0] wb_relay_data;
+
+  for (genvar part = 0; part < 4; part++) begin : gen_wb_relay
+    logic         relay_clock;
+    logic [49:0]  addr_q;
+    logic [511:0] data_q;
+
+    atu_clock_gate u_relay_gate (
+      .clk       (clk),
+      .enable    (wb_valid[part]),
+      .test_en   (scan_en),
+      .gated_clk (relay_clock)
+    );
+
+    always_ff @(posedge relay_clock) begin
+      addr_q <= wb_addr[part];
+      data_q <= wb_data[part];
+    end
+
+    assign wb_relay_addr[part] = addr_q;
+    assign wb_relay_data[part] = data_q;
+  end
+
   // writeback landing, one per partition
-  // It samples the hold register in the partition's slice as the miss capture does, with the
-  // same three blind cycles after a take.
+  // Its valid follows the slice's hold register as the miss capture does, with the same three
+  // blind cycles after a take, and its line comes from the relay.
   logic [3:0]        wb_seen_q;
   logic [3:0]        wb_taken_q;
   logic [1:0][3:0]   wb_blind_q;
@@ -374,8 +403,8 @@ module atu_l2_interface (
     );
 
     always_ff @(posedge land_clock) begin
-      addr_q <= wb_addr[part];
-      data_q <= wb_data[part];
+      addr_q <= wb_relay_addr[part];
+      data_q <= wb_relay_data[part];
     end
 
     assign wb_land_addr[part] = addr_q;
@@ -420,7 +449,7 @@ module atu_l2_interface (
   logic [511:0] wb_select_data;
 
   for (genvar part = 0; part < 4; part++) begin : gen_mask_next
-    assign wb_land_mask_next[part] = wb_land_load[part] ? wb_addr[part][49] : wb_land_mask[part];
+    assign wb_land_mask_next[part] = wb_land_load[part] ? wb_relay_addr[part][49] : wb_land_mask[part];
   end
 
   assign wb_request_next = wb_land_valid_next & (~wb_land_mask_next | {4{cache_update_ok_next}});
@@ -681,5 +710,11 @@ module atu_l2_interface (
     (($past(wb_land_mask_next) ^ wb_land_mask) & wb_land_valid_q) == 4'b0000);
   assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
     $past(wb_open_next) == (wb_used_q != 2'd2 || wb_return_q));
+
+  // each relay against the slice's hold register, whose line the landing used to take
+  for (genvar part = 0; part < 4; part++) begin : gen_relay_check
+    assert property (@(posedge clk) disable iff (!reset_n_q || !rst_n)
+      !wb_land_load[part] || (wb_relay_addr[part] == wb_addr[part] && wb_relay_data[part] == wb_data[part]));
+  end
 
 endmodule
