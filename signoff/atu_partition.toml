@@ -71,3 +71,26 @@ model = ["sim/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["miss_slot[2]"]
+reason = "a partition has four landing places, so the top bit of the interface's three-bit slot field is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["req_addr[1]", "req_addr[2]"]
+reason = "address bits [2:1] select the partition, so every request that reaches a partition carries its own index there"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset already synchronized from the top and has no synchronizer to bypass; the port keeps the scan interface uniform across levels"
+
+# scan stitched in the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low and leaves scan_in unread; the flow swaps in scan flops and stitches the chains after synthesis"
