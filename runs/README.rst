@@ -320,6 +320,22 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 762 edges after 15 extra iterations
      - not run
      - n/a
+   * - partition 20, partition 18's placement again, inputs' 22 ps minimum delay, slew repair after the tree (Partition route)
+     - global route
+     - -97.7 after the tree; -158.4 at global route
+     - -15,613 after the tree; -74,289 at global route
+     - -61.5 after the tree; -72.9 at global route
+     - none
+     - not run
+     - n/a
+   * - partition 21, partition 20 with the input stage's gate moved, detailed route capped at nine iterations (Partition route)
+     - GDS; whole sign-off run
+     - -123.1 after the tree; -165.3 at global route; -228.6 (sign-off, SS, extracted)
+     - -15,582 after the tree; -66,621 at global route; -123,200 (sign-off)
+     - -61.5 after the tree; -70.2 at global route; -82.1 at SS, -60.4 at FF (sign-off)
+     - none
+     - 3,109
+     - n/a
    * - top 1 (Top placement)
      - detailed placement
      - -682.0
@@ -480,3 +496,19 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not estimated (routability passes off)
      - not run
      - 29,812 (26b), 40,231 (26d) placed
+   * - top 27 (Top clock tree), RTL of commit 7a63c96 with the writeback relay, resizer changes not kept
+     - global placement converged; detailed placement failed (DPL-0036, 186 cells)
+     - -5,219.8 on the failed database (estimate)
+     - -5,568,696 on the failed database (estimate)
+     - -0.4 (ideal, failed database)
+     - not estimated (routability passes off)
+     - not run
+     - 54,435 on the failed database
+   * - top 28 (Top clock tree), top 27's synthesis, fences for every register stage (not committed), timing-driven passes off
+     - detailed placement failed (DPL-0036, 951 cells)
+     - -1,420.8 on the failed database (estimate)
+     - -492,760 on the failed database (estimate)
+     - -7.9 (ideal, failed database)
+     - not estimated (routability passes off)
+     - not run
+     - 30,449 on the failed database

@@ -290,3 +290,71 @@ the die's east end one cycle is not enough for either half. This is a path that 
 break (a landing placed near the L2 interface with a relay flop on each partition's side, or the
 select moved into the slices), not one that placement settings can close; none of these
 placements is usable, and the top's clock tree and routing were not run on them.
+
+Top 27: the writeback relay
+---------------------------
+
+The RTL of commit 7a63c96 puts a relay register between each slice's writeback hold register and
+its landing register, so that the line crosses the spine in two register stages. It was
+synthesized (16,785 um2 of cells, the 2,248 relay flops and their four gates kept) and placed with
+the flow of commit 00ab223 against views written from partition 20's placement, with
+``GPL_KEEP_OVERFLOW=0`` on the command line (4 threads). Global placement converged this time::
+
+   [INFO GPL-0101]    Iter: 332, overflow: 0.192, keep resizer changes at: 0, ...
+   [INFO GPL-1001] Global placement finished at iteration 376
+
+but the placed repair that follows inserted buffers on a scale that the legalizer could not
+place::
+
+   [INFO RSZ-0034] Found 44811 slew violations.
+   [INFO RSZ-0038] Inserted 449259 buffers in 44780 nets.
+   Total Placement Failures:        186
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 186 cells lie in the 11.9 um channel between partitions 2 and 3, 163 of them repeaters of the
+fill bus from the south band's landing register to ``channel_data_q``, which global placement put
+at the spine's east end rather than above the channel between partitions 1 and 2. Timing read on
+the database that the legalizer left (not legal, so only an estimate) was -5,219.8 ps at SS, with
+531,000 cells and 74.4% utilization.
+
+The median x of each writeback stage shows the cause. Partition 2's slice, relay and landing
+registers lie at x 943 to 1,043 um, although its ``wb_data`` pins are at x 584 to 657 um, and the
+four ``wb_grant_q`` flops, each driving 562 select gates, drifted to the die's west edge. The
+spine fences over x 275.7 to 855.7 um leave the unfenced logic only the 14 um strip below them,
+so partitions 1 and 2's slices are pushed towards the die's ends. The relay gives the path its
+stage, but the floorplan must give each slice room above its own partition, keep the grant, the
+select and ``out_wb`` beside the mask cache, and hold the fill channel register above its
+channel. Those changes are the next top run.
+
+Top 28: fences for every register stage
+---------------------------------------
+
+Top 28 ran fence scripts that were not committed, on top 27's synthesis: a band over each
+partition for its capture slice, response slice, writeback relay and landing, a fence beside the
+mask cache for the writeback grant, the select and ``out_wb``, and a fence for the fill channel
+register in the channel between partitions 1 and 2, which the specification gives it. With the
+timing-driven passes on, global placement stopped in the first one::
+
+   [CRITICAL RSZ-2008] buffering pin u_l2_interface/wb_grant_q\[1\]$_SDFF_PN0_/QN: wire step options empty
+
+as tops 8, 9 and 12 did on a fenced net of several hundred loads. With the passes off, each
+register group landed where the plan puts it (partition 2's relay at x 564 to 657 um, under its
+``wb_data`` pins at 584 to 657 um; the grant beside the mask cache), and the placed repair needed
+far fewer buffers, but the legalizer failed again::
+
+   [INFO RSZ-0038] Inserted 152434 buffers in 19627 nets.
+   Total Placement Failures:        951
+   [ERROR DPL-0036] Detailed placement failed.
+
+932 of the 951 cells stood at x 560 to 640 um and y 200 to 240 um, where the channel's buses and
+the pins of partitions 1 and 2 meet the mask cache's SRAMs, which stand 4 um above the partitions
+and leave no rows between. On that illegal database setup read -1,420.8 ps (an estimate), from
+the request ports' entries to the APB error register and from the spine slices' counters.
+
+The repair's buffer count has a structural cause besides the spread: the long-wire repair spaces
+its repeaters by the drive of the net's own driver, and a scan flop (SDFHx1, the only size that
+the flow allows) got one every 8.1 um on its nets of 200 um or more (1,679 nets), an OAI22x1 one
+every 8.4 um, against 52 um for a BUFx8. Nets driven by SDFHx1 outputs carried 195,786 of the
+449,259 buffers of top 27. A strong buffer at each flop that starts a long wire, the mask
+cache's SRAMs raised above the slice band, and a fix for RSZ-2008 on fenced wide nets are needed
+before the top can be placed; none is made yet.

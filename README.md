@@ -7,27 +7,18 @@ from two shader ports, and keeps the tiles it works on in SRAM backed by the GPU
 on ASAP7 for 900 MHz at SS, 0.63 V, 100 C with a 15-year aging grade, as a top level (`atu_top`)
 and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros.
 
-![atu_partition after placement, partition 14](runs/atu_partition_placed_corridor.png)
+![atu_partition routed, partition 21: cell density in grey, routing violations in red](runs/atu_partition_route_drc_p21.png)
 
-![atu_top after placement, top 14](runs/atu_top_placed_spine_fences.png)
-
-This design is **not signed off**. The RTL, testbench, models, constraints and the flow through
-global routing exist at full size for both levels, with the scan chains stitched and a flush
-command added. The partition has a first GDS (partition 18b), routed with its detailed route
-capped at six iterations and 4,228 routing violations left in it; the top has none. There is no
-routed partition view and no whole sign-off run, and RTL freeze has not been declared. Partition 18 (the 16 um port band of commit
-0724aa4, rebuilt from synthesis) routes globally without overflow in 5 extra iterations, the
-clock above the leaves on M5 and M6, at -111.0 ps of setup and -54.6 ps of hold with the global
-route's parasitics. Its detailed routing came down to 1,215 violations
-after 17 iterations, rose again, and was stopped in its 20th iteration, with an iteration by
-then taking half an hour on one thread; nearly all violations lay in one port-band window where
-the tree's hold repair put 793 hold cells on the input ports' paths (runs/partition_route.rst). Commit bb127a5 adds a hold
-mend to the route ECO. Padding the hold cells in the tree's legalization (partition 19) pushed
-them into the band over the SRAM and brought back global-route overflow there, so it was taken
-out again. The top's RTL of commit 7fbbf7f still does not place usefully: its
-global placement diverges in the timing-driven passes, and every placement of it misses by
-0.96 to 4.4 ns on the path from a partition's writeback landing register into the cache update
-select, which needs an RTL change (top 26, runs/top_clock_tree.rst).
+This design is **not signed off**. The RTL, testbench, models, constraints and the flow exist at
+full size for both levels, with the scan chains stitched. The partition reaches GDS (partition 21,
+flow of commit 00ab223, partition RTL of commit 9b6c5e2), routed with its detailed route capped
+at nine iterations and 3,109 routing violations left, most of them at the west payload SRAM's pin
+edge. Its hand-off views (LEF, Liberty at SS, TT and FF, each written in a session of its own,
+netlist and SPEF) are written from that database, and a whole `signoff run` on it ended in
+SIGNOFF FAIL (table below). The top has no legal placement: with the writeback relay of commit
+7a63c96 its global placement converges, but the placed repair inserts 150,000 to 450,000
+buffers and the legalizer then fails (tops 27 and 28, runs/top_clock_tree.rst). RTL freeze has
+not been declared.
 
 ## Targets and results
 
@@ -71,7 +62,7 @@ commit 366f5e6 from synthesis against views written from partition 16's repaired
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
 326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
 the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
-placer settings on the command line that runs/top_clock_tree.rst gives. The runs
+placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -114,10 +105,14 @@ views and on placement or global-route parasitics, so they are estimates.
 | scan | every flop but the reset synchronizers | 20,369 partition flops in 16 chains; top 27,938 flops in 17 chains | scan stitch log, runs partition 14 and top 7 |
 | L2 protocol and pipeline models | no error | no error | `make model` |
 | partition routed (first GDS) | no violations; sign-off's groups pass | 4,228 router violations; `signoff run --only` layout groups: routing fails (4 of 32 items), placement, grid and macros pass; timing groups: setup -156.3 ps at SS (1,961 endpoints), hold -75.8 ps at SS on a chain entry and -49.4 ps at FF, 12,874 pins over the 60 ps slew limit; corners and parasitics pass | run partition 18b |
+| partition routed (partition 21) | no violations; sign-off's groups pass | 3,109 router violations after nine iterations (2,425 at the west payload SRAM's pin edge); whole run: setup -228.6 ps at SS (1,786 endpoints), output setup -10.8 ps, hold -82.1 ps at SS and -45.4 ps at TT on a chain entry, -60.4 ps at FF on bank 3's write data (193 endpoints); 4,849 pins over the 60 ps slew at SS, 140 clock buffers over fanout 20; LVS 223 shorts; DRC 7 rules over (M4 to M6 and V4, V5 spacing, 118 markers in the windows run); IR drop VSS 1.88% (limit 1%), VDD passes; bench, coverage, mutants, gatesim (24 of 24), crossings, grid, power, macros, placement, corners and parasitics pass | run partition 21 |
+| partition after routing (partition 21): SLVT, M6 use, clock layers, utilization | 25%, two-thirds, 90%, 54% +- 3 | SLVT 11.8%, M6 11.9% with the reserved bands empty, clock wire above the leaves on M5 and M6 73.3% of 20,480 um (miss), utilization 60.3% (miss) | run partition 21, `scripts/check_layout.tcl` and `scripts/check_floorplan.tcl` |
+| partition clock arrival after routing (partition 21) | none set | SS: flops 324.2 to 526.2 ps after the port (mean 415.9, skew 202.0 ps); FF: 195.4 to 353.9 ps (mean 250.2, skew 158.5 ps) | run partition 21, `scripts/clock_report.tcl` |
+| scan shift on partition 21's final netlist | no broken or inverted bit | SCAN PASS, 16 chains, longest 1,274 flops, 2,550 shift cycles | run partition 21, `scripts/scan_shift.sh` |
 | partition after routing: SLVT, M6 use, clock layers, utilization | 25%, two-thirds, 90%, 54% +- 3 | SLVT 10.7%, M6 12.4% with the reserved bands empty, clock wire above the leaves on M5 and M6 74.8% (miss), utilization 58.3% (miss) | run partition 18b, `scripts/check_layout.tcl` and `scripts/check_floorplan.tcl` |
 | partition clock arrival after routing | none set | SS: flops 325.9 to 518.7 ps after the port (skew 192.8 ps); FF: 197.2 to 333.4 ps (skew 136.1 ps) | run partition 18b, `scripts/clock_report.tcl` |
 | scan shift on the final netlist | no broken or inverted bit | partition: SCAN PASS, 16 chains, longest 1,274 flops; top not run | run partition 18b, `scripts/scan_shift.sh` |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | no whole run; `--early` passes at the partition; on partition 18b's GDS the layout and timing groups fail (row above) | `make early-partition`, run partition 18b |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: whole run SIGNOFF FAIL (groups in the rows above and below; structure, equiv and rtl pass with the scan ports listed as inserted, commit 12be43d, `--only`); top: not run; `--early` passes at the partition | run partition 21 |
 
 ## Open items
 
@@ -131,80 +126,36 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   comes with an output inverter. Meeting the limit needs a reviewed change of the plan (for
   example a shallower queue or reorder buffer, or one writeback line for all four partitions),
   not a synthesis setting.
-- **Partition clock tree and hold.** Gates of up to 80 flops now drive one level of leaf
-  buffers (`flow/gated_tree_flatten.tcl`). On partition 15 that took the clock nets' half-perimeter
-  from 84.8 to 65.4 mm, and after repair left setup at -50.1 ps (TNS -0.72 ns) and hold at
-  -42.5 ps (TNS -0.94 ns against the 10 ps margin) with 3.5% more cell area. The input stage's
-  registers are still clocked after the registers' mean, against an input minimum delay of zero
-  from that mean, so 2,448 of the 8,306 hold buffers crowd the north pin edge. Splitting the wide
-  gates before the tree and flattening gates up to 160 flops (partition 16, committed) cut the
-  hold misses before repair from 8,033 to 4,461 but took setup before repair from -173.3 to
-  -212.9 ps on the gates' enables; after repair it stands at -27.1 ps of setup and -73.0 ps of
-  hold (TNS -5.96 ns), with 9,477 hold buffers, 2,046 of them still at the north pin edge. The
-  input stage's registers need an earlier clock than the mean, which neither change gives. The
-  remaining hold misses are to be mended by an ECO on the routed database.
-- **Partition routing.** Partition 16's tree routes globally without overflow, the clock above
-  the leaves on M5 and M6 alone as the requirements ask, once the router holds back 8% of M2 to
-  M4, 5% of M5 and nothing of M6 (run N, committed in a9508e1). The earlier routes held back 15
-  to 20% and kept overflow at the north pin edge, and their detours around it made the lookup
-  stage's clock up to 332 ps late (runs J and K); a per-register comparison showed that the tree's
-  placement estimate is otherwise within 25 ps of the route for 90% of the registers. With run
-  N's parasitics setup misses by 164.1 ps (TNS -40.9 ns) and hold by 91.3 ps: nets near the
-  SRAMs' pin edges come out two to three times their estimated load. Repair at global route
-  (`flow/global_route_repair.tcl`, run in a session of its own on run N's database) mends 2,676
-  slew misses and brings setup to -112.0 ps, and then stalls on hold at -64.9 ps on bank 3's
-  write data; it was stopped there. Detailed routing of run N's route (run P, with the route ECO
-  of `flow/route_eco.tcl` to follow it) was under way when these figures were written: 79,981
-  violations after the first iteration and 2,430 after the eleventh; after the sixth, 2,849 of
-  its 3,451 lay at the north pin edge over the input stage (x = 160 to 220 um), the spot that every global route of this
-  placement crowded, in the 8 um band between the east payload SRAM and the pin edge
-  (runs/atu_partition_route_drc.png). Run P was lost with its machine before it ended, so
-  neither the route ECO nor GDS ran on it. Commit 0724aa4 lowers the payload SRAMs and mask
-  stores to widen that band to 16 um. Partition 18 (that floorplan, rebuilt from synthesis)
-  routes globally without overflow in 5 extra iterations, at -111.0 ps of setup and -54.6 ps of
-  hold, 53 and 37 ps better than run N, with repair at global route switched off (commit
-  34d0646; run N2's hold repair stalled there) and left to the route ECO. Its detailed routing
-  converged at about run P's pace (2,755 violations after the eleventh iteration, 1,215 after
-  the seventeenth, and up again after it; stopped in the twentieth), with most violations again at the north-west corner of the east payload
-  SRAM: not the band's width but the tree's hold cells crowd it, 793 of them in a 22 x 18 um
-  window, on the paths from the `req_compare` and `req_operand` ports into the input stage,
-  which is clocked after the registers' mean against an input minimum delay of zero from that
-  mean. Padding the hold cells by two sites on each side in the tree's legalization (partition 19)
-  moved them into the band over the SRAM and gave global routing 762 overflowed edges there
-  after 15 extra iterations, so it was taken out; the lasting fix, an input-stage clock no later
-  than the mean, has not been tried.
-  Detailed routing was started at -111.0 ps of setup, not from nearly met timing as it should
-  be.
-  The platform has no antenna diode, so antenna repair is skipped and violations are only
-  counted.
-- **Top timing and routing.** The RTL registers every wire that crosses the die (commits
-  8b50ad0 and 148db74, runs/top_pipeline.rst). Top 23 (commit 366f5e6) placed at -487.6 ps (TNS
-  -232.4 ns, 807 endpoints) on the miss capture into the cache update, through the mask cache's
-  lookup and the writeback arbiter into the 512-bit select. Its tree clocked the flops 2,763 ps
-  after the pin, because every wide clock gate stood beside its enable logic, away from its flops;
-  moving the gates to their flops took the mean to 2,008 ps (top 24a), but the wide gates' enables,
-  launched at the tree's full depth and captured at the gate's earlier clock, then lose 785 to
-  1,245 ps of skew. The RTL of commit 7fbbf7f answers both: the writeback arbiter decides a cycle
-  ahead and its grant is registered, so the select starts at flops, and each wide gate of the L2
-  interface takes its enable from a register of its own, loaded a cycle ahead, which can stand
-  beside the gate (assertions compare each with the decode it replaces; the bench prints the same
-  lines and cycle counts as before). The port gates' reset release now crosses the die in two
-  steps. Two slice gates (the partition slices' capture and writeback gates) and the fill landing
-  gate, whose enable is the pin itself, still take decoded enables. The new RTL has not been
-  placed usefully yet. Top 26 found why its global placement diverges: the first
-  timing-driven pass keeps the resizer's changes, 155,754 buffers (+155.6% of the cell area) at
-  63.5% overflow; with them not kept the pass's net weights still move it too far and it stops
-  at 24.5% overflow, and with the passes off it converges. All of these placements miss worst on
-  the path from a partition's writeback landing register into the 4-to-1 line select and the
-  cache update register (-956.8 ps with the changes not kept, -4,406.6 ps with the passes off):
-  each landing register is pulled towards its partition by its input and towards the L2 band
-  by its output, and from partition 3 one cycle does not reach. That path needs an RTL change
-  (the landing at the L2 interface with a relay flop on the partition's side, or the select in
-  the slices); none was made (runs/top_clock_tree.rst). Sign-off's crossings check has not been run on
-  the relay flops, which sample the core synchronizer's output while `rst_n` clears them, and the
-  new clears from `rst_n` run under the 1,111 ps maximum delay that top 25 missed by up to 505 ps.
-  Global routing was last tried on top 6
-  (runs/top_route.rst).
+- **Partition clock tree and hold.** Gated branches are balanced coarsely: after routing the
+  flops are clocked over 202 ps at SS and 158 ps at FF (partition 21). Partition inputs now have a
+  22 ps minimum external delay (the spine register's least clock to output at FF), and the input
+  stage's gate moves up its branch by its flops' hold miss at FF, which took the worst port-fed
+  hold from -34.6 to +10.0 ps before repair. The hold cells did not thin: the miss moved to the
+  paths from the input registers to the lookup stage's registers beside them, which are still
+  clocked late (runs/partition_route.rst, partitions 20 and 21). The two stages need to be
+  clocked together. Bank 3's SRAM write data misses hold by 60.4 ps at FF while its setup also
+  fails, so repair cannot add delay there. The scan chain entry from `scan_in[15]` misses hold by
+  82.1 ps at SS. Clock wire above the leaves lies 73.3% on M5 and M6 (the target is 90%), and 140
+  clock buffers drive 21 to 27 sinks against the fanout limit of 20.
+- **Partition routing and electrical.** Global routing has no overflow, at -165.3 ps of setup and
+  -70.2 ps of hold with its parasitics. Detailed routing was capped at nine iterations for time
+  and left 3,109 violations. The port band's window that stopped partition 18 now holds 67 of
+  them, and 2,425 lie at the west payload SRAM's pin edge, which is now the limit. Sign-off finds
+  223 LVS shorts and seven DRC rules broken there and in the port band. The route ECO did not run,
+  so setup (-228.6 ps at SS) and hold stand as routed. Slew repair after the tree inserted 14,830
+  buffers, and the routed partition still has 4,849 pins over the 60 ps slew limit at SS, the
+  worst on the operand queue's flop clock pins (415 ps). Utilization after routing is 60.3%
+  against 54% +- 3. Static IR drop on VSS is 1.88% against 1%, at a clock buffer near the west
+  payload SRAM. The platform has no antenna diode, so antenna repair is skipped.
+- **Top placement.** The writeback relay (commit 7a63c96) lets global placement converge (top
+  27), but the placed repair then inserts 449,259 buffers and the legalizer fails. Fencing every
+  register stage where the plan puts it (top 28, scripts not committed) cut that to 152,434 and
+  placed each stage over its partition, but the legalizer failed again around the mask cache's
+  SRAMs, and the timing-driven passes stop with RSZ-2008 on fenced wide nets. The repair spaces
+  repeaters about 8 um apart on nets driven by scan flops, which the flow allows only at x1, and
+  those nets carried 44% of the buffers. A strong buffer at each flop that starts a long wire and
+  room for rows between the mask cache's SRAMs and the partitions come next
+  (runs/top_clock_tree.rst). The top has no clock tree, route or GDS on this RTL.
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
   refused op in the lookup stage keeping drains off its bank pair, which the manual's section
@@ -213,30 +164,22 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   gated output just after `rst_n` falls; the mutants stand at 29 of 30 at the top and 30 of 30
   in the partition (`make ci` in a clean clone of commit 1a9f58f). The survivors are listed in
   the specification's Verification section.
-- **APB budget in shift (tool).** In shift the sign-off command requires half of the 10 ns
-  period as the outside delay of every port and does not take the APB's 4 ns budget, which the
-  constraints keep in both modes because a register read is combinational from `apb_paddr` to
-  `apb_prdata`. The `sdc` items `input_delay/shift` and `output_delay/shift` stand in
-  `signoff/pending` with a `tool:` reason, and `make flat-timing` times the APB ports in shift
-  against 4 ns instead. They were tried again in the top's early run of `make ci` on commits
-  685ce99, 832515d and 366f5e6 and fail the same way; no whole run was made.
+- **APB budget in shift.** The specification's locked limit for shift asks half of the 10 ns
+  period as the outside delay of every port, which contradicts its own 4 ns APB budget. The
+  constraints keep 4 ns in both modes, because a register read is combinational from `apb_paddr`
+  to `apb_prdata`. The `sdc` items `input_delay/shift` and `output_delay/shift` stand in
+  `signoff/pending`, and `make flat-timing` times the APB ports in shift against 4 ns instead.
+  The top's early run with signoff 1.6d judges them as before.
 - **Top IR drop.** The top's `power.sources` now stand in `signoff/atu_top.power.toml`, written
   by `scripts/bump_sources.tcl` from the top's grid for a 100 um bump array per rail with 16 um
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
-- **Not yet run.** A detailed route without violations, the route ECO, a clean GDS, the routed
-  partition views, the whole `signoff run` in every mode and corner (only the layout and timing
-  groups ran, on partition 18b), flat timing across the hierarchy, the top's layout scripts and
-  scan shift, and static IR drop. On partition 18b the layout scripts, the clock report and the
-  partition's scan shift ran (results in the table); the slew misses show that the flow's
-  repair does not yet work to the specification's 60 ps limit. The project scripts
-  for these exist (`make layout-partition`, `make clock-report-partition`, `make flat-timing`,
-  `make scan-shift-partition`, `make xcheck` and their self-tests) and were tested on placed
-  databases and small routed test designs only; `make xcheck` passes on the RTL (also on the top
-  RTL of commit 7fbbf7f). `flow/route_eco.tcl` has not run to its end on any database yet; its
-  hold mend (`flow/hold_mend.tcl`) was run on partition 18's tree database only, where 94 hold
-  buffers took hold from -59.6 to -40.6 ps, leaving 330 endpoints (SRAM write data and input
-  registers) whose setup slack was under the 100 ps it asks for.
+- **Not yet run.** A detailed route without violations, the route ECO (`flow/route_eco.tcl` has
+  not run to its end on any database), a clean GDS, the top's placement, tree, route and GDS, the
+  top's whole `signoff run`, flat timing across the hierarchy, and the top's layout scripts and scan
+  shift. The project's scripts for these exist (`make flat-timing`, `make layout-top`,
+  `make scan-shift-top` and their self-tests) and were tested on placed databases and small routed
+  test designs only.
 
 ## Building
 
