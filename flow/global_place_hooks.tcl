@@ -19,5 +19,7 @@ foreach region [$block getRegions] {
 
 # a level's own moves after global placement
 if {[info exists ::env(LEVEL_GLOBAL_PLACE_TCL)]} {
-    source $::env(LEVEL_GLOBAL_PLACE_TCL)
+    foreach script $::env(LEVEL_GLOBAL_PLACE_TCL) {
+        source $script
+    }
 }

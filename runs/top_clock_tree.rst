@@ -358,3 +358,63 @@ every 8.4 um, against 52 um for a BUFx8. Nets driven by SDFHx1 outputs carried 1
 449,259 buffers of top 27. A strong buffer at each flop that starts a long wire, the mask
 cache's SRAMs raised above the slice band, and a fix for RSZ-2008 on fenced wide nets are needed
 before the top can be placed; none is made yet.
+
+Top 29: a legal placement
+-------------------------
+
+Top 29 placed top 27's synthesis (RTL of commit 7a63c96) against partition 21's routed views,
+with the flow of this record's commit (8 threads, timing-driven passes off). Three changes over
+top 28:
+
+- The fence scripts of top 28 are committed (``flow/atu_top/spine_fences.tcl``): a band over each
+  partition for its capture slice, response slice, writeback relay and landing, a fence beside
+  the mask cache for the writeback grant, select and ``out_wb``, and one for the fill channel
+  register in the channel between partitions 1 and 2.
+- The mask cache SRAMs stand 2 um above the slice band (y 234.4 um, was 216.4), which leaves the
+  band unbroken over the mouth of the channel between partitions 1 and 2. The centre fence is
+  340 um wide and the reorder buffers' 120 um, to keep the centre's area beside the register
+  files.
+- After global placement, ``flow/atu_top/wire_drivers.tcl`` moves each flop's output inverter
+  onto its flop, moves the shader port buffers under their pins, and puts a ``BUFx12f`` at the
+  driver of every signal net whose pins span 40 um or more (half-perimeter), clock nets aside.
+
+The last change answers the diagnosis of top 28: the placed repair spaces its repeaters by the
+drive of the net's own driver. On top 28b's global placement (an experiment in a session of its
+own, 4 threads), the repair inserted 152,434 buffers as the flow ran it and 61,950 with a
+``BUFx12f`` at each of the 16,307 long nets' drivers, mostly ``BUFx6f``; swapping only the buffer
+and inverter drivers up instead gave 71,013. In the flow, placement's own repair then read::
+
+   wire drivers: 14337 BUFx12f inserted at the drivers of nets of 40 um or more
+   [INFO RSZ-0038] Inserted 63661 buffers in 15836 nets.
+   Total Placement Failures:          0
+
+and the legalizer finished in four minutes. The placed report (placement parasitics, ideal
+clocks)::
+
+   slow setup: WNS -719.5 ps, TNS -58186.6 ps, 944 failing endpoints
+   fast hold: WNS -18.8 ps, TNS -416.1 ps, 218 failing endpoints
+   cells 165081, SLVT 9.3%, cell area 29324 um2, macro area 210274 um2, utilization 67.4%
+
+The worst paths end at the ``rsp1_valid`` and ``req1_ready`` outputs (-719.5 and -539.6 ps
+against their 576 ps budgets), the APB error register (-495 ps), the spine slices' counters and
+ready flags (-414 ps) and the L2 writeback and read valids (-405 ps); the reorder buffers' status
+bits miss by about 177 ps. These are wires across the die. The ``rsp1_valid`` path runs from the
+response port's register through 12 ``BUFx6f`` repeaters to a top-level ``AND2x2`` (``_55_``), and
+through 9 more to the output buffer, 1,295 ps in all; ``req1_ready`` is alike, and the APB error
+register's path crosses from request port 1 through 25 repeaters. The top-level gates on these
+paths belong to no fence, and global placement left them between their far-apart inputs.
+
+The first placement of this run also buffered the clock gates' outputs, since the script then
+took every net of 40 um: a ``BUFx12f`` stood between each gate and its flops, the tree builder
+saw one sink on the gate's net, and 144 ps of wire behind the buffer made hold at FF miss by
+465 ps after the tree, with the top flops' mean arrival at 2,073 ps at SS. The script now leaves
+every net on a clock gate or a clock pin alone, and the run was placed again from global
+placement. In that first tree, 24 delay buffers at each partition's clock pin had also left the
+partitions' registers 355 ps ahead of the top's mean, so the limit is now 48.
+
+.. image:: atu_top_placed_t29.png
+
+The picture shows top 29's placement: the slice bands along the partitions' north edges, the
+reorder buffers' and centre fences' logic around the register files under the shader ports, the
+mask cache's SRAMs raised above the bands, and the fill channel register in the channel between
+partitions 1 and 2.

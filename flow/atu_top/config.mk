@@ -35,11 +35,13 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# The timing-driven passes run. They stopped with RSZ-2008 (wire step options empty) while they
-# buffered a partition slice's capture select, which fans out to 600 flops, whenever the slices
-# were fenced over their partitions (tops 8, 9 and 12), so the slices are not fenced.
-export GPL_TIMING_DRIVEN = 1
-export LEVEL_GLOBAL_PLACE_TCL = $(PROJECT)/flow/atu_top/l2_port_pins.tcl
+# The timing-driven passes are off. Their buffering stops with RSZ-2008 (wire step options empty)
+# on a net of several hundred loads held in one fence: a partition slice's capture select in tops
+# 8, 9 and 12, and wb_grant_q[1] beside the mask cache in top 28. Every register stage now has a
+# fence where the plan puts it (flow/atu_top/spine_fences.tcl), which is what those passes were
+# kept for. Note that without them the repair left 46.4% of the cells SLVT in top 28b, as in top 7.
+export GPL_TIMING_DRIVEN = 0
+export LEVEL_GLOBAL_PLACE_TCL = $(PROJECT)/flow/atu_top/l2_port_pins.tcl $(PROJECT)/flow/atu_top/wire_drivers.tcl
 
 # clock tree
 # Clock nets above the leaves run on M6 and M7, from the west clock pin to the spine's middle.
@@ -52,12 +54,20 @@ export PRE_CTS_TCL = $(PROJECT)/flow/atu_top/clock_trunk.tcl
 # placement needs the fix, not the gate.
 export CTS_BALANCE_TCL = $(PROJECT)/flow/atu_top/partition_clock_pad.tcl
 
-# Setup repair runs after the tree, capped as at the partition (flow/cts_repair.tcl). Top 7's
-# placement missed by up to 0.8 ns on wires across the die and had it switched off; top 14's, with
-# the grant loop and the reorder buffers fenced, misses by up to 422 ps once the scan paths
-# through the partitions are left to sign-off's shift mode.
+# Setup repair after the tree is off (flow/cts_repair.tcl, CTS_SETUP_REPAIR). Top 29's tree left
+# -1,122 ps at SS on 11,478 endpoints (TNS -704 ns), and 400 of the repair's iterations moved TNS
+# by less than 0.1% without changing the worst path (the rsp1_valid output). Those misses need
+# the tree's skew and the placement fixed, not repair. Hold repair still runs.
+export CTS_SETUP_REPAIR = 0
+
+# routing
+# Detailed routing stops after 12 iterations; the partition's runs reached their last few
+# thousand violations by the ninth, and the top's first route must leave time for sign-off.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # finishing
+# The top's GDS holds the routed partition's layout, so that it is the whole design.
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
 export PRE_FINAL_REPORT_TCL = $(PROJECT)/flow/atu_top/final_layer_rc.tcl
 
 include $(PROJECT)/flow/stage_hooks.mk

@@ -58,10 +58,14 @@ foreach {group start} [list [lrange $register_files 0 3] [expr {$middle - $gap /
 }
 
 # mask cache SRAMs at the middle of the spine's south side, where the partitions' fills leave,
-# pins facing a shared column
+# pins facing a shared column, above the band that holds the partitions' capture slices
+# (flow/atu_top/spine_fences.tcl). In top 28 they stood 4 um above the partitions, inside the
+# slices of partitions 1 and 2 and over the mouth of the channel between them, with no rows
+# beneath, and 932 of the legalizer's 951 failures lay around them.
 set caches [macros_of fakeram_256x64]
 lassign [size_of fakeram_256x64] cache_width cache_height
-set cache_y [expr {$spine_bottom + 4.0}]
+set slice_band 20.0
+set cache_y [expr {$spine_bottom + $slice_band + 2.0}]
 place_macro -macro_name [lindex $caches 0] -location [list [expr {$middle - $column / 2 - $cache_width}] $cache_y] -orientation MY
 place_macro -macro_name [lindex $caches 1] -location [list [expr {$middle + $column / 2}] $cache_y] -orientation R0
 

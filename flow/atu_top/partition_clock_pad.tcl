@@ -131,7 +131,9 @@ foreach partition $partitions {
     set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
         [expr {[ord::dbu_to_microns [$box yMax]] + 1.0}]]
     set count 0
-    while {[pad_arrival $pin] + $inside < $target - 5.0 && $count < 24} {
+    # Top 29's tree (wide gates not split) put the top flops' mean at 2,073 ps at SS, and 24
+    # buffers left the partitions' registers 355 ps ahead of it; the limit is 48.
+    while {[pad_arrival $pin] + $inside < $target - 5.0 && $count < 48} {
         insert_buffer -buffer_cell $pad_cell -load_pins $pin -location $location \
             -buffer_name ${name}_clock_pad_$count -net_name ${name}_clock_pad_$count
         incr count
