@@ -49,7 +49,10 @@ if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
     unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# CTS_HOLD_REPAIR = 0 leaves hold to a later pass, for a level whose tree itself is the cause.
+if {![info exists ::env(CTS_HOLD_REPAIR)] || $::env(CTS_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 

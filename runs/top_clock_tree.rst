@@ -418,3 +418,38 @@ The picture shows top 29's placement: the slice bands along the partitions' nort
 reorder buffers' and centre fences' logic around the register files under the shader ports, the
 mask cache's SRAMs raised above the bands, and the fill channel register in the channel between
 partitions 1 and 2.
+
+Top 29: the tree
+~~~~~~~~~~~~~~~~
+
+The tree was built on the second placement with the flow of this record's commit (12 threads).
+The builder made a macro tree of 584 sinks (path depth 12) and a register tree of 972 (11 to 12)
+below the trunk, and the partition pads brought each partition's registers to the top flops'
+mean::
+
+   clock pad: top flops' mean arrival 1771.4 ps at SS, partition registers' middle 362.8 ps after the pin
+   clock pad: u_partition0 registers' middle 1039.9 ps before, 1774.1 ps after 26 buffers
+   clock pad: u_partition1 registers' middle 920.4 ps before, 1791.9 ps after 31 buffers
+   clock pad: u_partition2 registers' middle 919.3 ps before, 1790.7 ps after 31 buffers
+   clock pad: u_partition3 registers' middle 1038.1 ps before, 1771.6 ps after 26 buffers
+
+The slew repair after the tree inserted 39,205 buffers in 19,821 nets (21,900 slew misses at
+its 20% margin). Setup repair was off (see the first tree below), and hold repair was stopped:
+it found 19,984 endpoints, and after 5,940 iterations (10 minutes) its worst, -397.0 ps with the
+10 ps margin, had not moved while TNS went from -1,747.0 to -1,431.0 ns. At FF before repair the
+worst hold paths run from the ``req1_valid`` input into its request port (-276.8 ps) and onto the
+write data of reorder buffer 1's register files (-270 ps). Both repairs are now switched off for
+the top (``CTS_SETUP_REPAIR = 0``, ``CTS_HOLD_REPAIR = 0``), and the saved tree
+(``4_1_cts_tree.odb``) was taken through the rest of ``flow/cts_repair.tcl`` in a session of its
+own. The legalizer failed on 66 of the repair's buffers at its default reach and placed them all
+on the wider second try (largest move 31.2 um). With placement parasitics after the tree::
+
+   worst slack max -1060.75
+   worst slack min -414.50
+   tns max -1405215.62
+
+An earlier build of this tree, on the first placement, went into setup repair: -1,122 ps on
+11,478 endpoints (TNS -704 ns), and its 400 iterations moved TNS by less than 0.1% without
+changing the worst path. Neither figure is a repair problem: the top flops' insertion of 1.77 ns
+comes from the builder balancing every gated branch to the slowest, and hold and setup both
+follow from the spread around it.

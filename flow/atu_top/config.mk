@@ -57,8 +57,15 @@ export CTS_BALANCE_TCL = $(PROJECT)/flow/atu_top/partition_clock_pad.tcl
 # Setup repair after the tree is off (flow/cts_repair.tcl, CTS_SETUP_REPAIR). Top 29's tree left
 # -1,122 ps at SS on 11,478 endpoints (TNS -704 ns), and 400 of the repair's iterations moved TNS
 # by less than 0.1% without changing the worst path (the rsp1_valid output). Those misses need
-# the tree's skew and the placement fixed, not repair. Hold repair still runs.
+# the tree's skew and the placement fixed, not repair.
 export CTS_SETUP_REPAIR = 0
+# Hold repair after the tree is off as well (CTS_HOLD_REPAIR). On top 29's tree 19,984 endpoints
+# missed hold (at FF the worst by 277 ps, from the req1_valid input into its request port and on
+# the reorder buffer's register file write data). After 5,940 iterations (10 minutes, 12 threads)
+# the repair's worst, -397.0 ps with its 10 ps margin, had not moved, and TNS had gone from
+# -1,747.0 to -1,431.0 ns. The misses come from the tree: gated
+# branches balanced to 1,771 ps at SS, with the ungated flops and the ports far from that.
+export CTS_HOLD_REPAIR = 0
 
 # routing
 # Detailed routing stops after 12 iterations; the partition's runs reached their last few
