@@ -68,9 +68,9 @@ export CTS_SETUP_REPAIR = 0
 export CTS_HOLD_REPAIR = 0
 
 # routing
-# Detailed routing stops after 12 iterations; the partition's runs reached their last few
-# thousand violations by the ninth, and the top's first route must leave time for sign-off.
-export DETAILED_ROUTE_END_ITERATION = 12
+# Detailed routing stops after 6 iterations; partition 21 was down to 4,385 violations after its
+# sixth, and the top's first route must leave time for its sign-off run.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # finishing
 # The top's GDS holds the routed partition's layout, so that it is the whole design.
