@@ -453,3 +453,55 @@ An earlier build of this tree, on the first placement, went into setup repair: -
 changing the worst path. Neither figure is a repair problem: the top flops' insertion of 1.77 ns
 comes from the builder balancing every gated branch to the slowest, and hold and setup both
 follow from the spread around it.
+
+Top 29: global route
+~~~~~~~~~~~~~~~~~~~~
+
+The first global route of top 29's tree (flow as committed before ``flow/atu_top/pre_global_route.tcl``,
+12 threads) stopped after pin access (9 minutes), in its first pass, as top 6 did::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (528, 496) usage=3615 limit=3300
+
+The router checks that no edge carries 40 times its capacity. On its grid of 0.57 um tiles that
+edge lies at about 301, 283 um, inside reorder buffer 0's fence, where 494 nets span it, many of
+them the 128 entries' gated write clocks and their tree nets, which the tree builder gave a
+non-default rule of double spacing on M6 and M7. The partition builds its tree without these
+rules; the top's tree has them, so ``flow/atu_top/pre_global_route.tcl`` takes them off (1,274
+nets) before the route, and the route now keeps its overflow (``GRT_ALLOW_CONGESTION = 1``) so
+that it can be read.
+
+The second route passed that check and went into its overflow iterations, at about 4 minutes
+each. The congestion report after the fifth (``congestion-5.rpt``) lists exactly 20,000
+overflowing edges, so it is probably cut off at that count; read by region with a short script
+(tiles counted once however many of their edges are listed):
+
+=====================  =====================  ===========================================
+region                 overflowing tiles      mean capacity, usage and overflow of a tile
+=====================  =====================  ===========================================
+spine and slice band   8,548 (2.4%)           H 20.7 / 27.7 / 7.0, V 23.6 / 31.2 / 7.6
+over the partitions    10,678 (1.7%)          H 0.1 / 5.5 / 5.4, V 0.1 / 4.2 / 4.1
+channels               441 edges              V 25.3 / 32.2 / 6.9
+south band             8 edges                H 20.0 / 21.0 / 1.0
+=====================  =====================  ===========================================
+
+.. image:: atu_top_grt_overflow_t29.png
+
+The picture (``scripts/drc_marks.py`` on the congestion report over top 29's placement) shows
+where: the spine between x 280 and 850 um around the mask cache, the slice bands of partitions 1
+and 2, and vertical streaks over partitions 1 and 2 next to their channel, while partitions 0 and
+3 and the spine's ends are free. The nets over the partitions are repeater chains between the
+spine's L2 logic and the south band: placement's repair cannot put a repeater over a partition,
+so the chain hops 200 um on M7 from a buffer in the slice band (for example ``wire90575`` at
+465.9, 217.1 um) to one in the south band (``wire90574`` at 466.3, 15.4 um). The tiles over the
+partitions that overflow have no track at all; to all appearance those hops lie in the columns of
+the top's M7 straps (a pair of 0.544 um every 10.8 um), and any jog over a partition finds no
+horizontal layer. The L2 interface's logic sits at the spine's middle and the L2 port registers
+under the middle partitions, so this traffic crosses the partition row over partitions 1 and 2
+alone.
+
+The run was stopped in its sixth iteration, since at this rate its 30 iterations would have
+taken two hours. The next change is the route that ``flow/atu_top/config.mk`` now gives: 10% of
+each layer held back instead of the platform's 25%, as the partition's route took 8%. The
+congestion's cause is the floorplan's: the L2 traffic needs the width of the die (all three
+channels and M7 over every partition, with straps that leave its tracks), and the spine's middle
+needs height (the plan allows up to 150 um; it is 103 um).

@@ -68,6 +68,22 @@ export CTS_SETUP_REPAIR = 0
 export CTS_HOLD_REPAIR = 0
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/atu_top/pre_global_route.tcl
+# The platform holds back 25% of every layer. With that, top 29's route still had overflow on
+# 2.4% of the spine's tiles in its report after 5 extra iterations (4 minutes each), each over by about a third
+# of its tracks (mean 7.0 of 20.7 horizontally), and on 1.7% of those over the partitions, where
+# the overflowing tiles have no track at all: repeater hops of 200 um over the partitions whose
+# column, to all appearance, lies under one of the top's M7 straps (a pair of 0.544 um every 10.8 um),
+# and jogs over the partitions, where no horizontal layer is free. The partition routed
+# without overflow with 8% held back (5% on M5, none on M6) and its detailed route then found its
+# violations at pin edges, not in open wiring; the top holds back 10%.
+export GRT_LAYER_ADJUSTMENT = 0.10
+# The first top global route keeps its overflow, so that it can be read on the database
+# (flow/global_route_layers.tcl).
+export GRT_ALLOW_CONGESTION = 1
+# As at the partition: the platform has no antenna diode, so repair can insert nothing.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Detailed routing stops after 6 iterations; partition 21 was down to 4,385 violations after its
 # sixth, and the top's first route must leave time for its sign-off run.
 export DETAILED_ROUTE_END_ITERATION = 6
