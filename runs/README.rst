@@ -512,3 +512,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - not estimated (routability passes off)
      - not run
      - 30,449 on the failed database
+   * - top 29 (Top clock tree), top 27's synthesis, fences committed, mask cache above the slice band, strong drivers at long wires, against partition 21's views
+     - legal placement; clock tree without setup or hold repair; global route overflowed (5 extra iterations), stopped
+     - -719.5 placed (ideal); -1,060.8 after the tree
+     - -58,187 placed; -1,405,216 after the tree
+     - -18.8 placed (ideal); -414.5 after the tree
+     - 2.4% of the spine's tiles and 1.7% of those over the partitions after 5 extra iterations (global router)
+     - not run
+     - 29,324 placed

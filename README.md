@@ -14,11 +14,13 @@ full size for both levels, with the scan chains stitched. The partition reaches 
 flow of commit 00ab223, partition RTL of commit 9b6c5e2), routed with its detailed route capped
 at nine iterations and 3,109 routing violations left, most of them at the west payload SRAM's pin
 edge. Its hand-off views (LEF, Liberty at SS, TT and FF, each written in a session of its own,
-netlist and SPEF) are written from that database, and a whole `signoff run` on it ended in
-SIGNOFF FAIL (table below). The top has no legal placement: with the writeback relay of commit
-7a63c96 its global placement converges, but the placed repair inserts 150,000 to 450,000
-buffers and the legalizer then fails (tops 27 and 28, runs/top_clock_tree.rst). RTL freeze has
-not been declared.
+netlist and SPEF) are written from that database. Its whole `signoff run`, made again with
+`--record` (runs/signoff.csv), ended in SIGNOFF FAIL with 19 groups passing and every other
+failing item open on a pending row but two, which now have theirs (table below). The top has a
+legal placement for the first time on the writeback relay RTL of commit 7a63c96 (top 29) and a
+clock tree, but its global route overflows in the spine's middle and over partitions 1 and 2, so
+it has no detailed route, GDS or sign-off run, and flat timing has not run (runs/top_clock_tree.rst).
+RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ commit 366f5e6 from synthesis against views written from partition 16's repaired
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
 326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
 the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
-placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. The runs
+placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 6484d34, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -97,6 +99,9 @@ views and on placement or global-route parasitics, so they are estimates.
 | top setup and hold WNS after the clock tree, no repair | not negative | -1,517.6 ps and -595.0 ps, insertion about 2 ns (top 6); setup -674.6 ps (top 21), -1,631.0 ps (top 22, on split gates' enables), -1,251.3 ps (top 23, gates not split) and -1,078.2 ps with hold -488.3 ps (top 24a, gates moved to their flops) | runs top 6, 21, 22, 23 and 24a |
 | top flops' mean clock arrival at SS | none set | 3,990 ps (top 14), 1,437 ps on the same placement with the trunk repaired and partitions on their own chains (top 18), 1,942 ps (top 22), 2,763 ps (top 23, gates not split), 2,008 ps (top 24a, gates moved to their flops) | runs top 14, 18, 22, 23 and 24a |
 | top global route | no overflow | stopped with GRT-0228 | run top 6 |
+| top placement, writeback relay RTL | legal; setup not negative | legal (no legalizer failure) with 165,081 cells, 29,324 um2 of cells; setup -719.5 ps at SS (TNS -58.2 ns, 944 endpoints), hold -18.8 ps at FF with ideal clocks; SLVT 9.3% | run top 29 |
+| top clock tree, writeback relay RTL | setup and hold not negative | top flops' mean arrival 1,771 ps at SS, partitions padded to within 20 ps of it; after the tree, without setup or hold repair: setup -1,060.8 ps, hold -414.5 ps (TNS -1,405 ns) | run top 29 |
+| top global route, writeback relay RTL | no overflow | first route GRT-0228 (the tree's non-default rules); second, after 5 extra iterations: overflow on 2.4% of the spine's tiles and 1.7% of those over the partitions, all between x 280 and 850 um; stopped | run top 29 |
 | partition utilization after placement | 54% | 54.5% (partition 8), 55.4% (partition 14), 55.1% (partition 17) | runs partition 8, 14 and 17, `make check-partition` |
 | partition outline | near 1:1.4 | 268.70 x 192.24 um (1.40) | `make check-partition` |
 | top channels between partitions | at most 12 um | 11.95 um | `make check-top` |
@@ -112,7 +117,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition after routing: SLVT, M6 use, clock layers, utilization | 25%, two-thirds, 90%, 54% +- 3 | SLVT 10.7%, M6 12.4% with the reserved bands empty, clock wire above the leaves on M5 and M6 74.8% (miss), utilization 58.3% (miss) | run partition 18b, `scripts/check_layout.tcl` and `scripts/check_floorplan.tcl` |
 | partition clock arrival after routing | none set | SS: flops 325.9 to 518.7 ps after the port (skew 192.8 ps); FF: 197.2 to 333.4 ps (skew 136.1 ps) | run partition 18b, `scripts/clock_report.tcl` |
 | scan shift on the final netlist | no broken or inverted bit | partition: SCAN PASS, 16 chains, longest 1,274 flops; top not run | run partition 18b, `scripts/scan_shift.sh` |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: whole run SIGNOFF FAIL (groups in the rows above and below; structure, equiv and rtl pass with the scan ports listed as inserted, commit 12be43d, `--only`); top: not run; `--early` passes at the partition | run partition 21 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 21 (recorded run) |
 
 ## Open items
 
@@ -147,15 +152,18 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   worst on the operand queue's flop clock pins (415 ps). Utilization after routing is 60.3%
   against 54% +- 3. Static IR drop on VSS is 1.88% against 1%, at a clock buffer near the west
   payload SRAM. The platform has no antenna diode, so antenna repair is skipped.
-- **Top placement.** The writeback relay (commit 7a63c96) lets global placement converge (top
-  27), but the placed repair then inserts 449,259 buffers and the legalizer fails. Fencing every
-  register stage where the plan puts it (top 28, scripts not committed) cut that to 152,434 and
-  placed each stage over its partition, but the legalizer failed again around the mask cache's
-  SRAMs, and the timing-driven passes stop with RSZ-2008 on fenced wide nets. The repair spaces
-  repeaters about 8 um apart on nets driven by scan flops, which the flow allows only at x1, and
-  those nets carried 44% of the buffers. A strong buffer at each flop that starts a long wire and
-  room for rows between the mask cache's SRAMs and the partitions come next
-  (runs/top_clock_tree.rst). The top has no clock tree, route or GDS on this RTL.
+- **Top clock tree and routing.** The top now places legally (top 29): every register stage
+  has a fence where the plan puts it, the mask cache's SRAMs stand above the slice band, and a
+  `BUFx12f` at the start of each long wire cut placement's repair from 152,434 to 63,661
+  buffers. Setup after placement is -719.5 ps, on control wires across the die through top-level
+  gates that no fence holds (`rsp1_valid`, `req1_ready`, the APB error register). The tree
+  balances every gated branch to the slowest, so the top's flops are clocked 1.77 ns after the
+  pin at SS; after the tree setup is -1,060.8 ps and hold -414.5 ps, and neither repair made
+  headway (runs/top_clock_tree.rst, top 29), so both are off for the top. Global routing
+  overflows in the spine's middle and over partitions 1 and 2, where the L2 interface's repeater
+  chains hop over the partitions on M7: the L2 traffic needs the die's width and the spine's
+  middle more height (103 um of the plan's 100 to 150). A route with 10% of each layer held back
+  (the current flow) runs after that record; the top has no detailed route, GDS or sign-off run.
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
   refused op in the lookup stage keeping drains off its bank pair, which the manual's section
@@ -175,7 +183,7 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
 - **Not yet run.** A detailed route without violations, the route ECO (`flow/route_eco.tcl` has
-  not run to its end on any database), a clean GDS, the top's placement, tree, route and GDS, the
+  not run to its end on any database), a clean GDS, the top's detailed route and GDS, the
   top's whole `signoff run`, flat timing across the hierarchy, and the top's layout scripts and scan
   shift. The project's scripts for these exist (`make flat-timing`, `make layout-top`,
   `make scan-shift-top` and their self-tests) and were tested on placed databases and small routed
