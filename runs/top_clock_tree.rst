@@ -505,3 +505,21 @@ each layer held back instead of the platform's 25%, as the partition's route too
 congestion's cause is the floorplan's: the L2 traffic needs the width of the die (all three
 channels and M7 over every partition, with straps that leave its tracks), and the spine's middle
 needs height (the plan allows up to 150 um; it is 103 um).
+
+Top 29: the early run on the placed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/atu_top.toml --early`` on top 29's ``3_place.odb`` (CI runs it on the
+synthesized netlist, where the scan ports are not yet stitched)::
+
+   FAIL  constrained  18 of 19 items passed, 145 s
+           fail inputs: 16 inputs are cut in every mode (give an asynchronous one a set_max_delay): scan_in[0], scan_in[10], scan_in[11], scan_in[12], scan_in[13] and 11 more
+   OPEN  sdc          21 of 23 items passed, 148 s
+   SIGNOFF FAIL atu_top (not signed off): 3 passed; failed: constrained; open: sdc; ...
+
+The top's ``scan_in[0]`` to ``scan_in[15]`` drive only the partitions' ``scan_in`` pins. Partition
+21's slow view gives ``scan_in[0]`` a hold check and no setup check, where ``req_valid`` has both,
+so the top times no setup path from those ports in either mode. The partition's SDC leaves the
+scan ports' setup in when it writes views, so why the views lack the arc was not found; the row
+``atu_top:constrained:inputs`` in ``signoff/pending`` holds the miss. The same early run on the
+netlist still ends SIGNOFF PARTIAL with only the APB rows of ``sdc`` open.
