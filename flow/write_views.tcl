@@ -7,8 +7,14 @@ set source 6_final
 if {[info exists ::env(VIEW_SOURCE)]} {
     set source $::env(VIEW_SOURCE)
 }
+# The stage's own SDC holds the flow's false paths for the scan ports' setup, and sourcing the
+# constraints again below does not take them off: partition 21's views, loaded with it, gave
+# scan_in a hold check and no setup check, and the top timed no setup path from its scan inputs.
+# The database is loaded with an empty SDC instead, so that the views keep those arcs for the top.
 lassign [find_sdc_file $source.odb] stage sdc_file
-load_design $source.odb [file tail $sdc_file]
+set no_sdc views_no_constraints.sdc
+close [open [file join $::env(RESULTS_DIR) $no_sdc] w]
+load_design $source.odb $no_sdc
 if {$source eq "6_final"} {
     read_spef $::env(RESULTS_DIR)/6_final.spef
 } elseif {$stage >= 3} {

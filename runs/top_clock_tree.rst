@@ -506,8 +506,8 @@ congestion's cause is the floorplan's: the L2 traffic needs the width of the die
 channels and M7 over every partition, with straps that leave its tracks), and the spine's middle
 needs height (the plan allows up to 150 um; it is 103 um).
 
-Top 29: the early run on the placed database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Top 29: the early run on the placed database, and the partition's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/atu_top.toml --early`` on top 29's ``3_place.odb`` (CI runs it on the
 synthesized netlist, where the scan ports are not yet stitched)::
@@ -518,8 +518,20 @@ synthesized netlist, where the scan ports are not yet stitched)::
    SIGNOFF FAIL atu_top (not signed off): 3 passed; failed: constrained; open: sdc; ...
 
 The top's ``scan_in[0]`` to ``scan_in[15]`` drive only the partitions' ``scan_in`` pins. Partition
-21's slow view gives ``scan_in[0]`` a hold check and no setup check, where ``req_valid`` has both,
-so the top times no setup path from those ports in either mode. The partition's SDC leaves the
-scan ports' setup in when it writes views, so why the views lack the arc was not found; the row
-``atu_top:constrained:inputs`` in ``signoff/pending`` holds the miss. The same early run on the
-netlist still ends SIGNOFF PARTIAL with only the APB rows of ``sdc`` open.
+21's slow view gave ``scan_in[0]`` a hold check and no setup check, where ``req_valid`` has both,
+so the top timed no setup path from those ports in either mode. The partition's SDC leaves the
+scan ports' setup in when views are written, but ``flow/write_views.tcl`` loaded the database
+with the stage's own SDC, which holds the flow's ``set_false_path -setup`` from the scan ports,
+and sourcing the constraints again did not take it off. The script now loads the database with
+an empty SDC. Partition 21's three views were written again with it (one corner a session, from
+the same routed database; the LEF and netlist are rewritten with the slow view), and now give
+``scan_in[0]`` both checks (6,306 timing groups in the slow view, 6,272 before). The same early
+run on top 29's placement then reads::
+
+   PASS  constrained  19 of 19 items passed, 117 s
+   OPEN  sdc          21 of 23 items passed, 119 s
+   SIGNOFF PARTIAL atu_top (not signed off): 4 passed; open: sdc; ...
+
+Top 29's placement, tree and routes were made with the earlier views; the top's scan inputs
+were left untimed for setup in those runs. The early run on the netlist still ends SIGNOFF
+PARTIAL with only the APB rows of ``sdc`` open.
