@@ -517,6 +517,6 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - -719.5 placed (ideal); -1,060.8 after the tree
      - -58,187 placed; -1,405,216 after the tree
      - -18.8 placed (ideal); -414.5 after the tree
-     - 2.4% of the spine's tiles and 1.7% of those over the partitions after 5 extra iterations (global router)
+     - 2.4% of the spine's tiles and 1.7% of those over the partitions after 5 extra iterations (global router); with 10% held back, listed overflow 95,456 after 5 and 87,590 after 10, stopped
      - not run
      - 29,324 placed

@@ -506,6 +506,30 @@ congestion's cause is the floorplan's: the L2 traffic needs the width of the die
 channels and M7 over every partition, with straps that leave its tracks), and the spine's middle
 needs height (the plan allows up to 150 um; it is 103 um).
 
+Top 29: the third global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third route ran the flow of commit e1a2818 as it stands, with 10% of each layer held back
+(12 threads). The derated resources rose from 2.47 to 3.20 million tracks on M6 and from 3.94 to
+4.61 million on M2, and so on for each layer. Its extra iterations took 4 to 6 minutes each.
+The reports after the fifth and tenth again list exactly 20,000 overflowing edges each. The
+overflow that they list fell from 95,456 to 87,590, read with the same script as above:
+
+===================================  ===============  ===============
+region (tiles with a listed edge)    after 5          after 10
+===================================  ===============  ===============
+spine and slice band                 7,830            8,091
+over the partitions                  11,361           10,979
+channels                             461              562
+mean overflow, spine, H / V          5.9 / 7.4        5.4 / 7.4
+mean overflow, over partitions, H/V  4.4 / 3.2        3.8 / 2.8
+===================================  ===============  ===============
+
+The overflow fell by 8% in five iterations, and the remaining twenty would have taken about two
+hours. The route was therefore stopped in its eleventh iteration, and no database was kept. Held-back
+tracks are not the limit: the overflow stands where the picture above shows it, and needs the
+floorplan changes named there.
+
 Top 29: the early run on the placed database, and the partition's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

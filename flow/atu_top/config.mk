@@ -76,7 +76,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/atu_top/pre_global_route.tcl
 # column, to all appearance, lies under one of the top's M7 straps (a pair of 0.544 um every 10.8 um),
 # and jogs over the partitions, where no horizontal layer is free. The partition routed
 # without overflow with 8% held back (5% on M5, none on M6) and its detailed route then found its
-# violations at pin edges, not in open wiring; the top holds back 10%.
+# violations at pin edges, not in open wiring; the top holds back 10%. In top 29's third route
+# this took the listed overflow from 95,456 to 87,590 between the 5th and 10th extra iterations
+# (6 minutes each), so the overflow needs the floorplan changed (runs/top_clock_tree.rst).
 export GRT_LAYER_ADJUSTMENT = 0.10
 # The first top global route keeps its overflow, so that it can be read on the database
 # (flow/global_route_layers.tcl).

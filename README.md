@@ -64,7 +64,7 @@ commit 366f5e6 from synthesis against views written from partition 16's repaired
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
 326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
 the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
-placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 6484d34, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. The runs
+placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 6484d34, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -101,7 +101,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | top global route | no overflow | stopped with GRT-0228 | run top 6 |
 | top placement, writeback relay RTL | legal; setup not negative | legal (no legalizer failure) with 165,081 cells, 29,324 um2 of cells; setup -719.5 ps at SS (TNS -58.2 ns, 944 endpoints), hold -18.8 ps at FF with ideal clocks; SLVT 9.3% | run top 29 |
 | top clock tree, writeback relay RTL | setup and hold not negative | top flops' mean arrival 1,771 ps at SS, partitions padded to within 20 ps of it; after the tree, without setup or hold repair: setup -1,060.8 ps, hold -414.5 ps (TNS -1,405 ns) | run top 29 |
-| top global route, writeback relay RTL | no overflow | first route GRT-0228 (the tree's non-default rules); second, after 5 extra iterations: overflow on 2.4% of the spine's tiles and 1.7% of those over the partitions, all between x 280 and 850 um; stopped | run top 29 |
+| top global route, writeback relay RTL | no overflow | first route GRT-0228 (the tree's non-default rules); second, after 5 extra iterations: overflow on 2.4% of the spine's tiles and 1.7% of those over the partitions, all between x 280 and 850 um; stopped; third, 10% of each layer held back: the listed overflow fell from 95,456 to 87,590 between the 5th and 10th extra iterations (reports cut off at 20,000 edges), stopped | run top 29 |
 | partition utilization after placement | 54% | 54.5% (partition 8), 55.4% (partition 14), 55.1% (partition 17) | runs partition 8, 14 and 17, `make check-partition` |
 | partition outline | near 1:1.4 | 268.70 x 192.24 um (1.40) | `make check-partition` |
 | top channels between partitions | at most 12 um | 11.95 um | `make check-top` |
@@ -162,8 +162,15 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   headway (runs/top_clock_tree.rst, top 29), so both are off for the top. Global routing
   overflows in the spine's middle and over partitions 1 and 2, where the L2 interface's repeater
   chains hop over the partitions on M7: the L2 traffic needs the die's width and the spine's
-  middle more height (103 um of the plan's 100 to 150). A route with 10% of each layer held back
-  (the current flow) runs after that record; the top has no detailed route, GDS or sign-off run.
+  middle more height (103 um of the plan's 100 to 150). Holding back 10% of each layer instead of
+  25% took the listed overflow down by 8% in five iterations, so the cause is the floorplan's.
+  The top has no detailed route, GDS or sign-off run. Detailed routing was not started, because
+  the route overflows and timing is a nanosecond off.
+- **Partition views and the top's scan inputs.** The partition's timing views gave `scan_in` a
+  hold check and no setup check, because `flow/write_views.tcl` loaded the stage's SDC with the
+  flow's setup false paths, so top 29 left its scan inputs untimed for setup. The views are now
+  written from an empty SDC and were rewritten from partition 21's routed database. With them,
+  `--early` on top 29's placement passes `constrained` (19 of 19).
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
   refused op in the lookup stage keeping drains off its bank pair, which the manual's section
