@@ -64,7 +64,7 @@ commit 366f5e6 from synthesis against views written from partition 16's repaired
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
 326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
 the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
-placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 6484d34, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. The runs
+placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
