@@ -520,3 +520,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 2.4% of the spine's tiles and 1.7% of those over the partitions after 5 extra iterations (global router); with 10% held back, listed overflow 95,456 after 5 and 87,590 after 10, stopped
      - not run
      - 29,324 placed
+   * - top 30 (Top clock tree), top 29's flow with the die 33.75 um taller (spine 137 um, not committed)
+     - placement; a global route of the placed database (5 extra iterations) for comparison
+     - -621.0 placed (ideal)
+     - -23,131 placed
+     - -14.8 placed (ideal)
+     - total overflow 698,238 after 5 extra iterations, against 913,175 for top 29's placed database (global router)
+     - not run
+     - 29,668 placed

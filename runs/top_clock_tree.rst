@@ -559,3 +559,26 @@ run on top 29's placement then reads::
 Top 29's placement, tree and routes were made with the earlier views; the top's scan inputs
 were left untimed for setup in those runs. The early run on the netlist still ends SIGNOFF
 PARTIAL with only the APB rows of ``sdc`` open.
+
+Top 30: a taller spine, judged at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Top 30 is top 29's flow (commit 42d7c2f) with the die 33.75 um taller (349.38 um, core to
+348.84 um), which makes the spine 137 um high, inside the plan's 100 to 150 um. The change was set
+in a copy of the configuration that is not committed. Placement (8 threads) gave::
+
+   slow setup: WNS -621.0 ps, TNS -23130.6 ps, 466 failing endpoints
+   fast hold: WNS -14.8 ps, TNS -285.0 ps, 186 failing endpoints
+   cells 166702, SLVT 9.4%, cell area 29668 um2, macro area 210274 um2, utilization 60.9%
+
+against top 29's -719.5 ps on 944 endpoints. To compare the two floorplans cheaply, each placed
+database (no tree) was routed globally in a session of its own, with
+``flow/atu_top/pre_global_route.tcl``, 10% of each layer held back, and five extra iterations.
+Top 29's ended with a total overflow of 913,175 (M2 275,254, M3 262,491, M4 186,040, M5 70,986,
+M6 81,502, M7 36,902) in 17 minutes (6 threads).
+Top 30's, with the same settings (12 threads), ended at 698,238 (M2 176,056, M3 278,894, M4
+76,850, M5 88,213, M6 34,949, M7 43,276). The taller spine took the horizontal layers' overflow
+down by about a third (M2, M4 and M6 from 542,796 to 287,855), while the vertical layers'
+overflow, much of it over the partitions, stayed about where it was (370,379 to 410,383). A
+taller spine is therefore part of the fix, not all of it. The L2 traffic's crossing of the
+partition row is the rest. Neither database has a tree, and neither route was taken further.
