@@ -578,7 +578,7 @@ Top 29's ended with a total overflow of 913,175 (M2 275,254, M3 262,491, M4 186,
 M6 81,502, M7 36,902) in 17 minutes (6 threads).
 Top 30's, with the same settings (12 threads), ended at 698,238 (M2 176,056, M3 278,894, M4
 76,850, M5 88,213, M6 34,949, M7 43,276). The taller spine took the horizontal layers' overflow
-down by about a third (M2, M4 and M6 from 542,796 to 287,855), while the vertical layers'
-overflow, much of it over the partitions, stayed about where it was (370,379 to 410,383). A
+down by nearly half (M2, M4 and M6 from 542,796 to 287,855), while the vertical layers'
+overflow, much of it over the partitions, rose by a tenth (370,379 to 410,383). A
 taller spine is therefore part of the fix, not all of it. The L2 traffic's crossing of the
 partition row is the rest. Neither database has a tree, and neither route was taken further.

@@ -165,7 +165,7 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   middle more height (103 um of the plan's 100 to 150). Holding back 10% of each layer instead of
   25% took the listed overflow down by 8% in five iterations, so the cause is the floorplan's.
   A 137 um spine (top 30, configuration not committed) took placed setup to -621.0 ps and the
-  horizontal layers' overflow at a short placed-database route down by about a third, but not the
+  horizontal layers' overflow at a short placed-database route down by nearly half, but not the
   vertical layers', most of which lie over the partitions.
   The top has no detailed route, GDS or sign-off run. Detailed routing was not started, because
   the route overflows and timing is a nanosecond off.
