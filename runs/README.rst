@@ -544,3 +544,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - total overflow 598,962 at a global route of the placed database (5 extra iterations), against top 30's 698,238; 1,092,373 at the global route of the tree
      - not run
      - 29,581 placed
+   * - top 32 (Top clock tree), commit b2236e8 on top 31's synthesis: L2 pins in three groups, crossing repeaters in all three channels
+     - placement; a global route of the placed database (5 extra iterations)
+     - -968.6 placed (ideal)
+     - -24,780 placed
+     - -16.4 placed (ideal)
+     - total overflow 645,933 after 5 extra iterations, against top 31's 598,962, now along the north edge of partitions 1 and 2 and in the spine over them
+     - not run
+     - 31,192 placed

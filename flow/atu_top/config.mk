@@ -41,8 +41,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # fence where the plan puts it (flow/atu_top/spine_fences.tcl), which is what those passes were
 # kept for. Note that without them the repair left 46.4% of the cells SLVT in top 28b, as in top 7.
 export GPL_TIMING_DRIVEN = 0
-export LEVEL_GLOBAL_PLACE_TCL = $(PROJECT)/flow/atu_top/l2_port_pins.tcl $(PROJECT)/flow/atu_top/wire_drivers.tcl \
-	$(PROJECT)/flow/atu_top/l2_channel_repeaters.tcl
+export LEVEL_GLOBAL_PLACE_TCL = $(PROJECT)/flow/atu_top/l2_port_pins.tcl $(PROJECT)/flow/atu_top/wire_drivers.tcl
 
 # clock tree
 # Clock nets above the leaves run on M6 and M7, from the west clock pin to the spine's middle.

@@ -1,3 +1,6 @@
+# Not part of the flow. Top 32 ran it (commit b2236e8, with the L2 pins in three groups), and its
+# global route overflowed more than top 31's: runs/top_clock_tree.rst, section Top 32.
+#
 # Repeaters for the wires that cross the partition row, in the channel of their pin group
 # The transition limit (60 ps at SS) needs a repeater every 100 um or so even on M7, and no cell
 # can stand over a partition, so every wire between the south band and the spine is buffered in

@@ -15,28 +15,10 @@ spread_pins [ordered_pins {req0_valid req0_ready req0_data* rsp0_valid rsp0_read
 spread_pins [ordered_pins {rsp1_valid rsp1_ready rsp1_data* req1_valid req1_ready req1_data*}] north \
     $middle [expr {$middle + $shader_span / 2}]
 
-# south: the two middle partitions span about 510 um. The L2 wires cross the partition row
-# through the three channels, where their repeaters can stand (flow/atu_top/l2_channel_repeaters.tcl):
-# the fill in the middle, where its channel register is, and each half of the writeback line
-# through a side channel, with the read request in the east one. Each group's pins lie towards
-# its channel: the writeback's low half and address to the west, the fill in the middle, the read
-# request and the writeback's high half to the east. In top 31, with the writeback's pins under
-# partition 1, 800 of the 929 nets that span the partition row ran within 50 um of the middle
-# channel, which held 5,608 cells. The valid and ready pins stand next to the fill's, because
-# their logic in the band sits at its middle and is not registered at the pin: with them at the
-# span's ends, l2_req_ready missed setup by 599 ps after placement.
+# south: the two middle partitions span about 510 um
 set l2_span 500.0
-set wb_data [ordered_pins {l2_wb_data*}]
-set l2_west [concat [lrange $wb_data 0 255] [ordered_pins {l2_wb_addr* l2_wb_valid l2_wb_ready}]]
-set l2_middle [ordered_pins {l2_fill_valid l2_fill_ready l2_fill_id* l2_fill_data*}]
-set l2_east [concat [ordered_pins {l2_req_valid l2_req_ready l2_req_id* l2_req_addr*}] [lrange $wb_data 256 end]]
-set l2_pitch [expr {$l2_span / ([llength $l2_west] + [llength $l2_middle] + [llength $l2_east])}]
-set l2_x [expr {$middle - $l2_span / 2}]
-foreach group [list $l2_west $l2_middle $l2_east] {
-    set l2_end [expr {$l2_x + [llength $group] * $l2_pitch}]
-    spread_pins $group south $l2_x $l2_end
-    set l2_x $l2_end
-}
+spread_pins [ordered_pins {l2_wb_valid l2_wb_ready l2_wb_addr* l2_wb_data* l2_req_valid l2_req_ready l2_req_addr* l2_req_id* l2_fill_valid l2_fill_ready l2_fill_id* l2_fill_data*}] south \
+    [expr {$middle - $l2_span / 2}] [expr {$middle + $l2_span / 2}]
 
 # west: test and resets low, APB high, the core clock at the spine's middle height
 set spine_middle [expr {$height - 52.0}]
