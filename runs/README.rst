@@ -552,3 +552,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - total overflow 645,933 after 5 extra iterations, against top 31's 598,962, now along the north edge of partitions 1 and 2 and in the spine over them
      - not run
      - 31,192 placed
+   * - top 33 (Top clock tree), top 31's flow (commit 209782b) with the spine 149.7 um high (not committed)
+     - placement; a global route of the placed database (5 extra iterations)
+     - -833.8 placed (ideal)
+     - -41,891 placed
+     - -16.1 placed (ideal)
+     - total overflow 590,646 after 5 extra iterations, against top 31's 598,962
+     - not run
+     - 29,882 placed
