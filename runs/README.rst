@@ -536,6 +536,14 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - none
      - 26,086
      - 19,049 placed
+   * - partition 22b (Partition route), partition 22's global route routed in detail for 15 iterations
+     - GDS; whole sign-off run with --record; a route ECO round stopped while routing
+     - -252.1 (sign-off, SS, extracted); -104.5 after the ECO's repair, not routed
+     - -119,400 (sign-off)
+     - -31.4 at SS, -56.7 at FF (sign-off); +10.0 after the ECO's repair, not routed
+     - none
+     - 229
+     - 21,787 (sign-off)
    * - top 31 (Top clock tree), commit d91127e from synthesis against partition 22's views, M6 bands open in the abstract
      - global route of the tree, 5 extra iterations, with overflow; a global route of the placed database for comparison
      - -619.6 placed (ideal); -791.4 after the tree, no repair; -1,079.6 at global route

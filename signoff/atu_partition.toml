@@ -1,5 +1,7 @@
 include = "signoff/atu_partition.limits.toml"
 design = "designs/atu_partition.json"
+# the routed partition's constraint audit took over an hour with the machine shared (partition 22b)
+patience = 2
 
 [files]
 synth = "build/atu_partition/results/asap7/atu_partition/base/1_2_yosys.v"

@@ -7,20 +7,25 @@ from two shader ports, and keeps the tiles it works on in SRAM backed by the GPU
 on ASAP7 for 900 MHz at SS, 0.63 V, 100 C with a 15-year aging grade, as a top level (`atu_top`)
 and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros.
 
-![atu_partition routed, partition 22: cell density in grey, routing violations in red](runs/atu_partition_route_drc_p22.png)
+![atu_partition routed, partition 22b: cell density in grey, routing violations in red](runs/atu_partition_route_drc_p22b.png)
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow exist at
 full size for both levels, with the scan chains stitched. The partition reaches GDS on the RTL of
 commit 97b2ad8, whose write buffer has 10 entries so that a partition applies one pixel a cycle
-(partition 22, flow of commit ea5c3bc, detailed route stopped after two iterations for time,
-26,086 routing violations left). Its hand-off views (LEF with the reserved M6 bands open, Liberty at
-SS, TT and FF, each written in a session of its own, netlist and SPEF) are written from that
-database. Its sign-off ran in part (`--only` size, slack and electrical): setup
--256.0 ps at SS and hold -53.6 ps at FF under the corrected constraints, with every miss on a pending
-row; the whole run, LVS, DRC, IR drop and routing were not run on it. The top (top 31, commit d91127e, a 137 um spine) places legally and
-has a clock tree against partition 22's views, and its global route against the new abstract
-still overflows over partitions 1 and 2 and the middle channel, so it has no detailed route, GDS
-or sign-off run. Flat timing has run on the tree databases only, without wire parasitics
+(partition 22b: partition 22's global route routed in detail for 15 iterations, flow of commit
+ea5c3bc, 229 routing violations left, 217 of them in one 13 x 15 um window at the west payload
+SRAM's pin edge). Its hand-off views (LEF with the reserved M6 bands open, Liberty at SS, TT and
+FF, each written in a session of its own, netlist and SPEF) are written from that database. Its
+whole sign-off run with `--record` ends SIGNOFF FAIL: 16 groups pass; size, slack (setup -252.1 ps
+at SS, hold -56.7 ps at FF, under the corrected constraints), electrical, LVS (23 shorts), DRC (10
+markers at that window), IR drop (VSS 1.19%) and routing are open on their pending rows; the
+constraint audit behind sdc, exceptions, clocks and constrained did not end within its hour on
+the shared machine, so those four failed without a result. The top (top 31, commit d91127e, a 137
+um spine) places legally and has a clock tree against partition 22's views, and its global route
+against the new abstract still overflows; tops 32 and 33 (L2 wires spread over all three
+channels, and a 150 um spine) did not clear it, and placed the overflow in the spine over
+partitions 1 and 2 and along their north edge. The top has no detailed route, GDS or sign-off
+run. Flat timing has run on the tree databases only, without wire parasitics
 (runs/top_clock_tree.rst, top 31). RTL freeze has not been declared.
 
 ## Targets and results
@@ -65,7 +70,7 @@ commit 366f5e6 from synthesis against views written from partition 16's repaired
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
 326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
 the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
-placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. Partition 22 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine: synthesis to placement with the flow of commit 97b2ad8, the tree, routes and GDS with that of commit ea5c3bc (the detailed route capped at two iterations on 12 threads and the route ECO off on the command line, the stages before it on 8 threads), its views with the view script of commit 6f8e4aa, and its sign-off groups (`--only` size, and slack with electrical, each with its own `--out`) with the configuration of commit ea5c3bc. Top 31 ran commit d91127e from synthesis against partition 22's views (the abstract written from its floorplan, byte-identical to those written from its built tree and its routed database, timing models from its floorplan for placement and from its built tree for the tree), and its tree and global routes with the flow of commit ea5c3bc (the top's part unchanged since d91127e), 6 threads; its global route of the tree database had five extra iterations set on the command line. Flat timing in shift at FF ran the script of commit ac1ab26 on netlists written from partition 22's and top 31's tree databases, with no wire parasitics. The bench figures come from `signoff run --only lock,design,bench` on commit f2cb3de's tree. The runs
+placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. Partition 22 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine: synthesis to placement with the flow of commit 97b2ad8, the tree, routes and GDS with that of commit ea5c3bc (the detailed route capped at two iterations on 12 threads and the route ECO off on the command line, the stages before it on 8 threads), its views with the view script of commit 6f8e4aa, and its sign-off groups (`--only` size, and slack with electrical, each with its own `--out`) with the configuration of commit ea5c3bc. Top 31 ran commit d91127e from synthesis against partition 22's views (the abstract written from its floorplan, byte-identical to those written from its built tree and its routed database, timing models from its floorplan for placement and from its built tree for the tree), and its tree and global routes with the flow of commit ea5c3bc (the top's part unchanged since d91127e), 6 threads; its global route of the tree database had five extra iterations set on the command line. Flat timing in shift at FF ran the script of commit ac1ab26 on netlists written from partition 22's and top 31's tree databases, with no wire parasitics. Partition 22b is partition 22's global route routed in detail again with the flow of commit ea5c3bc (the route unchanged since), 15 iterations (0 to 14) on 11 threads with the route ECO off on the command line, then finished to GDS; its views were written with the view script of commit 6f8e4aa, one corner a session, and its whole sign-off run with `--record` used the configuration of commit 209782b and the pending rows of the commit that records it. A route ECO round (`flow/route_eco_run.tcl` of commit ea5c3bc, 4 threads) ran on a copy of its detailed route and was stopped while routing its changed nets again. Top 32 ran commit b2236e8 on top 31's synthesis and top 33 top 31's flow with a taller die set in the configuration (commit 209782b), each to a global route of its placed database (4 threads), against partition 22's views. The bench figures come from `signoff run --only lock,design,bench` on commit f2cb3de's tree. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -124,7 +129,9 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition clock arrival after routing | none set | SS: flops 325.9 to 518.7 ps after the port (skew 192.8 ps); FF: 197.2 to 333.4 ps (skew 136.1 ps) | run partition 18b, `scripts/clock_report.tcl` |
 | scan shift on the final netlist | no broken or inverted bit | partition: SCAN PASS, 16 chains, longest 1,274 flops; top not run | run partition 18b, `scripts/scan_shift.sh` |
 | partition 22, 10-entry write buffer, scan_in without hold credit | placement, tree and routes; sign-off's groups pass | placed: setup -1.4 ps, hold -10.7 ps (ideal), 130,565 cells, utilization 55.8%; after the tree: setup -109.2 ps, hold +4.3 ps (3,214 hold buffers); global route: no overflow, setup -198.0 ps, hold -52.7 ps; shift on the global route, one corner loaded: chain entries +89.4 ps at SS, +35.9 ps at FF; detailed route two iterations, 26,086 violations; sign-off `--only`: setup -256.0 ps at SS (1,403 endpoints), output setup -22.5 ps, hold -27.3 / -35.5 / -53.6 ps at SS / TT / FF (113 endpoints), 4,646 pins over the slew limit at SS, 127 clock buffers over fanout 20, size 89,351 cells; SLVT 11.5%, M6 10.8% with the bands empty, clock wire above the leaves 69.0% on M5 and M6 (miss) | run partition 22, `scripts/check_layout.tcl` |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 21 (recorded run) |
+| partition 22b: 15-iteration detailed route of partition 22 | no violations; sign-off passes | router violations 87,639, 26,086, 24,268, 5,359, 2,969 after iterations 0 to 4, 229 after the fifteenth (2 h 31 min, 11 threads), 217 of them at x 85 to 98 um, y 145 to 160 um; whole run: setup -252.1 ps at SS (1,387 endpoints, TNS -119.4 ns), output setup -17.6 ps, hold -31.4 / -38.9 / -56.7 ps at SS / TT / FF (8 / 27 / 171 endpoints), 4,802 pins over the slew limit at SS (worst 451 ps on `scan_out[13]`), 127 clock buffers over fanout 20, LVS 23 shorts, DRC 10 markers in 3 rules, IR drop VSS 1.19% (8.34 mV), routing 36 shorts; SLVT 11.5%, M6 11.3% with the bands empty, clock wire above the leaves 68.7% on M5 and M6 (miss), utilization 61.4% (miss), scan shift SCAN PASS (16 chains, longest 1,312 flops); route ECO on the extracted database, before its reroute: setup -104.5 ps, hold +10.0 ps with 744 hold buffers (not routed, stopped) | run partition 22b, `scripts/check_layout.tcl`, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
+| top global route, L2 wires through all three channels (top 32) and a 149.7 um spine (top 33) | no overflow | placed databases, five extra iterations: 645,933 (top 32) and 590,646 (top 33), against top 31's 598,962; setup after placement -968.6 and -833.8 ps | runs top 32 and 33 |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition 22b: whole run with `--record` SIGNOFF FAIL, 16 groups pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, grid, power, macros, placement, corners, parasitics, design, lock); size, routing, IR, DRC, LVS, slack and electrical open on their pending rows; sdc, exceptions, clocks and constrained failed when the constraint audit did not end within 60 minutes (the configuration now allows it twice that); partition 21: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 21 (recorded run) |
 
 ## Open items
 
@@ -148,22 +155,29 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   corner. On partition 22's global route, with the sign-off constraints and one corner loaded,
   the chain entries from `scan_in` have +89.4 ps of hold at SS and +35.9 ps at FF in shift,
   against partition 21's -82.1 ps at SS on `scan_in[15]` with the old 22 ps credit, while func
-  misses hold by 16.1 ps at SS and 45.0 ps at FF. Routed, the sign-off's hold misses by 27.3 ps at SS and 53.6 ps at FF (113 endpoints), from the
-  lookup stage's tile register to a queue entry's, and no chain entry is among the worst paths.
-  Clock wire above the
-  leaves lies 69.0% on M5 and M6 (the target is 90%).
+  misses hold by 16.1 ps at SS and 45.0 ps at FF. Routed for 15 iterations (partition 22b), the
+  sign-off's hold misses by 31.4 ps at SS and 56.7 ps at FF (171 endpoints), from the lookup
+  stage's tile register to a queue entry's, and no chain entry is among the worst paths. Clock
+  wire above the leaves lies 68.7% on M5 and M6 (the target is 90%).
 - **Partition routing and electrical.** Global routing of partition 22 has no overflow, at
-  -198.0 ps of setup and -52.7 ps of hold with its parasitics. Detailed routing ran only two
-  iterations for time (it took 66 minutes at 12 threads on this machine) and left 26,086
-  violations, most of them at the west payload SRAM's pin edge and under the port band, so
-  partition 22's GDS is not clean and LVS and DRC were not run on it. Partition 21, routed for
-  nine iterations, left 3,109 violations there, with 223 LVS shorts and seven DRC rules broken.
-  The route ECO did not run. Sign-off reads setup at -256.0 ps at SS (1,403
-  endpoints), output setup at -22.5 ps, and 4,646 pins over the 60 ps slew limit at SS, the
-  worst on the `scan_out[13]` port (479 ps) and on operand-queue flop clock pins; 127 clock
-  buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on VSS was 1.88% against
-  1% on partition 21, and was not run on partition 22. The platform has no antenna diode, so
-  antenna repair is skipped.
+  -198.0 ps of setup and -52.7 ps of hold with its parasitics. Its detailed route (partition 22b,
+  15 iterations, 2 h 31 min on 11 threads) left 229 violations, 217 of them in one 13 x 15 um
+  window at the west payload SRAM's pin edge in the ingress stage (x 85 to 98 um, y 145 to 160
+  um), where the sign-off finds 23 LVS shorts, 36 routing shorts and 10 DRC markers; a longer
+  route, or cells spread out of that window, is still to come. Sign-off reads setup at -252.1 ps
+  at SS (1,387 endpoints), output setup at -17.6 ps, and 4,802 pins over the 60 ps slew limit at
+  SS, the worst on the `scan_out[13]` port (451 ps) and on operand-queue flop clock pins; 127
+  clock buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on VSS is
+  1.19% against 1%. A route ECO round on a copy of the detailed route repaired setup to -104.5 ps
+  and hold to +10.0 ps (744 hold buffers) on the extracted database, and was stopped while it
+  routed the 7,461 changed nets again, so it has no routed result. The platform has no antenna
+  diode, so antenna repair is skipped.
+- **Partition constraint audit.** In partition 22b's recorded run the constraint audit, which
+  serves sdc, exceptions, clocks and constrained, did not end within its 60 minutes while the
+  machine also ran a top route and the route ECO, so those four groups failed without a result;
+  on partition 21 they passed, except the clocks items on their pending rows. The partition's
+  sign-off configuration now doubles its time-outs (`patience = 2`). A rerun of the four groups
+  had not ended at this commit.
 - **Top clock tree and routing.** The top places legally (top 31 as top 29): every register
   stage has a fence where the plan puts it, the mask cache's SRAMs stand above the slice band,
   and a `BUFx12f` at the start of each long wire keeps placement's repair down. The die is now
@@ -175,8 +189,13 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   the partition's abstract, a global route of the placed top overflows 14% less than top 30's
   (598,962 against 698,238 after five extra iterations), but the overflow has moved onto M6 and
   M7 over partitions 1 and 2 and the middle channel, where the L2 port pairs cross from the south
-  band to the spine. The global route of the tree ends at 1,092,373 after five extra iterations, with setup at -1,079.6 ps and hold at -412.1 ps. The L2 traffic has to be spread over all three channels and
-  the die's width before the top can route. The top has no detailed route, GDS or sign-off run.
+  band to the spine. The global route of the tree ends at 1,092,373 after five extra iterations, with setup at -1,079.6 ps and hold at -412.1 ps. Spreading the L2 wires over all three
+  channels, with their repeaters placed there (top 32), took the vertical streaks away but
+  raised the total to 645,933, and a 149.7 um spine (top 33) lowered it by 1.4% only; both put the
+  overflow in the spine over partitions 1 and 2 and along their north edge, where the slices'
+  traffic meets the mask cache's SRAMs on the spine's centre cut (runs/top_clock_tree.rst). The
+  next change is to the spine's middle (the mask cache off the centre cut), not to the crossing.
+  The top has no detailed route, GDS or sign-off run.
   Detailed routing was not started, because the route overflows and timing is most of a
   nanosecond off.
 - **Shift hold at the top and the chain boundaries.** Flat timing in shift had left every gated
@@ -225,8 +244,8 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
 - **Not yet run.** A detailed route without violations, the route ECO (`flow/route_eco.tcl` has
-  not run to its end on any database), a clean GDS, the partition's whole `signoff run` on
-  partition 22 (its clocks group had not ended at this commit), the top's detailed route and GDS,
+  not run to its end on any database), a clean GDS, the partition's constraint audit on partition
+  22b, the partition's clock report on partition 22b, the top's detailed route and GDS,
   the top's whole `signoff run`, flat timing on routed databases, and the top's layout scripts
   and scan shift. The project's scripts for these exist (`make flat-timing`, `make layout-top`,
   `make scan-shift-top` and their self-tests) and were tested on placed or tree databases and
