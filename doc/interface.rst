@@ -478,8 +478,10 @@ target the same partition in one cycle, or compete for the same L2 line, registe
      - An access presented in the first cycle after the APB reset synchronizer releases
        completes with no wait state. ID, STATUS, ERR_STATUS and ERR_ENABLE read their current
        values (ERR_ENABLE 0xF). MODE reads the core's copy from the first access, and the mode
-       in use does not change. A MODE write that the core has not applied when ``apb_rst_n`` is
-       asserted is lost, as a FLUSH write is. Error events from the core during the APB reset
+       in use does not change. A MODE write is lost if ``apb_rst_n`` is asserted before the
+       first rising edge of ``apb_clk`` after the write completes; asserted later, the write may
+       still take effect. In both cases MODE reads the mode in use from the first access after
+       the reset. Error events from the core during the APB reset
        are kept and show in ERR_STATUS after it.
    * - Core and APB resets overlap
      - MODE is 0 on both sides afterwards.

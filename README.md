@@ -211,18 +211,8 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   misses (`m6_abstract`) when an M6 obstruction of the abstract covers a band. Each band's edges
   lie on its neighbouring strips' edges, so the top's router probably loses the outer track of
   each band to the spacing rule (about 945 of the 1,015 tracks left); this was not measured.
-- **Rate after a queued op.** The write buffer now holds the stated rate of one op a cycle, but
-  an op that goes to the pending-op queue while a partition receives one op a cycle keeps it at
-  about 0.5 a cycle while the stream lasts, because each replay takes the issue slot and sends the
-  new op to the queue, whose payload SRAMs serve at most 0.5 op a cycle. Seed 2 of the
-  `partition_rate` run gave 0.507 when it started before the warm-up's fills had been written;
-  the run waits 100 cycles for them. The throughput goal's 50% partition load leaves idle cycles
-  in which the queue drains, so the goal's workload is not affected, but the bench has no run
-  that bounds the recovery.
-- **APB reset and a MODE write.** The interface manual says that a MODE write that the core has
-  not applied when `apb_rst_n` is asserted is lost. The core still sees the request through its
-  synchronizer for about two `clk` cycles after the APB side clears it, so a write whose drain
-  completes in that window is applied. No bench run covers the case.
+- **Rate after a queued op.** The specification's section Pipeline gives a partition's rate while
+  an op waits in the pending-op queue; no bench run measures it.
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
   survivor with one cycle of margin (17 cycles against the limit of 18), and it counts on a
   refused op in the lookup stage keeping drains off its bank pair, which the manual's section
