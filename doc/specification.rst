@@ -1494,7 +1494,11 @@ Layers
 A partition's 191.16 um core height holds 2,987 M6 tracks at a 0.064 um pitch, of which 1,015
 (64.96 um, 34.0%) are reserved. The reservation is split into 35 thin east-west bands of 29
 tracks that lie between the M6 power straps, over the macros too, so that no part of the grid
-hangs on M5 alone. The band and strap map is drawn together with its IR figure.
+hangs on M5 alone. The band and strap map is drawn together with its IR figure. The partition's
+router keeps its own M6 shapes the spacing rule's 0.072 um from a band, so the track beside each
+band edge stays empty. The abstract's M6 obstructions end at the partition's shapes, so a
+minimum-width wire on any of the 29 tracks of a band keeps its spacing to them, and all 1,015
+reserved tracks are open to the top's router.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -33,53 +33,9 @@ if {$::env(VIEW_CORNER) eq "slow"} {
     set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
     write_abstract_lef -bloat_occupied_layers $lef_file
 
-    # reserved M6 bands, the full-width M6 blockages
-    set block [ord::get_db_block]
-    set m6 [[ord::get_db_tech] findLayer M6]
-    set core [$block getCoreArea]
-    set bands {}
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $m6 && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
-            lappend bands [list [$box yMin] [$box yMax]]
-        }
-    }
-    set bands [lsort -integer -index 0 $bands]
-
-    # The writer covers the whole block on every layer that holds a shape, which closes the bands
-    # to the top's L2 crossbar. M6 is given the strips between the bands instead. No M6 shape of
-    # the partition lies in a band's rows, so the cut hides none.
-    set handle [open $lef_file]
-    set text [read $handle]
-    close $handle
-    set obs_section [string first "\n  OBS\n" $text]
-    set pattern {\n(\s*)LAYER M6 ;\n(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\n}
-    if {$obs_section < 0 || ![regexp -start $obs_section -indices $pattern $text match_range]} {
-        utl::error FLW 701 "no M6 obstruction in the OBS section of $lef_file"
-    }
-    lassign $match_range start end
-    regexp $pattern [string range $text $start $end] -> layer_indent rect_indent x_low y_low x_high y_high
-    set dbu [$block getDbUnitsPerMicron]
-    set bottom [expr {round($y_low * $dbu)}]
-    set top [expr {round($y_high * $dbu)}]
-    set strips {}
-    foreach band $bands {
-        lappend strips [list $bottom [lindex $band 0]]
-        set bottom [lindex $band 1]
-    }
-    lappend strips [list $bottom $top]
-    set m6_obstruction "\n${layer_indent}LAYER M6 ;\n"
-    foreach strip $strips {
-        lassign $strip strip_bottom strip_top
-        if {$strip_top > $strip_bottom} {
-            append m6_obstruction [format "%sRECT  %s %.11g %s %.11g ;\n" $rect_indent $x_low \
-                [expr {double($strip_bottom) / $dbu}] $x_high [expr {double($strip_top) / $dbu}]]
-        }
-    }
-    set handle [open $lef_file w]
-    puts -nonewline $handle [string replace $text $start $end $m6_obstruction]
-    close $handle
-    puts "M6 abstract: [llength $bands] reserved bands left open"
+    # the reserved M6 bands stay open to the top (flow/abstract_m6.tcl)
+    source $::env(PROJECT)/flow/abstract_m6.tcl
+    open_m6_bands $lef_file
 
     if {$source eq "6_final"} {
         write_verilog $::env(RESULTS_DIR)/$::env(DESIGN_NAME).v

@@ -416,12 +416,59 @@ if {$level eq "atu_partition"} {
       }
     }
   }
-  set detail [format "%d M6 rectangles in the OBS section of %s, %d overlaps with the %d reserved bands" \
-    [llength $m6_rects] [file tail $lef_file] [llength $covered] [llength $bands]]
+
+  # A band track is open to the top when a minimum-width wire on it, across the whole block, keeps
+  # the spacing table's distance (by the wider of the two widths and their parallel run) to every
+  # M6 obstruction of the abstract.
+  set wire_width [$m6 getWidth]
+  set open_tracks 0
+  set band_tracks 0
+  set closed {}
+  foreach y $track_ys {
+    set in_band 0
+    foreach band $bands {
+      if {$y - $wire_width / 2 >= [lindex $band 0] && $y + $wire_width / 2 <= [lindex $band 1]} {
+        set in_band 1
+      }
+    }
+    if {!$in_band} {
+      continue
+    }
+    incr band_tracks
+    set wire_low [expr {$y - $wire_width / 2}]
+    set wire_high [expr {$y + $wire_width / 2}]
+    set usable 1
+    foreach rect $m6_rects {
+      lassign $rect x_low y_low x_high y_high
+      set run [expr {min($x_high, [$core xMax]) - max($x_low, [$core xMin])}]
+      if {$run <= 0} {
+        continue
+      }
+      set width [expr {max($wire_width, min($x_high - $x_low, $y_high - $y_low))}]
+      set needed [$m6 findV55Spacing $width $run]
+      set gap [expr {$y_low >= $wire_high ? $y_low - $wire_high : ($y_high <= $wire_low ? $wire_low - $y_high : -1)}]
+      if {$gap < $needed} {
+        set usable 0
+        if {[llength $closed] < 2} {
+          lappend closed [format "track y %.3f at %.3f um from an obstruction %.3f um wide (needs %.3f)" \
+            [expr {double($y) / $dbu}] [expr {double($gap) / $dbu}] [expr {double($width) / $dbu}] [expr {double($needed) / $dbu}]]
+        }
+        break
+      }
+    }
+    incr open_tracks $usable
+  }
+  set open_share [expr {$track_count > 0 ? double($open_tracks) / $track_count : 0.0}]
+  set detail [format "%d M6 rectangles in the OBS section of %s, %d overlaps with the %d reserved bands, %d of %d band tracks open to the top (%.1f%% of %d tracks, limit 33.3%%)" \
+    [llength $m6_rects] [file tail $lef_file] [llength $covered] [llength $bands] $open_tracks $band_tracks \
+    [expr {100 * $open_share}] $track_count]
   if {[llength $covered]} {
     append detail ", first [lindex $covered 0]"
   }
-  judge [expr {[llength $m6_rects] > 0 && [llength $bands] > 0 && [llength $covered] == 0}] m6_abstract $detail
+  if {[llength $closed]} {
+    append detail ", first closed: [join $closed {; }]"
+  }
+  judge [expr {[llength $m6_rects] > 0 && [llength $bands] > 0 && [llength $covered] == 0 && 3 * $open_tracks >= $track_count}] m6_abstract $detail
 }
 
 foreach item $pending {

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# the layout check fails on a damaged copy of a routed partition and on an abstract whose M6 is
-# blocked end to end, and passes the abstract that the views wrote
+# the layout check fails on a damaged copy of a routed partition, on an abstract whose M6 is
+# blocked end to end and on one whose M6 strips end at the bands' edges, and passes the abstract
+# that the views wrote
 set -uo pipefail
 odb=$1
 lef=$2
@@ -40,6 +41,21 @@ for miss in m6_tracks m6_abstract clock_layers slvt_share; do
   fi
 done
 
+# strips that end at the bands' edges close each band's two outer tracks to the top
+ODB=$odb OUT=$work/strips.lef openroad -exit -no_init -no_splash tests/cases/strips_at_bands.tcl > "$work/strips.log" 2>&1 || {
+  cat "$work/strips.log"
+  echo "selftest: could not write the abstract with strips at the bands' edges"
+  exit 1
+}
+PENDING=/dev/null LEVEL=atu_partition ODB=$odb LEF=$work/strips.lef \
+  openroad -exit -no_init -no_splash scripts/check_layout.tcl > "$work/check_strips.log" 2>&1
+status=$?
+cat "$work/check_strips.log"
+if [ "$status" -ne 1 ] || ! grep -q "^MISS  m6_abstract .* 0 overlaps with" "$work/check_strips.log"; then
+  echo "selftest: the check returned $status on the abstract with strips at the bands' edges, and m6_abstract did not miss with no overlap"
+  exit 1
+fi
+
 PENDING=/dev/null LEVEL=atu_partition ODB=$work/damaged.odb LEF=$lef \
   openroad -exit -no_init -no_splash scripts/check_layout.tcl > "$work/check_views.log" 2>&1
 status=$?
@@ -48,4 +64,4 @@ if [ "$status" -ne 1 ] || ! grep -q "^pass  m6_abstract " "$work/check_views.log
   echo "selftest: the check returned $status on the damaged copy with $lef, and m6_abstract did not pass"
   exit 1
 fi
-echo "selftest: the check fails on the damaged copy and the bloated abstract, and passes $lef, as it should"
+echo "selftest: the check fails on the damaged copy, the bloated abstract and the strips at the bands' edges, and passes $lef, as it should"
