@@ -568,3 +568,11 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - total overflow 590,646 after 5 extra iterations, against top 31's 598,962
      - not run
      - 29,882 placed
+   * - top 34 (Top clock tree), top 31's synthesis and flow (commit 687e5e5) against an abstract with all 1,015 band tracks open
+     - placement; a global route of the placed database (5 extra iterations)
+     - -615.3 placed (ideal)
+     - -21,940 placed
+     - -15.9 placed (ideal)
+     - total overflow 586,180 after 5 extra iterations, against top 31's 598,962
+     - not run
+     - 29,652 placed
