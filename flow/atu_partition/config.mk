@@ -69,8 +69,17 @@ export GRT_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# setup and hold misses left after detailed routing are repaired there (flow/route_eco.tcl)
+# Detailed routing ends after 15 iterations (0 to 14). Partition 22b's router left 229
+# violations after them, 217 in one window at the west payload SRAM's pin edge, and had gained
+# 20 to 30 an iteration over the last four (runs/partition_route.rst).
+export DETAILED_ROUTE_END_ITERATION = 15
+
+# The route ECO (flow/route_eco.tcl) repairs setup and hold after detailed routing, and routes
+# the changed nets again. It is off: on a copy of partition 22b's detailed route its repair took
+# setup from -252.1 to -104.5 ps and hold to +10.0 ps, but its detailed route reported 2,895,700
+# violations 16 minutes into its first iteration (35.6 GB) and was stopped, without a result.
+# ROUTE_ECO=1 turns it on; flow/route_eco_run.tcl runs it alone from the kept detailed route.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_eco.tcl
-export ROUTE_ECO = 1
+export ROUTE_ECO = 0
 
 include $(PROJECT)/flow/stage_hooks.mk
