@@ -14,18 +14,19 @@ full size for both levels, with the scan chains stitched. The partition reaches 
 commit 97b2ad8, whose write buffer has 10 entries so that a partition applies one pixel a cycle
 (partition 22b: partition 22's global route routed in detail for 15 iterations, flow of commit
 ea5c3bc, 229 routing violations left, 217 of them in one 13 x 15 um window at the west payload
-SRAM's pin edge). Its hand-off views (LEF with the reserved M6 bands open, Liberty at SS, TT and
-FF, each written in a session of its own, netlist and SPEF) are written from that database. Its
-whole sign-off run with `--record` ends SIGNOFF FAIL: 16 groups pass; size, slack (setup -252.1 ps
-at SS, hold -56.7 ps at FF, under the corrected constraints), electrical, LVS (23 shorts), DRC (10
-markers at that window), IR drop (VSS 1.19%) and routing are open on their pending rows; the
-constraint audit behind sdc, exceptions, clocks and constrained did not end within its hour on
-the shared machine, so those four failed without a result. The top (top 31, commit d91127e, a 137
-um spine) places legally and has a clock tree against partition 22's views, and its global route
-against the new abstract still overflows; tops 32 and 33 (L2 wires spread over all three
-channels, and a 150 um spine) did not clear it, and placed the overflow in the spine over
-partitions 1 and 2 and along their north edge. The top has no detailed route, GDS or sign-off
-run. Flat timing has run on the tree databases only, without wire parasitics
+SRAM's pin edge). Its hand-off views (LEF with every track of the reserved M6 bands open to the
+top, Liberty at SS, TT and FF, each written in a session of its own, netlist and SPEF) are
+written from that database. Its whole sign-off run with `--record` ends SIGNOFF FAIL: 16 groups
+pass; size, slack (setup -252.1 ps at SS, hold -56.7 ps at FF, under the corrected constraints),
+electrical, LVS (23 shorts), DRC (10 markers at that window), IR drop (VSS 1.19%) and routing are
+open on their pending rows; the constraint audit, run again on its own, passes sdc, exceptions
+and constrained and leaves clocks open on its rows (port-register skew, clock slew). The route
+ECO that would repair setup and hold on the routed database did not converge and is off. The top
+(top 31, commit d91127e, a 137 um spine) places legally and has a clock tree against partition
+22's views; its global route against the abstract with every band track open (top 34) still
+overflows (586,180 against top 31's 598,962), over partitions 1 and 2 and in the spine above
+them, where more nets cross the centre line than the plan's estimate. The top has no detailed
+route, GDS or sign-off run. Flat timing has run on the tree databases only, without wire parasitics
 (runs/top_clock_tree.rst, top 31). RTL freeze has not been declared.
 
 ## Targets and results
@@ -70,7 +71,7 @@ commit 366f5e6 from synthesis against views written from partition 16's repaired
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
 326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
 the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
-placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. Partition 22 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine: synthesis to placement with the flow of commit 97b2ad8, the tree, routes and GDS with that of commit ea5c3bc (the detailed route capped at two iterations on 12 threads and the route ECO off on the command line, the stages before it on 8 threads), its views with the view script of commit 6f8e4aa, and its sign-off groups (`--only` size, and slack with electrical, each with its own `--out`) with the configuration of commit ea5c3bc. Top 31 ran commit d91127e from synthesis against partition 22's views (the abstract written from its floorplan, byte-identical to those written from its built tree and its routed database, timing models from its floorplan for placement and from its built tree for the tree), and its tree and global routes with the flow of commit ea5c3bc (the top's part unchanged since d91127e), 6 threads; its global route of the tree database had five extra iterations set on the command line. Flat timing in shift at FF ran the script of commit ac1ab26 on netlists written from partition 22's and top 31's tree databases, with no wire parasitics. Partition 22b is partition 22's global route routed in detail again with the flow of commit ea5c3bc (the route unchanged since), 15 iterations (0 to 14) on 11 threads with the route ECO off on the command line, then finished to GDS; its views were written with the view script of commit 6f8e4aa, one corner a session, and its whole sign-off run with `--record` used the configuration of commit 209782b and the pending rows of the commit that records it. A route ECO round (`flow/route_eco_run.tcl` of commit ea5c3bc, 4 threads) ran on a copy of its detailed route and was stopped while routing its changed nets again. Top 32 ran commit b2236e8 on top 31's synthesis and top 33 top 31's flow with a taller die set in the configuration (commit 209782b), each to a global route of its placed database (4 threads), against partition 22's views. The bench figures come from `signoff run --only lock,design,bench` on commit f2cb3de's tree. The runs
+placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. Partition 22 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine: synthesis to placement with the flow of commit 97b2ad8, the tree, routes and GDS with that of commit ea5c3bc (the detailed route capped at two iterations on 12 threads and the route ECO off on the command line, the stages before it on 8 threads), its views with the view script of commit 6f8e4aa, and its sign-off groups (`--only` size, and slack with electrical, each with its own `--out`) with the configuration of commit ea5c3bc. Top 31 ran commit d91127e from synthesis against partition 22's views (the abstract written from its floorplan, byte-identical to those written from its built tree and its routed database, timing models from its floorplan for placement and from its built tree for the tree), and its tree and global routes with the flow of commit ea5c3bc (the top's part unchanged since d91127e), 6 threads; its global route of the tree database had five extra iterations set on the command line. Flat timing in shift at FF ran the script of commit ac1ab26 on netlists written from partition 22's and top 31's tree databases, with no wire parasitics. Partition 22b is partition 22's global route routed in detail again with the flow of commit ea5c3bc (the route unchanged since), 15 iterations (0 to 14) on 11 threads with the route ECO off on the command line, then finished to GDS; its views were written with the view script of commit 6f8e4aa, one corner a session, and its whole sign-off run with `--record` used the configuration of commit 209782b and the pending rows of the commit that records it. A route ECO round (`flow/route_eco_run.tcl` of commit ea5c3bc, 4 threads) ran on a copy of its detailed route and was stopped while routing its changed nets again; a second round (8 threads) was stopped in its detailed route's first iteration. The four groups of partition 22b's constraint audit were run again with the configuration of commit 209782b, and its views written again with the view script of commit 687e5e5, one corner a session. Top 34 ran top 31's synthesis with the flow of commit 687e5e5 (the top's part unchanged since 209782b), to a global route of its placed database (4 threads), against those views. Top 32 ran commit b2236e8 on top 31's synthesis and top 33 top 31's flow with a taller die set in the configuration (commit 209782b), each to a global route of its placed database (4 threads), against partition 22's views. The bench figures come from `signoff run --only lock,design,bench` on commit f2cb3de's tree. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -117,7 +118,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition outline | near 1:1.4 | 268.70 x 192.24 um (1.40) | `make check-partition` |
 | top channels between partitions | at most 12 um | 11.95 um | `make check-top` |
 | SLVT share | at most 25% of cells | partition 11.3% (partition 14), top 17.0% (top 6), 45.2% (top 7), 6.2% (top 14), 5.9% (top 22) and 5.9% (top 23), placed | runs partition 14, top 6, top 7, top 14, top 22 and top 23 |
-| M6 reserve in the partition | a third of the tracks | 34.0% of the core height in 35 bands (1,015 of 2,987 tracks), all 35 open in the abstract that the top reads (36 M6 strips, no overlap; the old abstract's one M6 rectangle overlapped all 35) | `make check-partition`, `make layout-partition` (`m6_abstract`) |
+| M6 reserve in the partition | a third of the tracks | 34.0% of the core height in 35 bands (1,015 of 2,987 tracks); in the abstract that the top reads, a minimum-width wire keeps its spacing on all 1,015 band tracks (34.0%; 945, 31.6%, with the strips that ended at the band edges) | `make check-partition`, `scripts/check_layout.tcl` (`m6_abstract`) on partition 22b's database with the abstract of `flow/abstract_m6.tcl` (commit 687e5e5) |
 | scan | every flop but the reset synchronizers | 20,369 partition flops in 16 chains; top 27,938 flops in 17 chains | scan stitch log, runs partition 14 and top 7 |
 | L2 protocol and pipeline models | no error | no error | `make model` |
 | partition routed (first GDS) | no violations; sign-off's groups pass | 4,228 router violations; `signoff run --only` layout groups: routing fails (4 of 32 items), placement, grid and macros pass; timing groups: setup -156.3 ps at SS (1,961 endpoints), hold -75.8 ps at SS on a chain entry and -49.4 ps at FF, 12,874 pins over the 60 ps slew limit; corners and parasitics pass | run partition 18b |
@@ -129,9 +130,9 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition clock arrival after routing | none set | SS: flops 325.9 to 518.7 ps after the port (skew 192.8 ps); FF: 197.2 to 333.4 ps (skew 136.1 ps) | run partition 18b, `scripts/clock_report.tcl` |
 | scan shift on the final netlist | no broken or inverted bit | partition: SCAN PASS, 16 chains, longest 1,274 flops; top not run | run partition 18b, `scripts/scan_shift.sh` |
 | partition 22, 10-entry write buffer, scan_in without hold credit | placement, tree and routes; sign-off's groups pass | placed: setup -1.4 ps, hold -10.7 ps (ideal), 130,565 cells, utilization 55.8%; after the tree: setup -109.2 ps, hold +4.3 ps (3,214 hold buffers); global route: no overflow, setup -198.0 ps, hold -52.7 ps; shift on the global route, one corner loaded: chain entries +89.4 ps at SS, +35.9 ps at FF; detailed route two iterations, 26,086 violations; sign-off `--only`: setup -256.0 ps at SS (1,403 endpoints), output setup -22.5 ps, hold -27.3 / -35.5 / -53.6 ps at SS / TT / FF (113 endpoints), 4,646 pins over the slew limit at SS, 127 clock buffers over fanout 20, size 89,351 cells; SLVT 11.5%, M6 10.8% with the bands empty, clock wire above the leaves 69.0% on M5 and M6 (miss) | run partition 22, `scripts/check_layout.tcl` |
-| partition 22b: 15-iteration detailed route of partition 22 | no violations; sign-off passes | router violations 87,639, 26,086, 24,268, 5,359, 2,969 after iterations 0 to 4, 229 after the fifteenth (2 h 31 min, 11 threads), 217 of them at x 85 to 98 um, y 145 to 160 um; whole run: setup -252.1 ps at SS (1,387 endpoints, TNS -119.4 ns), output setup -17.6 ps, hold -31.4 / -38.9 / -56.7 ps at SS / TT / FF (8 / 27 / 171 endpoints), 4,802 pins over the slew limit at SS (worst 451 ps on `scan_out[13]`), 127 clock buffers over fanout 20, LVS 23 shorts, DRC 10 markers in 3 rules, IR drop VSS 1.19% (8.34 mV), routing 36 shorts; SLVT 11.5%, M6 11.3% with the bands empty, clock wire above the leaves 68.7% on M5 and M6 (miss), utilization 61.4% (miss), scan shift SCAN PASS (16 chains, longest 1,312 flops); route ECO on the extracted database, before its reroute: setup -104.5 ps, hold +10.0 ps with 744 hold buffers (not routed, stopped) | run partition 22b, `scripts/check_layout.tcl`, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
+| partition 22b: 15-iteration detailed route of partition 22 | no violations; sign-off passes | router violations 87,639, 26,086, 24,268, 5,359, 2,969 after iterations 0 to 4, 229 after the fifteenth (2 h 31 min, 11 threads), 217 of them at x 85 to 98 um, y 145 to 160 um; whole run: setup -252.1 ps at SS (1,387 endpoints, TNS -119.4 ns), output setup -17.6 ps, hold -31.4 / -38.9 / -56.7 ps at SS / TT / FF (8 / 27 / 171 endpoints), 4,802 pins over the slew limit at SS (worst 451 ps on `scan_out[13]`), 127 clock buffers over fanout 20, LVS 23 shorts, DRC 10 markers in 3 rules, IR drop VSS 1.19% (8.34 mV), routing 36 shorts; SLVT 11.5%, M6 11.3% with the bands empty, clock wire above the leaves 68.7% on M5 and M6 (miss), utilization 61.4% (miss), scan shift SCAN PASS (16 chains, longest 1,312 flops); route ECO on the extracted database, before its reroute: setup -104.5 ps, hold +10.0 ps with 744 hold buffers; its detailed route reported 2,895,700 violations 16 minutes into the first iteration and was stopped (no routed result); constraint audit run again: sdc, exceptions and constrained pass, clocks open (port-register skew 128.7 ps at SS, clock slew 416 ps at TT) | run partition 22b, `scripts/check_layout.tcl`, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
 | top global route, L2 wires through all three channels (top 32) and a 149.7 um spine (top 33) | no overflow | placed databases, five extra iterations: 645,933 (top 32) and 590,646 (top 33), against top 31's 598,962; setup after placement -968.6 and -833.8 ps | runs top 32 and 33 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition 22b: whole run with `--record` SIGNOFF FAIL, 16 groups pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, grid, power, macros, placement, corners, parasitics, design, lock); size, routing, IR, DRC, LVS, slack and electrical open on their pending rows; sdc, exceptions, clocks and constrained failed when the constraint audit did not end within 60 minutes (the configuration now allows it twice that); partition 21: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 21 (recorded run) |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition 22b: whole run with `--record` SIGNOFF FAIL, 16 groups pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, grid, power, macros, placement, corners, parasitics, design, lock); size, routing, IR, DRC, LVS, slack and electrical open on their pending rows; sdc, exceptions, clocks and constrained failed when the constraint audit did not end within 60 minutes, and a rerun of those four groups (`patience = 2`) passed sdc, exceptions and constrained and left clocks open on its rows; partition 21: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 21 (recorded run) |
 
 ## Open items
 
@@ -169,15 +170,14 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   SS, the worst on the `scan_out[13]` port (451 ps) and on operand-queue flop clock pins; 127
   clock buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on VSS is
   1.19% against 1%. A route ECO round on a copy of the detailed route repaired setup to -104.5 ps
-  and hold to +10.0 ps (744 hold buffers) on the extracted database, and was stopped while it
-  routed the 7,461 changed nets again, so it has no routed result. The platform has no antenna
+  and hold to +10.0 ps (744 hold buffers) on the extracted database, but its detailed route of
+  the 7,461 changed nets reported 2,895,700 violations 16 minutes into its first iteration and
+  was stopped, so it has no routed result; the cause was not found, and the partition's flow
+  now runs without it (`ROUTE_ECO = 0`). The platform has no antenna
   diode, so antenna repair is skipped.
-- **Partition constraint audit.** In partition 22b's recorded run the constraint audit, which
-  serves sdc, exceptions, clocks and constrained, did not end within its 60 minutes while the
-  machine also ran a top route and the route ECO, so those four groups failed without a result;
-  on partition 21 they passed, except the clocks items on their pending rows. The partition's
-  sign-off configuration now doubles its time-outs (`patience = 2`). A rerun of the four groups
-  had not ended at this commit.
+- **Partition constraint audit.** Run again on partition 22b's database (4,230 s, `patience = 2`),
+  the audit passes sdc, exceptions and constrained; clocks misses port-register skew (128.7 ps at
+  SS against 55.6 ps) and clock slew at TT (416 ps against 45 ps), on its pending rows.
 - **Top clock tree and routing.** The top places legally (top 31 as top 29): every register
   stage has a fence where the plan puts it, the mask cache's SRAMs stand above the slice band,
   and a `BUFx12f` at the start of each long wire keeps placement's repair down. The die is now
@@ -193,9 +193,12 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   channels, with their repeaters placed there (top 32), took the vertical streaks away but
   raised the total to 645,933, and a 149.7 um spine (top 33) lowered it by 1.4% only; both put the
   overflow in the spine over partitions 1 and 2 and along their north edge, where the slices'
-  traffic meets the mask cache's SRAMs on the spine's centre cut (runs/top_clock_tree.rst). The
-  next change is to the spine's middle (the mask cache off the centre cut), not to the crossing.
-  The top has no detailed route, GDS or sign-off run.
+  traffic meets the mask cache's SRAMs on the spine's centre cut (runs/top_clock_tree.rst). With
+  every track of the reserved bands open in the abstract (top 34), the placed route overflows
+  586,180, in the same places. On top 34's placed database 3,961 spine nets and 1,609 nets that
+  reach below the spine cross the core's centre line (`scripts/cut_count.tcl`: 1,374 from the L2
+  interface, 1,165 from the router and 1,092 from the spine's response slices), against the
+  plan's estimate of about 3,000 for that cut. The top has no detailed route, GDS or sign-off run.
   Detailed routing was not started, because the route overflows and timing is most of a
   nanosecond off.
 - **Shift hold at the top and the chain boundaries.** Flat timing in shift had left every gated
@@ -207,10 +210,9 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   chain boundaries by 16.1 ps (`u_partition2/scan_in[1]`). The top's hold repair, or a lockup
   latch at each partition's `scan_out`, is still to come.
 - **Partition views.** The views are written from an empty SDC, so that `scan_in` keeps its setup
-  arc for the top, and the abstract keeps the 35 reserved M6 bands open; `make layout-partition`
-  misses (`m6_abstract`) when an M6 obstruction of the abstract covers a band. Each band's edges
-  lie on its neighbouring strips' edges, so the top's router probably loses the outer track of
-  each band to the spacing rule (about 945 of the 1,015 tracks left); this was not measured.
+  arc for the top. The abstract's M6 strips end at the partition's own M6 shapes, so every track
+  of the 35 reserved bands is open to the top; `make layout-partition` misses (`m6_abstract`) when
+  fewer than a third of the M6 tracks are.
 - **Rate after a queued op.** The specification's section Pipeline gives a partition's rate while
   an op waits in the pending-op queue; no bench run measures it.
 - **Mutants and the manual.** The `buffer_merge` run catches the partition's write-buffer merge
@@ -234,8 +236,7 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
 - **Not yet run.** A detailed route without violations, the route ECO (`flow/route_eco.tcl` has
-  not run to its end on any database), a clean GDS, the partition's constraint audit on partition
-  22b, the partition's clock report on partition 22b, the top's detailed route and GDS,
+  not run to its end on any database), a clean GDS, the top's detailed route and GDS,
   the top's whole `signoff run`, flat timing on routed databases, and the top's layout scripts
   and scan shift. The project's scripts for these exist (`make flat-timing`, `make layout-top`,
   `make scan-shift-top` and their self-tests) and were tested on placed or tree databases and
