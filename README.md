@@ -124,6 +124,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition routed (first GDS) | no violations; sign-off's groups pass | 4,228 router violations; `signoff run --only` layout groups: routing fails (4 of 32 items), placement, grid and macros pass; timing groups: setup -156.3 ps at SS (1,961 endpoints), hold -75.8 ps at SS on a chain entry and -49.4 ps at FF, 12,874 pins over the 60 ps slew limit; corners and parasitics pass | run partition 18b |
 | partition routed (partition 21) | no violations; sign-off's groups pass | 3,109 router violations after nine iterations (2,425 at the west payload SRAM's pin edge); whole run: setup -228.6 ps at SS (1,786 endpoints), output setup -10.8 ps, hold -82.1 ps at SS and -45.4 ps at TT on a chain entry, -60.4 ps at FF on bank 3's write data (193 endpoints); 4,849 pins over the 60 ps slew at SS, 140 clock buffers over fanout 20; clock slew 391 ps at TT (limit 45 ps, 1,273 clock pins) and port-register skew 83.9 ps at SS (limit 55.6 ps); LVS 223 shorts; DRC 7 rules over (M4 to M6 and V4, V5 spacing, 118 markers in the windows run); IR drop VSS 1.88% (limit 1%), VDD passes; bench, coverage, mutants, gatesim (24 of 24), crossings, grid, power, macros, placement, corners, parasitics, sdc, constrained and exceptions pass; routing fails on the router's violations (28 of 32 rules), and record fails because the run was made without `--record`; the verdict is SIGNOFF FAIL | run partition 21 |
 | partition after routing (partition 21): SLVT, M6 use, clock layers, utilization | 25%, two-thirds, 90%, 54% +- 3 | SLVT 11.8%, M6 11.9% with the reserved bands empty, clock wire above the leaves on M5 and M6 73.3% of 20,480 um (miss), utilization 60.3% (miss) | run partition 21, `scripts/check_layout.tcl` and `scripts/check_floorplan.tcl` |
+| partition clock arrival after routing (partition 22b) | none set | SS: flops 306.0 to 550.3 ps after the port (mean 445.7, skew 244.3 ps); FF: 181.9 to 366.7 ps (mean 268.5, skew 184.8 ps); SRAM clock pins 361.8 to 530.3 ps at SS | run partition 22b, `scripts/clock_report.tcl` |
 | partition clock arrival after routing (partition 21) | none set | SS: flops 324.2 to 526.2 ps after the port (mean 415.9, skew 202.0 ps); FF: 195.4 to 353.9 ps (mean 250.2, skew 158.5 ps) | run partition 21, `scripts/clock_report.tcl` |
 | scan shift on partition 21's final netlist | no broken or inverted bit | SCAN PASS, 16 chains, longest 1,274 flops, 2,550 shift cycles | run partition 21, `scripts/scan_shift.sh` |
 | partition after routing: SLVT, M6 use, clock layers, utilization | 25%, two-thirds, 90%, 54% +- 3 | SLVT 10.7%, M6 12.4% with the reserved bands empty, clock wire above the leaves on M5 and M6 74.8% (miss), utilization 58.3% (miss) | run partition 18b, `scripts/check_layout.tcl` and `scripts/check_floorplan.tcl` |
