@@ -16,11 +16,11 @@ commit 97b2ad8, whose write buffer has 10 entries so that a partition applies on
 ea5c3bc, 229 routing violations left, 217 of them in one 13 x 15 um window at the west payload
 SRAM's pin edge). Its hand-off views (LEF with every track of the reserved M6 bands open to the
 top, Liberty at SS, TT and FF, each written in a session of its own, netlist and SPEF) are
-written from that database. Its whole sign-off run with `--record` ends SIGNOFF FAIL: 16 groups
-pass; size, slack (setup -252.1 ps at SS, hold -56.7 ps at FF, under the corrected constraints),
-electrical, LVS (23 shorts), DRC (10 markers at that window), IR drop (VSS 1.19%) and routing are
-open on their pending rows; the constraint audit, run again on its own, passes sdc, exceptions
-and constrained and leaves clocks open on its rows (port-register skew, clock slew). The route
+written from that database. Its whole sign-off run with `--record` ends SIGNOFF OPEN: 19 groups
+pass, sdc, exceptions and constrained among them, and every miss stands on a pending row with
+its figure: size, slack (setup -252.1 ps at SS, hold -56.7 ps at FF, under the corrected
+constraints), clocks (port-register skew, clock slew), electrical, LVS (23 shorts), DRC (10
+markers at that window), IR drop (VSS 1.19%) and routing. The route
 ECO that would repair setup and hold on the routed database did not converge and is off. The top
 (top 31, commit d91127e, a 137 um spine) places legally and has a clock tree against partition
 22's views; its global route against the abstract with every band track open (top 34) still
@@ -71,7 +71,7 @@ commit 366f5e6 from synthesis against views written from partition 16's repaired
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
 326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
 the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
-placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. Partition 22 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine: synthesis to placement with the flow of commit 97b2ad8, the tree, routes and GDS with that of commit ea5c3bc (the detailed route capped at two iterations on 12 threads and the route ECO off on the command line, the stages before it on 8 threads), its views with the view script of commit 6f8e4aa, and its sign-off groups (`--only` size, and slack with electrical, each with its own `--out`) with the configuration of commit ea5c3bc. Top 31 ran commit d91127e from synthesis against partition 22's views (the abstract written from its floorplan, byte-identical to those written from its built tree and its routed database, timing models from its floorplan for placement and from its built tree for the tree), and its tree and global routes with the flow of commit ea5c3bc (the top's part unchanged since d91127e), 6 threads; its global route of the tree database had five extra iterations set on the command line. Flat timing in shift at FF ran the script of commit ac1ab26 on netlists written from partition 22's and top 31's tree databases, with no wire parasitics. Partition 22b is partition 22's global route routed in detail again with the flow of commit ea5c3bc (the route unchanged since), 15 iterations (0 to 14) on 11 threads with the route ECO off on the command line, then finished to GDS; its views were written with the view script of commit 6f8e4aa, one corner a session, and its whole sign-off run with `--record` used the configuration of commit 209782b and the pending rows of the commit that records it. A route ECO round (`flow/route_eco_run.tcl` of commit ea5c3bc, 4 threads) ran on a copy of its detailed route and was stopped while routing its changed nets again; a second round (8 threads) was stopped in its detailed route's first iteration. The four groups of partition 22b's constraint audit were run again with the configuration of commit 209782b, and its views written again with the view script of commit 687e5e5, one corner a session. Top 34 ran top 31's synthesis with the flow of commit 687e5e5 (the top's part unchanged since 209782b), to a global route of its placed database (4 threads), against those views. Top 32 ran commit b2236e8 on top 31's synthesis and top 33 top 31's flow with a taller die set in the configuration (commit 209782b), each to a global route of its placed database (4 threads), against partition 22's views. The bench figures come from `signoff run --only lock,design,bench` on commit f2cb3de's tree. The runs
+placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. Partition 22 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine: synthesis to placement with the flow of commit 97b2ad8, the tree, routes and GDS with that of commit ea5c3bc (the detailed route capped at two iterations on 12 threads and the route ECO off on the command line, the stages before it on 8 threads), its views with the view script of commit 6f8e4aa, and its sign-off groups (`--only` size, and slack with electrical, each with its own `--out`) with the configuration of commit ea5c3bc. Top 31 ran commit d91127e from synthesis against partition 22's views (the abstract written from its floorplan, byte-identical to those written from its built tree and its routed database, timing models from its floorplan for placement and from its built tree for the tree), and its tree and global routes with the flow of commit ea5c3bc (the top's part unchanged since d91127e), 6 threads; its global route of the tree database had five extra iterations set on the command line. Flat timing in shift at FF ran the script of commit ac1ab26 on netlists written from partition 22's and top 31's tree databases, with no wire parasitics. Partition 22b is partition 22's global route routed in detail again with the flow of commit ea5c3bc (the route unchanged since), 15 iterations (0 to 14) on 11 threads with the route ECO off on the command line, then finished to GDS; its views were written with the view script of commit 6f8e4aa, one corner a session, and its first whole sign-off run with `--record` used the configuration of commit 209782b and the pending rows of the commit that records it; its second used the configuration and pending rows of commit 150ec2d. A route ECO round (`flow/route_eco_run.tcl` of commit ea5c3bc, 4 threads) ran on a copy of its detailed route and was stopped while routing its changed nets again; a second round (8 threads) was stopped in its detailed route's first iteration. The four groups of partition 22b's constraint audit were run again with the configuration of commit 209782b, and its views written again with the view script of commit 687e5e5, one corner a session. Top 34 ran top 31's synthesis with the flow of commit 687e5e5 (the top's part unchanged since 209782b), to a global route of its placed database (4 threads), against those views. Top 32 ran commit b2236e8 on top 31's synthesis and top 33 top 31's flow with a taller die set in the configuration (commit 209782b), each to a global route of its placed database (4 threads), against partition 22's views. The bench figures come from `signoff run --only lock,design,bench` on commit f2cb3de's tree. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -133,7 +133,7 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition 22, 10-entry write buffer, scan_in without hold credit | placement, tree and routes; sign-off's groups pass | placed: setup -1.4 ps, hold -10.7 ps (ideal), 130,565 cells, utilization 55.8%; after the tree: setup -109.2 ps, hold +4.3 ps (3,214 hold buffers); global route: no overflow, setup -198.0 ps, hold -52.7 ps; shift on the global route, one corner loaded: chain entries +89.4 ps at SS, +35.9 ps at FF; detailed route two iterations, 26,086 violations; sign-off `--only`: setup -256.0 ps at SS (1,403 endpoints), output setup -22.5 ps, hold -27.3 / -35.5 / -53.6 ps at SS / TT / FF (113 endpoints), 4,646 pins over the slew limit at SS, 127 clock buffers over fanout 20, size 89,351 cells; SLVT 11.5%, M6 10.8% with the bands empty, clock wire above the leaves 69.0% on M5 and M6 (miss) | run partition 22, `scripts/check_layout.tcl` |
 | partition 22b: 15-iteration detailed route of partition 22 | no violations; sign-off passes | router violations 87,639, 26,086, 24,268, 5,359, 2,969 after iterations 0 to 4, 229 after the fifteenth (2 h 31 min, 11 threads), 217 of them at x 85 to 98 um, y 145 to 160 um; whole run: setup -252.1 ps at SS (1,387 endpoints, TNS -119.4 ns), output setup -17.6 ps, hold -31.4 / -38.9 / -56.7 ps at SS / TT / FF (8 / 27 / 171 endpoints), 4,802 pins over the slew limit at SS (worst 451 ps on `scan_out[13]`), 127 clock buffers over fanout 20, LVS 23 shorts, DRC 10 markers in 3 rules, IR drop VSS 1.19% (8.34 mV), routing 36 shorts; SLVT 11.5%, M6 11.3% with the bands empty, clock wire above the leaves 68.7% on M5 and M6 (miss), utilization 61.4% (miss), scan shift SCAN PASS (16 chains, longest 1,312 flops); route ECO on the extracted database, before its reroute: setup -104.5 ps, hold +10.0 ps with 744 hold buffers; its detailed route reported 2,895,700 violations 16 minutes into the first iteration and was stopped (no routed result); constraint audit run again: sdc, exceptions and constrained pass, clocks open (port-register skew 128.7 ps at SS, clock slew 416 ps at TT) | run partition 22b, `scripts/check_layout.tcl`, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
 | top global route, L2 wires through all three channels (top 32) and a 149.7 um spine (top 33) | no overflow | placed databases, five extra iterations: 645,933 (top 32) and 590,646 (top 33), against top 31's 598,962; setup after placement -968.6 and -833.8 ps | runs top 32 and 33 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition 22b: whole run with `--record` SIGNOFF FAIL, 16 groups pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, grid, power, macros, placement, corners, parasitics, design, lock); size, routing, IR, DRC, LVS, slack and electrical open on their pending rows; sdc, exceptions, clocks and constrained failed when the constraint audit did not end within 60 minutes, and a rerun of those four groups (`patience = 2`) passed sdc, exceptions and constrained and left clocks open on its rows; partition 21: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 21 (recorded run) |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition 22b, second whole run with `--record` (configuration and pending rows of commit 150ec2d, 6,890 s): SIGNOFF OPEN, 19 groups pass (the first run's 16, and sdc, exceptions and constrained), and size, routing, IR, DRC, LVS, slack, clocks and electrical are open on their pending rows; first whole run with `--record` SIGNOFF FAIL, 16 groups pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, grid, power, macros, placement, corners, parasitics, design, lock); size, routing, IR, DRC, LVS, slack and electrical open on their pending rows; sdc, exceptions, clocks and constrained failed when the constraint audit did not end within 60 minutes, and a rerun of those four groups (`patience = 2`) passed sdc, exceptions and constrained and left clocks open on its rows; partition 21: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 21 (recorded run) |
 
 ## Open items
 
