@@ -537,7 +537,7 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 26,086
      - 19,049 placed
    * - partition 22b (Partition route), partition 22's global route routed in detail for 15 iterations
-     - GDS; whole sign-off run with --record; a route ECO round stopped while routing
+     - GDS; whole sign-off runs with --record (the second SIGNOFF OPEN, every miss on its pending row); two route ECO rounds stopped while routing (the second at 2,895,700 violations in its first iteration)
      - -252.1 (sign-off, SS, extracted); -104.5 after the ECO's repair, not routed
      - -119,400 (sign-off)
      - -31.4 at SS, -56.7 at FF (sign-off); +10.0 after the ECO's repair, not routed
