@@ -405,9 +405,9 @@ Pipeline
 A partition takes one request a cycle. At ``ALU_LANES`` = 8 it applies one pixel a cycle, with
 one lane for each sample, while no op waits in the pending-op queue. Once an op waits while a
 request arrives in every cycle, each replay takes the issue slot and sends the new op to the
-queue (section Issue and replay), so the partition stays near 0.65 pixel a cycle until the
+queue (section Issue and replay), so the partition applies 0.5 to 0.7 pixel a cycle until the
 requests leave idle cycles in which the queue drains: with one tile miss among requests to one
-partition in every cycle, a simulation gave 0.64 to 0.68 a cycle. At 4 lanes the ALU
+partition in every cycle, simulations gave 0.50 to 0.68 a cycle. At 4 lanes the ALU
 stage takes two passes of four samples, so it applies one pixel every other cycle.
 ``ALU_LANES`` 5 to 7 also take two passes and give the rate of 4 lanes.
 
@@ -609,7 +609,7 @@ receives 0.5 request a cycle.
      - 100%
 
 The rate of 1.0 at 8 lanes holds while no op waits in the pending-op queue. With a waiting op and
-a request in every cycle, a partition stays near 0.65 a cycle (section Pipeline); at the goal's
+a request in every cycle, a partition applies 0.5 to 0.7 a cycle (section Pipeline); at the goal's
 0.5 request a cycle the queue drains in the idle cycles.
 
 At 4 lanes the goal holds only while all four partitions are busy in every cycle, so any miss or
