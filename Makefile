@@ -1,4 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
+# Python with the klayout module
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PYTHON_EXE
 NUM_CORES := 8
 
 KIT_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -3,6 +3,7 @@
 stage_results = $(WORK_HOME)/results/asap7/$(DESIGN_NICKNAME)/base
 
 $(stage_results)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL) $(PROJECT)/flow/pin_rows.tcl
+$(stage_results)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(stage_results)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(stage_results)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(PROJECT)/flow/scan_enable_tree.tcl $(PROJECT)/flow/scan_stitch.tcl
 $(stage_results)/3_5_place_dp.odb: $(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL)

@@ -35,7 +35,7 @@ check-top: place-top
 check-selftest: place-partition
 	tests/check_floorplan_selftest.sh $(PARTITION_RESULTS)/3_place.odb
 
-ci-flow: check-partition check-selftest early-partition early-top
+ci-flow: check-partition check-selftest metal-gaps-selftest early-partition early-top
 
 # the function checks and the flow share the machine: they run side by side
 ci: $(GRADE)
@@ -51,6 +51,17 @@ pictures:
 	python3 scripts/layout_picture.py build/atu_partition_placed.dump runs/atu_partition_placed.png 500
 	ODB=$(TOP_RESULTS)/3_place.odb OUT=build/atu_top_placed.dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py build/atu_top_placed.dump runs/atu_top_placed.png 900
+
+# Metal gaps under 18 nm on M1 to M3 over the whole partition GDS, short edges included, which the
+# sign-off deck leaves out (scripts/metal_gaps.py)
+.PHONY: metal-gaps-partition metal-gaps-selftest
+metal-gaps-partition: final-partition
+	mkdir -p build/metal_gaps
+	$(PYTHON_EXE) scripts/metal_gaps.py $(PARTITION_RESULTS)/6_final.gds build/metal_gaps/atu_partition.txt
+
+# the gap check must fail on two wire ends 10 nm apart
+metal-gaps-selftest:
+	tests/metal_gaps_selftest.sh
 
 # layout metrics, clock arrival and flat timing on the routed levels
 CLOCK_REPORTS := build/clock_report
