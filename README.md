@@ -20,7 +20,12 @@ written from that database. Its whole sign-off run with `--record` ends SIGNOFF 
 pass, sdc, exceptions and constrained among them, and every miss stands on a pending row with
 its figure: size, slack (setup -252.1 ps at SS, hold -56.7 ps at FF, under the corrected
 constraints), clocks (port-register skew, clock slew), electrical, LVS (23 shorts), DRC (10
-markers at that window), IR drop (VSS 1.19%) and routing. The route
+markers at that window), IR drop (VSS 1.19%) and routing. That GDS breaks the kit's spacing
+rules at the same window, on M1 to M5 and V4, in places that sign-off's DRC deck does not mark
+(it runs on a share of the die's windows, and drops gaps at short edges); `make
+metal-gaps-partition` measures gaps under 18 nm on M1 to M3 over the whole GDS instead. Partition
+23 (flow of commit cacf91a) keeps the rows 10 um from both payload SRAMs' pin edges; its detailed
+route had 895 violations after 12 of its at most 20 iterations, against partition 22b's 313. The route
 ECO that would repair setup and hold on the routed database did not converge and is off. The top
 (top 31, commit d91127e, a 137 um spine) places legally and has a clock tree against partition
 22's views; its global route against the abstract with every band track open (top 34) still
@@ -165,8 +170,11 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   -198.0 ps of setup and -52.7 ps of hold with its parasitics. Its detailed route (partition 22b,
   15 iterations, 2 h 31 min on 11 threads) left 229 violations, 217 of them in one 13 x 15 um
   window at the west payload SRAM's pin edge in the ingress stage (x 85 to 98 um, y 145 to 160
-  um), where the sign-off finds 23 LVS shorts, 36 routing shorts and 10 DRC markers; a longer
-  route, or cells spread out of that window, is still to come. Sign-off reads setup at -252.1 ps
+  um), where the sign-off finds 23 LVS shorts, 36 routing shorts and 10 DRC markers. Partition
+  23 cuts the rows in front of both payload SRAMs' pin edges back to 10 um from the pins
+  (`flow/atu_partition/tapcell.tcl`), places with setup met, and routes globally without
+  overflow at -269.4 ps of setup and -45.9 ps of hold; its detailed route, capped at 20
+  iterations, had 895 violations after 12 (runs/partition_route.rst, partition 23). Sign-off reads setup at -252.1 ps
   at SS (1,387 endpoints), output setup at -17.6 ps, and 4,802 pins over the 60 ps slew limit at
   SS, the worst on the `scan_out[13]` port (451 ps) and on operand-queue flop clock pins; 127
   clock buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on VSS is
@@ -261,6 +269,7 @@ tool. `make model` also needs Debian's `rumur` package.
 | `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks beside it (not yet run) |
 | `make layout-partition`, `make clock-report-partition`, `make flat-timing`, `make scan-shift-partition`, `make xcheck` | the project's own checks: M6 tracks, clock layers and SLVT share, clock skew and insertion, flat timing across the hierarchy, a shift through every chain, a four-state simulation; each has a `-selftest` target that must fail on damaged input |
 | `make power-sources-top` | writes `signoff/atu_top.power.toml`, the top's IR feed points at the bump pitch, from its grid |
+| `make metal-gaps-partition` | gaps under 18 nm on M1 to M3 over the whole partition GDS, at any edge length, which the sign-off's deck leaves out; `make metal-gaps-selftest` must fail on two wire ends 10 nm apart |
 | `make model` | the Murphi models of the L2 protocol and the partition pipeline |
 | `make ci` | the continuous-integration sequence, run by `.ci/run` |
 
