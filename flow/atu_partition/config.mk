@@ -14,10 +14,6 @@ export FOOTPRINT_TCL = $(PROJECT)/flow/atu_partition/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/atu_partition/macros.tcl
 export PDN_TCL = $(PROJECT)/flow/atu_partition/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/atu_partition/m6_reserve.tcl
-# Rows stop 10 um short of the payload SRAMs' pin edges instead of the 2 um halo
-# (flow/atu_partition/tapcell.tcl).
-export TAPCELL_TCL = $(PROJECT)/flow/atu_partition/tapcell.tcl
-export PIN_EDGE_KEEPOUT = 10
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 

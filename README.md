@@ -23,9 +23,11 @@ constraints), clocks (port-register skew, clock slew), electrical, LVS (23 short
 markers at that window), IR drop (VSS 1.19%) and routing. That GDS breaks the kit's spacing
 rules at the same window, on M1 to M5 and V4, in places that sign-off's DRC deck does not mark
 (it runs on a share of the die's windows, and drops gaps at short edges); `make
-metal-gaps-partition` measures gaps under 18 nm on M1 to M3 over the whole GDS instead. Partition
-23 (flow of commit cacf91a) keeps the rows 10 um from both payload SRAMs' pin edges; its detailed
-route had 895 violations after 12 of its at most 20 iterations, against partition 22b's 313. The route
+metal-gaps-partition` measures gaps under 18 nm on M1 to M3 over the whole GDS instead; it has not
+yet run on a partition GDS. Partition 23 (flow of commit cacf91a) kept the rows 10 um from both
+payload SRAMs' pin edges: its detailed route had 641 violations after 14 iterations against
+partition 22b's 259, crowded just east of the strip, and was stopped without a result, so the
+flow is back to partition 22b's 2 um halo. The route
 ECO that would repair setup and hold on the routed database did not converge and is off. The top
 (top 31, commit d91127e, a 137 um spine) places legally and has a clock tree against partition
 22's views; its global route against the abstract with every band track open (top 34) still
@@ -170,11 +172,18 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   -198.0 ps of setup and -52.7 ps of hold with its parasitics. Its detailed route (partition 22b,
   15 iterations, 2 h 31 min on 11 threads) left 229 violations, 217 of them in one 13 x 15 um
   window at the west payload SRAM's pin edge in the ingress stage (x 85 to 98 um, y 145 to 160
-  um), where the sign-off finds 23 LVS shorts, 36 routing shorts and 10 DRC markers. Partition
-  23 cuts the rows in front of both payload SRAMs' pin edges back to 10 um from the pins
-  (`flow/atu_partition/tapcell.tcl`), places with setup met, and routes globally without
-  overflow at -269.4 ps of setup and -45.9 ps of hold; its detailed route, capped at 20
-  iterations, had 895 violations after 12 (runs/partition_route.rst, partition 23). Sign-off reads setup at -252.1 ps
+  um), where the sign-off finds 23 LVS shorts, 36 routing shorts and 10 DRC markers. A build of
+  commit 0eb935d from a clean checkout breaks the kit's rules M1.S.1, M2.S.1, M3.S.1, M4.S.1,
+  M4.AUX.3, M5.S.2 and V4.S.1-2-3 in and near that window (x 87 to 94 um, y 150 to 160 um) and
+  M3.S.1 at (33.293, 156.060) um, outside the windows that sign-off's deck ran or at short edges
+  that it drops; these were not measured here, since this machine has no partition GDS, and stand
+  as misses. Partition 23 cut the rows in front of both payload SRAMs' pin edges back to 10 um
+  from the pins, placed with setup met and routed globally without overflow (-269.4 ps of setup,
+  -45.9 ps of hold), but its detailed route kept 641 violations after 14 iterations against
+  partition 22b's 259, 1,022 of 1,175 after the eleventh in the 10 um square just east of the
+  strip, on the compare register and the buffers of the compare SRAM's read data. The strip was
+  removed again, and the detailed route's cap is now 20 iterations (runs/partition_route.rst,
+  partition 23). Sign-off reads setup at -252.1 ps
   at SS (1,387 endpoints), output setup at -17.6 ps, and 4,802 pins over the 60 ps slew limit at
   SS, the worst on the `scan_out[13]` port (451 ps) and on operand-queue flop clock pins; 127
   clock buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on VSS is
@@ -244,7 +253,8 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   by `scripts/bump_sources.tcl` from the top's grid for a 100 um bump array per rail with 16 um
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
-- **Not yet run.** A detailed route without violations, the route ECO (`flow/route_eco.tcl` has
+- **Not yet run.** A detailed route without violations, `make metal-gaps-partition` on a
+  partition GDS, the route ECO (`flow/route_eco.tcl` has
   not run to its end on any database), a clean GDS, the top's detailed route and GDS,
   the top's whole `signoff run`, flat timing on routed databases, and the top's layout scripts
   and scan shift. The project's scripts for these exist (`make flat-timing`, `make layout-top`,
