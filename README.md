@@ -24,7 +24,8 @@ markers at that window), IR drop (VSS 1.19%) and routing. That GDS breaks the ki
 rules at the same window, on M1 to M5 and V4, in places that sign-off's DRC deck does not mark
 (it runs on a share of the die's windows, and drops gaps at short edges); `make
 metal-gaps-partition` measures gaps under 18 nm on M1 to M3 over the whole GDS instead; it has not
-yet run on a partition GDS. Partition 23 (flow of commit cacf91a) kept the rows 10 um from both
+yet run on a routed partition GDS (on partition 23's placed cells streamed without wires it found
+none). Partition 23 (flow of commit cacf91a) kept the rows 10 um from both
 payload SRAMs' pin edges: its detailed route had 641 violations after 14 iterations against
 partition 22b's 259, crowded just east of the strip, and was stopped without a result, so the
 flow is back to partition 22b's 2 um halo. The route
@@ -254,7 +255,7 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
 - **Not yet run.** A detailed route without violations, `make metal-gaps-partition` on a
-  partition GDS, the route ECO (`flow/route_eco.tcl` has
+  routed partition GDS, the route ECO (`flow/route_eco.tcl` has
   not run to its end on any database), a clean GDS, the top's detailed route and GDS,
   the top's whole `signoff run`, flat timing on routed databases, and the top's layout scripts
   and scan shift. The project's scripts for these exist (`make flat-timing`, `make layout-top`,
