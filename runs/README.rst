@@ -545,12 +545,12 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - 229
      - 21,787 (sign-off)
    * - partition 23 (Partition route), rows kept 10 um from the payload SRAMs' pin edges (flow of commit cacf91a, detailed route capped at 20 iterations)
-     - detailed route, stopped after 14 iterations (no routed database)
+     - detailed route, stopped after 16 iterations (no routed database)
      - 0.0 placed (ideal); -162.9 after the tree; -269.4 at global route
      - -87,535 at global route
      - -9.7 placed (ideal); -10.0 after the tree; -45.9 at global route
      - none
-     - 641 after the fourteenth iteration (partition 22b: 259), most of them just east of the strip at the west payload SRAM's pin edge
+     - 372 after the sixteenth iteration (partition 22b: 229 after the fifteenth), all just east of the strip at the west payload SRAM's pin edge
      - 19,297 placed
    * - top 31 (Top clock tree), commit d91127e from synthesis against partition 22's views, M6 bands open in the abstract
      - global route of the tree, 5 extra iterations, with overflow; a global route of the placed database for comparison

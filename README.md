@@ -21,14 +21,14 @@ pass, sdc, exceptions and constrained among them, and every miss stands on a pen
 its figure: size, slack (setup -252.1 ps at SS, hold -56.7 ps at FF, under the corrected
 constraints), clocks (port-register skew, clock slew), electrical, LVS (23 shorts), DRC (10
 markers at that window), IR drop (VSS 1.19%) and routing. That GDS breaks the kit's spacing
-rules at the same window, on M1 to M5 and V4, in places that sign-off's DRC deck does not mark
+rules on M1 to M5 and V4 and its M4 bend rule at the same window, in places that sign-off's DRC deck does not mark
 (it runs on a share of the die's windows, and drops gaps at short edges); `make
 metal-gaps-partition` measures gaps under 18 nm on M1 to M3 over the whole GDS instead; it has not
 yet run on a routed partition GDS (on partition 23's placed cells streamed without wires it found
 none). Partition 23 (flow of commit cacf91a) kept the rows 10 um from both
-payload SRAMs' pin edges: its detailed route had 641 violations after 14 iterations against
-partition 22b's 259, crowded just east of the strip, and was stopped without a result, so the
-flow is back to partition 22b's 2 um halo. The route
+payload SRAMs' pin edges: its detailed route had 372 violations after 16 iterations against
+partition 22b's 229 after 15, crowded just east of the strip, and was stopped without a result, so
+the flow is back to partition 22b's 2 um halo. The route
 ECO that would repair setup and hold on the routed database did not converge and is off. The top
 (top 31, commit d91127e, a 137 um spine) places legally and has a clock tree against partition
 22's views; its global route against the abstract with every band track open (top 34) still
@@ -180,9 +180,9 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   that it drops; these were not measured here, since this machine has no partition GDS, and stand
   as misses. Partition 23 cut the rows in front of both payload SRAMs' pin edges back to 10 um
   from the pins, placed with setup met and routed globally without overflow (-269.4 ps of setup,
-  -45.9 ps of hold), but its detailed route kept 641 violations after 14 iterations against
-  partition 22b's 259, 1,022 of 1,175 after the eleventh in the 10 um square just east of the
-  strip, on the compare register and the buffers of the compare SRAM's read data. The strip was
+  -45.9 ps of hold), but its detailed route kept 372 violations after 16 iterations against
+  partition 22b's 229 after 15, all of them just east of the strip (x 90 to 110 um, y 140 to
+  170 um), on the compare register and the buffers of the compare SRAM's read data. The strip was
   removed again, and the detailed route's cap is now 20 iterations (runs/partition_route.rst,
   partition 23). Sign-off reads setup at -252.1 ps
   at SS (1,387 endpoints), output setup at -17.6 ps, and 4,802 pins over the 60 ps slew limit at
