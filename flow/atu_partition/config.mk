@@ -13,7 +13,14 @@ export CORE_AREA = 0.54 0.54 268.164 191.70
 export FOOTPRINT_TCL = $(PROJECT)/flow/atu_partition/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/atu_partition/macros.tcl
 export PDN_TCL = $(PROJECT)/flow/atu_partition/pdn.tcl
-export POST_PDN_TCL = $(PROJECT)/flow/atu_partition/m6_reserve.tcl
+export POST_PDN_TCL = $(PROJECT)/flow/atu_partition/post_pdn.tcl
+# In front of each payload SRAM's pin edge, for 14 um beyond the halo, two of every three rows
+# are blocked to placement (flow/atu_partition/pin_edge_screen.tcl) until the fill step
+# (flow/atu_partition/pin_edge_screen_lift.tcl).
+export PIN_EDGE_SCREEN_WIDTH ?= 14
+export PIN_EDGE_SCREEN_PERIOD ?= 3
+export PIN_EDGE_SCREEN_OPEN ?= 1
+export PRE_FILLCELL_TCL = $(PROJECT)/flow/atu_partition/pin_edge_screen_lift.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -84,3 +91,5 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/route_eco.tcl
 export ROUTE_ECO = 0
 
 include $(PROJECT)/flow/stage_hooks.mk
+$(stage_results)/2_4_floorplan_pdn.odb: $(PROJECT)/flow/atu_partition/m6_reserve.tcl $(PROJECT)/flow/atu_partition/pin_edge_screen.tcl
+$(stage_results)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
