@@ -552,6 +552,14 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - none
      - 372 after the sixteenth iteration (partition 22b: 229 after the fifteenth), all just east of the strip at the west payload SRAM's pin edge
      - 19,297 placed
+   * - partition 24 (Partition route), two of every three rows blocked for 14 um in front of the payload SRAMs' pin edges until the fill step (flow of commit 5205add)
+     - GDS from a 20-iteration detailed route; sign-off groups drc (twice), routing and lvs
+     - -10.9 placed (ideal); -152.4 after the tree; -190.2 at global route
+     - -66 placed; -46,063 after the tree; -97,991 at global route
+     - -8.2 placed (ideal); +5.7 after the tree; -63.3 at global route
+     - none
+     - 1 after the twentieth iteration (an M6 spacing violation at the west payload SRAM's north-west corner)
+     - 19,136 placed
    * - top 31 (Top clock tree), commit d91127e from synthesis against partition 22's views, M6 bands open in the abstract
      - global route of the tree, 5 extra iterations, with overflow; a global route of the placed database for comparison
      - -619.6 placed (ideal); -791.4 after the tree, no repair; -1,079.6 at global route
