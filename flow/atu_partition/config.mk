@@ -76,11 +76,10 @@ export GRT_REPAIR = 0
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# Detailed routing ends after at most 20 iterations (0 to 19), or sooner without violations.
-# Partition 22b's router left 229 violations after 15, 217 in one window at the west payload
-# SRAM's pin edge, and had gained 20 to 30 an iteration over the last four
-# (runs/partition_route.rst).
-export DETAILED_ROUTE_END_ITERATION = 20
+# The detailed router runs the platform's full schedule of 64 iterations, or stops sooner without
+# violations. Its later iterations weigh fixed shapes and markers more, and capped at 20 it left
+# one M6 spacing against a VDD strap at the west payload SRAM's north-west corner.
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # The route ECO (flow/route_eco.tcl) repairs setup and hold after detailed routing, and routes
 # the changed nets again. It is off: on a copy of partition 22b's detailed route its repair took
