@@ -52,14 +52,14 @@ pictures:
 	ODB=$(TOP_RESULTS)/3_place.odb OUT=build/atu_top_placed.dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py build/atu_top_placed.dump runs/atu_top_placed.png 900
 
-# Metal gaps under 18 nm on M1 to M3 over the whole partition GDS, short edges included, which the
+# Spacing and bend rules on M1 to M6 and V1 to V5 over the whole partition GDS, short edges included, which the
 # sign-off deck leaves out (scripts/metal_gaps.py)
 .PHONY: metal-gaps-partition metal-gaps-selftest
 metal-gaps-partition: final-partition
 	mkdir -p build/metal_gaps
 	$(PYTHON_EXE) scripts/metal_gaps.py $(PARTITION_RESULTS)/6_final.gds build/metal_gaps/atu_partition.txt
 
-# the gap check must fail on two wire ends 10 nm apart
+# the spacing check must fail on each rule's fault and pass a layout drawn at the least spacings
 metal-gaps-selftest:
 	tests/metal_gaps_selftest.sh
 
