@@ -52,8 +52,8 @@ pictures:
 	ODB=$(TOP_RESULTS)/3_place.odb OUT=build/atu_top_placed.dump openroad -exit -no_init -no_splash scripts/layout_dump.tcl
 	python3 scripts/layout_picture.py build/atu_top_placed.dump runs/atu_top_placed.png 900
 
-# Spacing and bend rules on M1 to M6 and V1 to V5 over the whole partition GDS, short edges included, which the
-# sign-off deck leaves out (scripts/metal_gaps.py)
+# Spacing and bend rules on M1 to M6 and V1 to V5 over the whole partition GDS, short edges
+# included, which the sign-off deck leaves out (scripts/metal_gaps.py)
 .PHONY: metal-gaps-partition metal-gaps-selftest
 metal-gaps-partition: final-partition
 	mkdir -p build/metal_gaps
