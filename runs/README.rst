@@ -560,6 +560,14 @@ standard cell area; the partition's macros add 9,480 um2 and the top's macros 18
      - none
      - 1 after the twentieth iteration (an M6 spacing violation at the west payload SRAM's north-west corner)
      - 19,136 placed
+   * - partition 25 (Partition route), partition 24's flow with the router's full 64-iteration schedule (flow of commit 6a13595)
+     - GDS from a detailed route without violations (28 iterations); views; whole sign-off run with ``--record`` (SIGNOFF OPEN, routing, drc and lvs pass) and two more drc draws
+     - -10.9 placed (ideal); -152.4 after the tree; -190.2 at global route; -231.4 at sign-off
+     - -66 placed; -46,063 after the tree; -97,991 at global route; -128,100 at sign-off
+     - -8.2 placed (ideal); +5.7 after the tree; -63.3 at global route; -64.7 at SS and -69.8 at FF at sign-off
+     - none
+     - 0 after the twenty-eighth iteration
+     - 19,136 placed
    * - top 31 (Top clock tree), commit d91127e from synthesis against partition 22's views, M6 bands open in the abstract
      - global route of the tree, 5 extra iterations, with overflow; a global route of the placed database for comparison
      - -619.6 placed (ideal); -791.4 after the tree, no repair; -1,079.6 at global route

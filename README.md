@@ -7,38 +7,28 @@ from two shader ports, and keeps the tiles it works on in SRAM backed by the GPU
 on ASAP7 for 900 MHz at SS, 0.63 V, 100 C with a 15-year aging grade, as a top level (`atu_top`)
 and four copies of one hardened partition (`atu_partition`), with 42 SRAM macros.
 
-![atu_partition routed, partition 22b: cell density in grey, routing violations in red](runs/atu_partition_route_drc_p22b.png)
+![atu_partition routed, partition 25: cell density in grey, payload SRAMs green, mask stores orange, tile banks blue](runs/atu_partition_route_p25.png)
 
 This design is **not signed off**. The RTL, testbench, models, constraints and the flow exist at
 full size for both levels, with the scan chains stitched. The partition reaches GDS on the RTL of
-commit 97b2ad8, whose write buffer has 10 entries so that a partition applies one pixel a cycle
-(partition 22b: partition 22's global route routed in detail for 15 iterations, flow of commit
-ea5c3bc, 229 routing violations left, 217 of them in one 13 x 15 um window at the west payload
-SRAM's pin edge). Its hand-off views (LEF with every track of the reserved M6 bands open to the
+commit 97b2ad8 with the flow of commit 6a13595 (partition 25). Two of every three rows in front of
+both payload SRAMs' pin edges are blocked to placement for 14 um until the fill step, and the
+detailed router runs the platform's full schedule: it left no violation after 28 iterations. On
+that GDS, `make metal-gaps-partition` finds no marker on M1 to M6, V2 to V5, V1's edge rule or the
+bend rule over the whole die, but 5 corner-to-corner gaps of 18 nm between V1 cuts
+(V1.S.2, 23 nm), each where the router dropped a via onto a clock gate's pin beside the cell's
+own V1. Its whole sign-off run with `--record` ends SIGNOFF OPEN: 22 groups pass, routing, drc
+and lvs among them, and drc passes in two more draws whose windows cover every place of the
+clean-build report of commit 0eb935d and partition 24's M6 corner. Size, slack (setup -231.4 ps
+at SS, hold -69.8 ps at FF), clocks (port-register skew and clock slew), electrical and IR drop
+(VSS 1.72%) stay open, each on its pending row with its figure, and the V1 gaps stand as a miss
+of the layout. The hand-off views (LEF with every track of the reserved M6 bands open to the
 top, Liberty at SS, TT and FF, each written in a session of its own, netlist and SPEF) are
-written from that database. Its whole sign-off run with `--record` ends SIGNOFF OPEN: 19 groups
-pass, sdc, exceptions and constrained among them, and every miss stands on a pending row with
-its figure: size, slack (setup -252.1 ps at SS, hold -56.7 ps at FF, under the corrected
-constraints), clocks (port-register skew, clock slew), electrical, LVS (23 shorts; its row was removed when
-partition 24's lvs group passed), DRC (10 markers at that window), IR drop (VSS 1.19%) and routing. That GDS breaks the kit's spacing rules on M1 to M5 and V4 and its M4 bend rule at the same
-window, in places that sign-off's DRC deck does not mark (it runs on a share of the die's windows,
-and drops gaps at short edges). Partition 24 (flow of commit 5205add, same RTL, from synthesis)
-blocks two of every three rows to placement for 14 um in front of both payload SRAMs' pin edges
-until the fill step, so that the compare SRAM's read-data buffers and the tree's buffers no longer
-pack against its pins: its detailed route ended after 20 iterations with one violation, an M6
-spacing between the VDD strap and a signal wire at the west payload SRAM's north-west corner
-(x 48.42 to 48.66 um, y 174.38 to 174.40 um). On its GDS `make metal-gaps-partition` finds no gap
-under 18 nm on M1 to M3, sign-off's lvs group passes its seven items (0 shorts, 0 opens),
-and sign-off's drc group marks M6.S.1 twice at that corner in its default draw of 108 of the
-540 windows and nothing with `--seed 1` (which windows each draw took was not read). Partition 24 has no views and no whole sign-off run; the
-sign-off figures above other than these are partition 22b's. The route
-ECO that would repair setup and hold on the routed database did not converge and is off. The top
-(top 31, commit d91127e, a 137 um spine) places legally and has a clock tree against partition
-22's views; its global route against the abstract with every band track open (top 34) still
-overflows (586,180 against top 31's 598,962), over partitions 1 and 2 and in the spine above
-them, where more nets cross the centre line than the plan's estimate. The top has no detailed
-route, GDS or sign-off run. Flat timing has run on the tree databases only, without wire parasitics
-(runs/top_clock_tree.rst, top 31). RTL freeze has not been declared.
+written from partition 25's database. The top (top 31, commit d91127e, a 137 um spine) places
+legally and has a clock tree against partition 22's views; its global route against the abstract
+with every band track open (top 34) still overflows (586,180), over partitions 1 and 2 and in the
+spine above them. The top has no detailed route, GDS or sign-off run. RTL freeze has not been
+declared.
 
 ## Targets and results
 
@@ -82,7 +72,7 @@ commit 366f5e6 from synthesis against views written from partition 16's repaired
 committed (runs/top_clock_tree.rst). Top 25 ran the RTL of commit 7fbbf7f with the flow of commit
 326c4e5, once as committed and once with the placer's step coefficient on the command line. Top 26 ran the same RTL with
 the flow of commit 0724aa4 (the top's part unchanged since 326c4e5), as committed and with the
-placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. Partition 22 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine: synthesis to placement with the flow of commit 97b2ad8, the tree, routes and GDS with that of commit ea5c3bc (the detailed route capped at two iterations on 12 threads and the route ECO off on the command line, the stages before it on 8 threads), its views with the view script of commit 6f8e4aa, and its sign-off groups (`--only` size, and slack with electrical, each with its own `--out`) with the configuration of commit ea5c3bc. Top 31 ran commit d91127e from synthesis against partition 22's views (the abstract written from its floorplan, byte-identical to those written from its built tree and its routed database, timing models from its floorplan for placement and from its built tree for the tree), and its tree and global routes with the flow of commit ea5c3bc (the top's part unchanged since d91127e), 6 threads; its global route of the tree database had five extra iterations set on the command line. Flat timing in shift at FF ran the script of commit ac1ab26 on netlists written from partition 22's and top 31's tree databases, with no wire parasitics. Partition 22b is partition 22's global route routed in detail again with the flow of commit ea5c3bc (the route unchanged since), 15 iterations (0 to 14) on 11 threads with the route ECO off on the command line, then finished to GDS; its views were written with the view script of commit 6f8e4aa, one corner a session, and its first whole sign-off run with `--record` used the configuration of commit 209782b and the pending rows of the commit that records it; its second used the configuration and pending rows of commit 150ec2d. A route ECO round (`flow/route_eco_run.tcl` of commit ea5c3bc, 4 threads) ran on a copy of its detailed route and was stopped while routing its changed nets again; a second round (8 threads) was stopped in its detailed route's first iteration. The four groups of partition 22b's constraint audit were run again with the configuration of commit 209782b, and its views written again with the view script of commit 687e5e5, one corner a session. Top 34 ran top 31's synthesis with the flow of commit 687e5e5 (the top's part unchanged since 209782b), to a global route of its placed database (4 threads), against those views. Top 32 ran commit b2236e8 on top 31's synthesis and top 33 top 31's flow with a taller die set in the configuration (commit 209782b), each to a global route of its placed database (4 threads), against partition 22's views. Partition 24 ran the partition RTL of commit 97b2ad8 from synthesis with the flow of commit 5205add (7 threads to the tree, 14 for the routes and the finish, a twin with `PIN_EDGE_SCREEN_PERIOD=2` on the command line to the tree), and its sign-off groups drc (twice, the second with `--seed 1`), routing and lvs with the configuration of the commit that records it, each with its own `--out`. The bench figures come from `signoff run --only lock,design,bench` on commit f2cb3de's tree. The runs
+placer settings on the command line that runs/top_clock_tree.rst gives. Partitions 20 and 21 ran from synthesis on a new machine with the partition RTL of commit 9b6c5e2 (unchanged since): partition 20 with the flow of commit 00ab223 without the input stage's part of `flow/clock_gate_advance.tcl`, partition 21's tree, routes, GDS, views and checks with commit 00ab223 itself (the detailed route capped at nine iterations and the route ECO off on the command line, 10 threads), and its whole sign-off run with the configuration of that commit; structure, equiv and rtl were run again with that of commit 12be43d. Top 27 ran the RTL of commit 7a63c96 with the flow of commit 00ab223 against views from partition 20's placement, and top 28 ran top 27's synthesis with fence scripts that were not committed. Partition 21's recorded sign-off run used the configuration of commit 12be43d and the pending rows of commit eb45e96. Top 29 ran top 27's synthesis against partition 21's views: its placement with the flow of commit 2d9e449, its tree with that of commit 6e76cb3 (the repairs after the tree run in a session of their own from the saved tree, as that commit's settings give them), its first global route with that of commit 6e76cb3, its second with that of commit e1a2818 but the platform's 25% of each layer held back, and its third with commit e1a2818 as it stands, each on 12 threads. Partition 21's views were written again with the view script of commit 102e93d, after top 29's runs. Partition 22 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine: synthesis to placement with the flow of commit 97b2ad8, the tree, routes and GDS with that of commit ea5c3bc (the detailed route capped at two iterations on 12 threads and the route ECO off on the command line, the stages before it on 8 threads), its views with the view script of commit 6f8e4aa, and its sign-off groups (`--only` size, and slack with electrical, each with its own `--out`) with the configuration of commit ea5c3bc. Top 31 ran commit d91127e from synthesis against partition 22's views (the abstract written from its floorplan, byte-identical to those written from its built tree and its routed database, timing models from its floorplan for placement and from its built tree for the tree), and its tree and global routes with the flow of commit ea5c3bc (the top's part unchanged since d91127e), 6 threads; its global route of the tree database had five extra iterations set on the command line. Flat timing in shift at FF ran the script of commit ac1ab26 on netlists written from partition 22's and top 31's tree databases, with no wire parasitics. Partition 22b is partition 22's global route routed in detail again with the flow of commit ea5c3bc (the route unchanged since), 15 iterations (0 to 14) on 11 threads with the route ECO off on the command line, then finished to GDS; its views were written with the view script of commit 6f8e4aa, one corner a session, and its first whole sign-off run with `--record` used the configuration of commit 209782b and the pending rows of the commit that records it; its second used the configuration and pending rows of commit 150ec2d. A route ECO round (`flow/route_eco_run.tcl` of commit ea5c3bc, 4 threads) ran on a copy of its detailed route and was stopped while routing its changed nets again; a second round (8 threads) was stopped in its detailed route's first iteration. The four groups of partition 22b's constraint audit were run again with the configuration of commit 209782b, and its views written again with the view script of commit 687e5e5, one corner a session. Top 34 ran top 31's synthesis with the flow of commit 687e5e5 (the top's part unchanged since 209782b), to a global route of its placed database (4 threads), against those views. Top 32 ran commit b2236e8 on top 31's synthesis and top 33 top 31's flow with a taller die set in the configuration (commit 209782b), each to a global route of its placed database (4 threads), against partition 22's views. Partition 24 ran the partition RTL of commit 97b2ad8 from synthesis with the flow of commit 5205add (7 threads to the tree, 14 for the routes and the finish, a twin with `PIN_EDGE_SCREEN_PERIOD=2` on the command line to the tree), and its sign-off groups drc (twice, the second with `--seed 1`), routing and lvs with the configuration of the commit that records it, each with its own `--out`. Partition 25 ran the partition RTL of commit 97b2ad8 from synthesis on a new machine with the flow of commit 6a13595 (7 threads to the tree, 14 for the routes and the finish), twice with the same figures; on the second build its views were written with the view script of that commit, one corner a session, its whole-die gap check ran the script of commit eb62ac0, and its whole sign-off run with `--record` and two drc draws (`--seed 7` and `--seed 9`, each with its own `--out`) used the configuration of commit 6a13595 and the pending rows of commit 7067378. The bench figures come from `signoff run --only lock,design,bench` on commit f2cb3de's tree. The runs
 are those that the last column names (runs/README.rst). Figures rest on the typical-only SRAM
 views and on placement or global-route parasitics, so they are estimates.
 
@@ -144,8 +134,9 @@ views and on placement or global-route parasitics, so they are estimates.
 | partition 22, 10-entry write buffer, scan_in without hold credit | placement, tree and routes; sign-off's groups pass | placed: setup -1.4 ps, hold -10.7 ps (ideal), 130,565 cells, utilization 55.8%; after the tree: setup -109.2 ps, hold +4.3 ps (3,214 hold buffers); global route: no overflow, setup -198.0 ps, hold -52.7 ps; shift on the global route, one corner loaded: chain entries +89.4 ps at SS, +35.9 ps at FF; detailed route two iterations, 26,086 violations; sign-off `--only`: setup -256.0 ps at SS (1,403 endpoints), output setup -22.5 ps, hold -27.3 / -35.5 / -53.6 ps at SS / TT / FF (113 endpoints), 4,646 pins over the slew limit at SS, 127 clock buffers over fanout 20, size 89,351 cells; SLVT 11.5%, M6 10.8% with the bands empty, clock wire above the leaves 69.0% on M5 and M6 (miss) | run partition 22, `scripts/check_layout.tcl` |
 | partition 22b: 15-iteration detailed route of partition 22 | no violations; sign-off passes | router violations 87,639, 26,086, 24,268, 5,359, 2,969 after iterations 0 to 4, 229 after the fifteenth (2 h 31 min, 11 threads), 217 of them at x 85 to 98 um, y 145 to 160 um; whole run: setup -252.1 ps at SS (1,387 endpoints, TNS -119.4 ns), output setup -17.6 ps, hold -31.4 / -38.9 / -56.7 ps at SS / TT / FF (8 / 27 / 171 endpoints), 4,802 pins over the slew limit at SS (worst 451 ps on `scan_out[13]`), 127 clock buffers over fanout 20, LVS 23 shorts, DRC 10 markers in 3 rules, IR drop VSS 1.19% (8.34 mV), routing 36 shorts; SLVT 11.5%, M6 11.3% with the bands empty, clock wire above the leaves 68.7% on M5 and M6 (miss), utilization 61.4% (miss), scan shift SCAN PASS (16 chains, longest 1,312 flops); route ECO on the extracted database, before its reroute: setup -104.5 ps, hold +10.0 ps with 744 hold buffers; its detailed route reported 2,895,700 violations 16 minutes into the first iteration and was stopped (no routed result); constraint audit run again: sdc, exceptions and constrained pass, clocks open (port-register skew 128.7 ps at SS, clock slew 416 ps at TT) | run partition 22b, `scripts/check_layout.tcl`, `scripts/check_floorplan.tcl`, `scripts/scan_shift.sh` |
 | partition 24: two of every three rows blocked for 14 um in front of the payload SRAMs' pin edges | no violations; sign-off's groups pass | placed: setup -10.9 ps, hold -8.2 ps (ideal), 131,192 cells, utilization 55.9%, floorplan check 31 of 31; after the tree: setup -152.4 ps, hold +5.7 ps (4,701 hold buffers); global route: no overflow, setup -190.2 ps, hold -63.3 ps; detailed route 81,978 violations after the first iteration, 632 after the sixth, 31 after the fourteenth, 1 after the twentieth (M6 spacing at the west payload SRAM's north-west corner; 1 h 54 min, 14 threads); `make metal-gaps-partition` on its GDS: 0 gaps under 18 nm on M1 to M3; sign-off lvs: 7 of 7 items pass (0 shorts, 0 opens); sign-off routing: the one M6 violation; sign-off drc: M6.S.1 (2 markers at that corner) in the default draw, 3 of 3 items pass with `--seed 1` | run partition 24 |
+| partition 25: partition 24's flow, the router's full schedule | no violations; sign-off's groups pass | placement, tree and global route as partition 24's; detailed route 0 violations after the 28th iteration (1 after the 19th to the 26th, at the west payload SRAM's north-west corner; 1 h 5 min on 14 threads with nothing else running); `make metal-gaps-partition` on its GDS: no marker on M1 to M6, V2 to V5 or the M4 to M6 bend rule, 5 V1 gaps of 18 nm corner to corner at clock-gate pins (miss; the flow's deck does not mark them); whole sign-off run with `--record`: setup -231.4 ps at SS (1,606 endpoints, TNS -128.1 ns), output setup -38.4 ps, hold -64.7 / -58.2 / -69.8 ps at SS / TT / FF (98 / 44 / 145 endpoints), 4,411 pins over the slew limit at SS (worst 429 ps on operand-queue flop clock pins), 115 clock buffers over fanout 20, port-register skew 100.4 ps at SS, clock slew 410 ps at TT, IR drop VSS 1.72% (12.1 mV); routing, lvs and drc pass, drc also with `--seed 7` and `--seed 9` | run partition 25 |
 | top global route, L2 wires through all three channels (top 32) and a 149.7 um spine (top 33) | no overflow | placed databases, five extra iterations: 645,933 (top 32) and 590,646 (top 33), against top 31's 598,962; setup after placement -968.6 and -833.8 ps | runs top 32 and 33 |
-| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition 22b, second whole run with `--record` (configuration and pending rows of commit 150ec2d, 6,890 s): SIGNOFF OPEN, 19 groups pass (the first run's 16, and sdc, exceptions and constrained), and size, routing, IR, DRC, LVS, slack, clocks and electrical are open on their pending rows; first whole run with `--record` SIGNOFF FAIL, 16 groups pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, grid, power, macros, placement, corners, parasitics, design, lock); size, routing, IR, DRC, LVS, slack and electrical open on their pending rows; sdc, exceptions, clocks and constrained failed when the constraint audit did not end within 60 minutes, and a rerun of those four groups (`patience = 2`) passed sdc, exceptions and constrained and left clocks open on its rows; partition 21: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 21 (recorded run) |
+| sign-off (`signoff run`) | SIGNOFF PASS at both levels | partition 25, whole run with `--record` (configuration of commit 6a13595, pending rows of commit 7067378, 4,425 s): SIGNOFF OPEN, 22 groups pass (routing, drc and lvs among them), and size, ir, slack, clocks and electrical are open on their pending rows; partition 22b, second whole run with `--record` (configuration and pending rows of commit 150ec2d, 6,890 s): SIGNOFF OPEN, 19 groups pass (the first run's 16, and sdc, exceptions and constrained), and size, routing, IR, DRC, LVS, slack, clocks and electrical are open on their pending rows; first whole run with `--record` SIGNOFF FAIL, 16 groups pass (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, grid, power, macros, placement, corners, parasitics, design, lock); size, routing, IR, DRC, LVS, slack and electrical open on their pending rows; sdc, exceptions, clocks and constrained failed when the constraint audit did not end within 60 minutes, and a rerun of those four groups (`patience = 2`) passed sdc, exceptions and constrained and left clocks open on its rows; partition 21: whole run with `--record` SIGNOFF FAIL, 19 groups pass (structure, equiv and rtl among them), seven open on their pending rows, and routing and record failed on one item each that no row named (834 routing shorts, a stale record row), which now have their rows; top: not run; `--early` passes at the partition | run partition 25 (recorded run) |
 
 ## Open items
 
@@ -169,44 +160,41 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   corner. On partition 22's global route, with the sign-off constraints and one corner loaded,
   the chain entries from `scan_in` have +89.4 ps of hold at SS and +35.9 ps at FF in shift,
   against partition 21's -82.1 ps at SS on `scan_in[15]` with the old 22 ps credit, while func
-  misses hold by 16.1 ps at SS and 45.0 ps at FF. Routed for 15 iterations (partition 22b), the
-  sign-off's hold misses by 31.4 ps at SS and 56.7 ps at FF (171 endpoints), from the lookup
-  stage's tile register to a queue entry's, and no chain entry is among the worst paths. Clock
-  wire above the leaves lies 68.7% on M5 and M6 (the target is 90%).
-- **Partition routing and electrical.** Global routing of partition 22 has no overflow, at
-  -198.0 ps of setup and -52.7 ps of hold with its parasitics. Its detailed route (partition 22b,
-  15 iterations, 2 h 31 min on 11 threads) left 229 violations, 217 of them in one 13 x 15 um
-  window at the west payload SRAM's pin edge in the ingress stage (x 85 to 98 um, y 145 to 160
-  um), where its sign-off found 23 LVS shorts, 36 routing shorts and 10 DRC markers. A build of
-  commit 0eb935d from a clean checkout broke the kit's rules M1.S.1, M2.S.1, M3.S.1, M4.S.1,
-  M4.AUX.3, M5.S.2 and V4.S.1-2-3 in and near that window (x 87 to 94 um, y 150 to 160 um) and
-  M3.S.1 at (33.293, 156.060) um, outside the windows that sign-off's deck ran or at short edges
-  that it drops. Cutting the rows in front of the payload SRAMs' pin edges (partition 23) only
-  moved the crowd of the compare SRAM's read-data buffers east of the cut. Partition 24 blocks two
-  of every three rows there instead, for 14 um beyond the halo, until the fill step
-  (`flow/atu_partition/pin_edge_screen.tcl`): after the tree that strip is at most 33% full, the
-  global route has no overflow (-190.2 ps of setup, -63.3 ps of hold), and the detailed route
-  ended after its 20 iterations with one violation, an M6 spacing between the VDD strap and
-  `net105680` at the west payload SRAM's north-west corner (x 48.42 to 48.66 um, y 174.38 to
-  174.40 um), which stands as a miss. On partition 24's GDS `make metal-gaps-partition` finds no
-  gap under 18 nm on M1 to M3, and sign-off's drc group
-  marks the M6 violation (M6.S.1, 2 markers) in its default draw and nothing with `--seed 1`; the
-  deck runs on 108 of 540 windows a draw, so M4 to M6 and the vias elsewhere are unchecked (runs/partition_route.rst, partition 24). An ECO
-  detailed route of that database, to clear the last violation, has not been run. Partition 24
-  has no views, no timing sign-off and no whole sign-off run; the figures that follow are
-  partition 22b's. Sign-off reads setup at -252.1 ps
-  at SS (1,387 endpoints), output setup at -17.6 ps, and 4,802 pins over the 60 ps slew limit at
-  SS, the worst on the `scan_out[13]` port (451 ps) and on operand-queue flop clock pins; 127
-  clock buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on VSS is
-  1.19% against 1%. A route ECO round on a copy of the detailed route repaired setup to -104.5 ps
-  and hold to +10.0 ps (744 hold buffers) on the extracted database, but its detailed route of
-  the 7,461 changed nets reported 2,895,700 violations 16 minutes into its first iteration and
-  was stopped, so it has no routed result; the cause was not found, and the partition's flow
-  now runs without it (`ROUTE_ECO = 0`). The platform has no antenna
-  diode, so antenna repair is skipped.
-- **Partition constraint audit.** Run again on partition 22b's database (4,230 s, `patience = 2`),
-  the audit passes sdc, exceptions and constrained; clocks misses port-register skew (128.7 ps at
-  SS against 55.6 ps) and clock slew at TT (416 ps against 45 ps), on its pending rows.
+  misses hold by 16.1 ps at SS and 45.0 ps at FF. On partition 25's routed database sign-off's
+  hold misses by 64.7 ps at SS (98 endpoints), from the lookup stage's tile register to a queue
+  entry's, and by 69.8 ps at FF (145 endpoints), along a queue key's scan chain; nothing repairs
+  hold after the global route. Clock
+  wire above the leaves lay 68.7% on M5 and M6 on partition 22b (the target is 90%); the layout
+  check has not run on partition 25.
+- **Partition routing and electrical.** In front of each payload SRAM's pin edge the compare
+  SRAM's read-data buffers and the tree's buffers used to pack the first 4 um of cells, and the
+  detailed router left its violations there. Two of every three rows in that strip are now blocked
+  to placement for 14 um beyond the halo until the fill step
+  (`flow/atu_partition/pin_edge_screen.tcl`, lifted by `pin_edge_screen_lift.tcl`), and the router
+  runs all 64 iterations of its schedule, stopping when none is left. Partition 25's global route
+  has no overflow (setup -190.2 ps, hold -63.3 ps with its parasitics) and its detailed route
+  ended without a violation after the 28th iteration (1 h 5 min on 14 threads). On its GDS the
+  project's whole-die check (`make metal-gaps-partition`) finds no marker on M1 to M6, V2 to V5 or
+  the M4 to M6 bend rule, but 5 gaps of 18 nm corner to corner between V1 cuts, each where the
+  router's via onto a clock gate's pin (`ICGx4`, `ICGx1`) sits beside the cell's own V1 on the
+  next M2 track; the kit's corner rules for V1 ask 23 to 30 nm. The flow's deck does not mark them
+  (run by hand on a 4 um clip around each), so sign-off's drc group cannot see them, and they
+  stand as a miss of the layout. `flow/atu_partition/v1_corner_eco.tcl` would mend them on the
+  routed database, by growing those cells' V1 cuts into obstructions and routing the five clock
+  nets again, but it is not in the flow (runs/partition_route.rst, partition 25's sign-off).
+  Partition 25's whole sign-off run passes routing, drc and lvs, and drc passes in two more draws
+  (`--seed 7` and `--seed 9`) whose windows, read from the clips each draw wrote, cover every
+  place of the clean-build report of commit 0eb935d and partition 24's M6 corner. Sign-off reads
+  setup at -231.4 ps at SS (1,606 endpoints), output setup at -38.4 ps on 20 `rsp_old` outputs,
+  and 4,411 pins over the 60 ps slew limit at SS, the worst on operand-queue flop clock pins (429
+  ps); 115 clock buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on
+  VSS is 1.72% against 1%. The platform has no antenna diode, so antenna repair is skipped. The
+  route ECO (`flow/route_eco.tcl`, `ROUTE_ECO = 0`) stays out of the flow: on partition 22b its
+  repair reached -104.5 ps of setup and +10.0 ps of hold, but its detailed route of the 7,461
+  changed nets did not converge.
+- **Partition constraint audit.** In partition 25's whole run (`patience = 2`) the audit passes
+  sdc, exceptions and constrained; clocks misses port-register skew (100.4 ps at SS against 55.6
+  ps) and clock slew at TT (410 ps against 45 ps), on its pending rows.
 - **Top clock tree and routing.** The top places legally (top 31 as top 29): every register
   stage has a fence where the plan puts it, the mask cache's SRAMs stand above the slice band,
   and a `BUFx12f` at the start of each long wire keeps placement's repair down. The die is now
@@ -264,12 +252,11 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   by `scripts/bump_sources.tcl` from the top's grid for a 100 um bump array per rail with 16 um
   pads. The chip's bump pitch is not given by the requirements, so this pitch is the project's
   assumption. No drop has been computed with it yet.
-- **Not yet run.** A detailed route without violations, the route ECO (`flow/route_eco.tcl` has
-  not run to its end on any database), a clean GDS, the top's detailed route and GDS,
-  the top's whole `signoff run`, flat timing on routed databases, and the top's layout scripts
-  and scan shift. The project's scripts for these exist (`make flat-timing`, `make layout-top`,
-  `make scan-shift-top` and their self-tests) and were tested on placed or tree databases and
-  small routed test designs only.
+- **Not yet run.** The route ECO to its end, the mend of the V1 corner gaps on partition 25, the
+  top's detailed route and GDS, the top's whole `signoff run`, flat timing on routed databases,
+  and the layout scripts and scan shift on partition 25 and on the top. The project's scripts for
+  these exist (`make flat-timing`, `make layout-partition`, `make scan-shift-partition` and their
+  self-tests).
 
 ## Building
 
@@ -289,7 +276,7 @@ tool. `make model` also needs Debian's `rumur` package.
 | `make signoff` | both levels to GDS, `signoff run` on each and the project's own checks beside it (not yet run) |
 | `make layout-partition`, `make clock-report-partition`, `make flat-timing`, `make scan-shift-partition`, `make xcheck` | the project's own checks: M6 tracks, clock layers and SLVT share, clock skew and insertion, flat timing across the hierarchy, a shift through every chain, a four-state simulation; each has a `-selftest` target that must fail on damaged input |
 | `make power-sources-top` | writes `signoff/atu_top.power.toml`, the top's IR feed points at the bump pitch, from its grid |
-| `make metal-gaps-partition` | gaps under 18 nm on M1 to M3 over the whole partition GDS, at any edge length, which the sign-off's deck leaves out; `make metal-gaps-selftest` must fail on two wire ends 10 nm apart |
+| `make metal-gaps-partition` | gaps under each layer's least spacing on M1 to M6 and V1 to V5, and bends on M4 to M6, over the whole partition GDS at any edge length, which the sign-off's deck leaves out; `make metal-gaps-selftest` must fail on one fault of each rule |
 | `make model` | the Murphi models of the L2 protocol and the partition pipeline |
 | `make ci` | the continuous-integration sequence, run by `.ci/run` |
 
