@@ -179,19 +179,21 @@ Each of these stands in `signoff/pending` with its figure, or is not run yet.
   router's via onto a clock gate's pin (`ICGx4`, `ICGx1`) sits beside the cell's own V1 on the
   next M2 track; the kit's corner rules for V1 ask 23 to 30 nm. The flow's deck does not mark them
   (run by hand on a 4 um clip around each), so sign-off's drc group cannot see them, and they
-  stand as a miss of the layout. `flow/atu_partition/v1_corner_eco.tcl` would mend them on the
-  routed database, by growing those cells' V1 cuts into obstructions and routing the five clock
-  nets again, but it is not in the flow (runs/partition_route.rst, partition 25's sign-off).
-  Partition 25's whole sign-off run passes routing, drc and lvs, and drc passes in two more draws
-  (`--seed 7` and `--seed 9`) whose windows, read from the clips each draw wrote, cover every
-  place of the clean-build report of commit 0eb935d and partition 24's M6 corner. Sign-off reads
-  setup at -231.4 ps at SS (1,606 endpoints), output setup at -38.4 ps on 20 `rsp_old` outputs,
-  and 4,411 pins over the 60 ps slew limit at SS, the worst on operand-queue flop clock pins (429
-  ps); 115 clock buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on
-  VSS is 1.72% against 1%. The platform has no antenna diode, so antenna repair is skipped. The
-  route ECO (`flow/route_eco.tcl`, `ROUTE_ECO = 0`) stays out of the flow: on partition 22b its
-  repair reached -104.5 ps of setup and +10.0 ps of hold, but its detailed route of the 7,461
-  changed nets did not converge.
+  stand as a miss of the layout. `flow/atu_partition/v1_corner_eco.tcl` grows those cells' V1 cuts
+  into obstructions and routes the five clock nets again on the routed database. On a copy of
+  partition 25's detailed route its router stopped twice with DRT-1231 on untouched pins, whose
+  nets it then routed again too, and its third route left 25 violations around those nets, so it
+  is not in the flow (runs/partition_route.rst, partition 25's sign-off). Partition 25's whole
+  sign-off run passes routing, drc and lvs, and drc passes in two more draws (`--seed 7` and
+  `--seed 9`) whose windows, read from the clips each draw wrote, cover every place of the
+  clean-build report of commit 0eb935d and partition 24's M6 corner. Sign-off reads setup at
+  -231.4 ps at SS (1,606 endpoints), output setup at -38.4 ps on 20 `rsp_old` outputs, and 4,411
+  pins over the 60 ps slew limit at SS, the worst on operand-queue flop clock pins (429 ps); 115
+  clock buffers drive 21 to 27 sinks against the fanout limit of 20. Static IR drop on VSS is
+  1.72% against 1%. The platform has no antenna diode, so antenna repair is skipped. The route ECO
+  (`flow/route_eco.tcl`, `ROUTE_ECO = 0`) stays out of the flow: on partition 22b its repair
+  reached -104.5 ps of setup and +10.0 ps of hold, but its detailed route of the 7,461 changed
+  nets did not converge.
 - **Partition constraint audit.** In partition 25's whole run (`patience = 2`) the audit passes
   sdc, exceptions and constrained; clocks misses port-register skew (100.4 ps at SS against 55.6
   ps) and clock slew at TT (410 ps against 45 ps), on its pending rows.
